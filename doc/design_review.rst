@@ -1,0 +1,152 @@
+===================
+rre design review
+===================
+
+Before design work began, the architecture plan was reviewed against the requirements. The review worked concrete
+cases through the plan step by step, recomputed its budgets, and kept only faults that it could show with a failing
+case. Every fix below is in the plan and the interface specification as they stand. The last column gives the state of
+the test or run that must show the fix. "Planned" means that it does not exist yet, and no test or run in these tables
+has been run so far.
+
+.. list-table:: Findings of the plan's review
+   :header-rows: 1
+   :widths: 3 30 7 30 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 1
+     - The last part-word is never written. 36,864 = 1,755 x 21 + 9, so word 1,755 never fills, the last 3 output beats
+       and SECTOR_END never leave, and a 32-position sector never starts.
+     - serious
+     - At the sector length capture writes the part-word padded with zeros and counts it. The packing register clears
+       at every sector start.
+     - Bench runs ``+test=workload`` (36,864 positions) and ``+test=lengths`` (32 positions, back-to-back
+       lengths that are not multiples of 21).
+     - case data generated, bench planned
+   * - 2
+     - In replay the samples are ready at once, but block 0's offset needs runout reads after the descriptor, so block 0
+       ran on stale taps and the shortfall never recovered.
+     - serious
+     - Block 0 starts, and every switch happens, only when the next taps are valid. The position model starts on the
+       descriptor and runs ahead through the offset queue.
+     - Bench run ``+test=replay`` against the model. Assertion on the switch in ``rre_equalizer``.
+     - assertion written and not run, bench planned
+   * - 3
+     - The divided-clock ports had no clock or phase at the boundary. A divider that restarts one clk_eq edge apart from
+       a neighbour's leaves 36 ps of the 925 ps west budget and -54 ps on the east.
+     - serious
+     - ``div_phase[1:0]`` registered on clk_eq. ``rst_n`` release timed on clk_eq (input 444 ps) from one chip register
+       for all blocks, and pulsed after every scan session.
+     - Divider simulation after reset and after scan. ``rst_n`` and ``div_phase`` budgets in the timing groups of
+       ``signoff run`` on the routed layout.
+     - planned
+   * - 4
+     - ``rst_n`` stopped clk_h and clk_q, so their synchronous resets never acted. ``cmd_ready``, ``sts_valid`` and
+       ``out_valid`` stayed high, and transfers were lost or repeated.
+     - serious
+     - Domain resets assert asynchronously and force the port handshakes idle at once. Each stays asserted for at least
+       two cycles of its own clock after the dividers start.
+     - Bench run ``+test=resets`` (``rst_n`` in mid-traffic, ports idle, an access on the first edge after
+       release). Four-state reset simulation.
+     - case data generated, bench and simulation planned
+   * - 5
+     - The divider restart after scan was untimed. ``scan_mode`` reaching the two divider registers on different edges
+       restarts clk_q on a falling clk_h edge, and scanned divider flops restart from shifted values.
+     - serious
+     - ``scan_mode`` clears the clk_eq reset synchronizer, so the dividers restart from one synchronized flop. Divider
+       and synchronizer flops are on no chain.
+     - Divider simulation after scan shift. Chain check in the floorplan and scan check in CI.
+     - planned
+   * - 6
+     - The 420 ps insertion limit was not met. Scan mux, divider, gate and bypass mux cost about 190 ps before the tree,
+       a tree of this size takes about 300 ps in LVT on this kit, and the north-east clk_q sinks sat 320 um from the root.
+     - serious
+     - Dividers clocked from the input buffer, generated clocks on the bypass muxes, SLVT clock buffers allowed, clk_h
+       and clk_q sinks within about 200 um of the clock pins, clk_eq root delay only as skew needs. The plan derives
+       145 ps ahead of a tree of at most 260 ps.
+     - Insertion and skew script on the tree and routed databases, every sink, SS and FF.
+     - planned
+   * - 7
+     - With the offset queue full the position model stalled and dropped a one-cycle ``pes_valid``, so a long output
+       stall lost a revolution of learning.
+     - serious
+     - PES learning never stalls and its read-modify-write wins the runout SRAM. Only offset generation waits. The
+       specification gives the 16-cycle PES spacing and drops and counts a closer beat.
+     - Bench run ``+test=stalls`` with PES traffic, runout read back and compared with the model.
+     - case data generated, bench planned
+   * - 8
+     - A bench assertion on the 12-cycle offset-to-taps bound cannot reach inside the design.
+     - minor
+     - Assertions in ``rre_tap_interp`` and ``rre_equalizer``. The bench checks from outside that ``out_valid`` never
+       drops within a sector while ``out_ready`` is high.
+     - The assertions must fire on a mutant that delays the taps.
+     - assertions written and not run, mutant run planned
+   * - 9
+     - The throughput limit was stated from the first to the last beat, which leaves the last beat's two cycles
+       uncounted.
+     - minor
+     - ``sector_cycles`` counts to the end of the last beat, 18,432 with no bubble against the limit of 18,500.
+     - ``FIGURE sector_cycles`` line of the bench run ``+test=workload``.
+     - case data generated, bench planned
+   * - 10
+     - In shift, scan_clk entering the three trees after unmatched delays skews the clk_eq tree against the divided
+       trees.
+     - minor
+     - The three bypass muxes take scan_clk from one point.
+     - Shift-mode hold at SS and FF in ``signoff run``.
+     - planned
+   * - 11
+     - Scan ports left unconstrained in func mode fail the CI check for unconstrained endpoints.
+     - minor
+     - Scan ports are constrained in both modes (in func against clk_eq).
+     - ``signoff run --early`` in CI.
+     - constraints written, run planned
+   * - 12
+     - SRAM and scan hold buffers (about 12,000 and 1,700) were missing from the size estimate, so a count from
+       synthesis alone would overshoot 50,000 placed cells.
+     - minor
+     - Hold buffers shared ahead of the fan-out to the banks. ``TAPS`` is set from the synthesis and first placement
+       counts.
+     - Cell counts at synthesis and placement in ``runs/``.
+     - planned
+
+A second reading of the plan found three more cases. Their fixes
+are in the plan and the interface specification.
+
+.. list-table:: Findings of the second reading
+   :header-rows: 1
+   :widths: 3 30 7 30 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 13
+     - Sample beats that arrive just after a descriptor are lost while the descriptor crosses to capture, so the sector
+       is shifted by those positions.
+     - serious
+     - A fixed arming point. Position 0 is the first beat at the 8th clk_h edge or later after the clk_q edge of the
+       descriptor's last word, and earlier beats are ignored by rule.
+     - Bench runs that send sample beats before the arming point.
+     - planned
+   * - 14
+     - clk_eq logic could leave reset while clk_h and clk_q registers still held requests from before the reset, and act
+       on them.
+     - serious
+     - The clk_eq reset is held until both divided domains have clocked their synchronous resets, and is released
+       first.
+     - Four-state reset simulation started from random register contents. Bench run ``+test=resets``.
+     - case data generated, bench and simulation planned
+   * - 15
+     - A reset of one domain during a sector left the other units waiting forever, with no SECTOR_END.
+     - serious
+     - Every single-domain reset aborts the sector in all units with one aborted SECTOR_END. A descriptor is accepted
+       only when every unit is idle.
+     - Bench run ``+test=resets`` (each reset alone in mid-traffic, then an access on the first edge after it ends).
+     - case data generated, bench planned

@@ -1,0 +1,116 @@
+=======================
+rre integration notes
+=======================
+
+The block ``rre`` runs from one chip clock, clk_eq at 1.125 GHz, and makes its own clk_h (divided by 2) and clk_q
+(divided by 4) on the block. Its neighbours on the west and east ports run on clk_h and the servo and control side on
+clk_q, so the chip must start every divider on these clocks on the same clk_eq edge. Everything else the chip provides
+is ordinary: a reset, a scan clock and static test controls, the port drivers and loads, and supply on M8 and M9.
+
+Clock pins
+==========
+
+``clk_eq`` and ``scan_clk`` enter at the south center of the block, next to ``scan_mode``, ``scan_en``, ``rst_n``,
+``div_phase`` and the scan data ports. ``clk_eq`` comes from the chip PLL with a period of 0.889 ns. ``scan_clk`` is at
+most 100 MHz and is asynchronous to ``clk_eq``. It is used only while ``scan_mode`` is high.
+
+Inside the block the insertion delay from the ``clk_eq`` pin to every flop and SRAM clock pin is at most 420 ps on all
+three functional clocks, divider included, so that the block balances with its neighbours on clk_h. The measured pin
+insertion delays, which the chip clock owner uses to balance the chip tree, are reported from the routed database.
+
+========  ======  ==============================================================================
+Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum)
+========  ======  ==============================================================================
+clk_eq    SS      **[to be filled from the routed database]**
+clk_h     SS      **[to be filled from the routed database]**
+clk_q     SS      **[to be filled from the routed database]**
+clk_eq    FF      **[to be filled from the routed database]**
+clk_h     FF      **[to be filled from the routed database]**
+clk_q     FF      **[to be filled from the routed database]**
+========  ======  ==============================================================================
+
+Reset
+=====
+
+``rst_n`` asserts asynchronously, and a low pulse of one clk_eq cycle or more resets the whole block. Its release is
+timed on clk_eq, with an input delay of at most 444 ps against the mean clk_eq arrival at the block's registers. The chip
+must release ``rst_n`` from one clk_eq register that is shared by every block on these clocks, so that all dividers start
+on the same clk_eq edge. The dividers leave reset on a fixed clk_eq edge after the release, and ``div_phase`` is the same
+after every release.
+
+The shared register matters because the clk_h ports have little room for a phase error. A divider that starts one clk_eq
+edge apart from a neighbour's costs 889 ps, which leaves 36 ps of the west input budget and -54 ps on the east output.
+
+The block takes transfers on every port from the 64th clk_eq rising edge after the first edge at which ``rst_n`` is
+sampled high. Before that edge ``cmd_ready``, ``sts_valid`` and ``out_valid`` are 0, and sample and PES beats are
+ignored, so a neighbour may start driving as soon as it leaves reset itself.
+
+div_phase
+=========
+
+``div_phase[1:0]`` is registered on clk_eq and shows the divider state at the boundary, with an output delay budget of
+444 ps. It counts 0, 1, 2, 3, where 0 is the cycle that starts with a common rising edge of clk_h and clk_q. A neighbour
+that samples it at a clk_eq edge and sees 3 knows that the edge is a rising edge of clk_q and clk_h, and if it sees 1,
+of clk_h only. It reads 0 during reset. A neighbour can use it to check its own dividers against the block's, or as the
+phase reference where it has none.
+
+Scan sessions
+=============
+
+The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, each within one clock domain. A session runs as
+follows.
+
+1. Raise ``scan_mode`` and hold it high for the whole session. This holds the dividers and the clk_eq reset synchronizer
+   in reset, and the bypass muxes switch every other flop to ``scan_clk``.
+2. Shift with ``scan_en`` high at up to 100 MHz. Capture cycles are ``scan_clk`` pulses with ``scan_en`` low.
+3. Stop ``scan_clk``, then lower ``scan_en`` and ``scan_mode``.
+4. Pulse ``rst_n`` low and release it from the shared clk_eq register. This restarts the dividers from one synchronized
+   flop and realigns them with the neighbours.
+
+``clk_eq`` may keep running during the session. Divider and synchronizer flops are on no chain. The scan data ports have
+3 ns each way against ``scan_clk`` in shift, and the functional ports are timed against ``scan_clk`` with the same 3 ns
+while the tester drives them. Chain lengths are set by scan insertion: **[to be filled from scan insertion]**.
+
+Ports
+=====
+
+Each budget is the delay outside the block, counted from the mean clock arrival of the port's own domain registers.
+
+=============================================================  ======  ========  =====================================
+Ports                                                          Edge    Clock     Budget outside the block
+=============================================================  ======  ========  =====================================
+``smp_data[47:0]``, ``smp_valid``                              west    clk_h     input 800 ps
+``out_data[31:0]``, ``out_valid``                              east    clk_h     output 890 ps
+``out_ready``                                                  east    clk_h     input 890 ps
+``pes_value[15:0]``, ``pes_wedge[8:0]``, ``pes_valid``         north   clk_q     input 1,950 ps
+``cmd_data[31:0]``, ``cmd_valid``, ``sts_ready``               north   clk_q     input 1,420 ps
+``cmd_ready``, ``sts_data[31:0]``, ``sts_valid``               north   clk_q     output 1,420 ps
+``rst_n``                                                      south   clk_eq    input 444 ps (release)
+``div_phase[1:0]``                                             south   clk_eq    output 444 ps
+``scan_in[7:0]``, ``scan_out[7:0]``                            south   scan_clk  3 ns each way, shift only
+``clk_eq``, ``scan_clk``, ``scan_mode``, ``scan_en``           south             clocks, static test controls
+=============================================================  ======  ========  =====================================
+
+The block is timed with every input driven by a BUFx2_ASAP7_75t_L and every output loaded with 5 fF. A weaker driver or
+a larger load must be rechecked at chip level. ``scan_mode`` and ``scan_en`` are static in functional operation (both
+low).
+
+Power
+=====
+
+The supply pins are the block's VDD and VSS straps on M8 and M9. Inside, the grid runs from those straps through an M5
+and M6 mesh, which also strikes the SRAMs' M4 supply stripes, down to the followpin rails. Signal routing stays on M1
+to M7.
+
+The block holds its static IR drop to 3% of the supply on each rail, measured from its M8 and M9 pins. The chip grid's
+drop up to those pins adds to it, so the chip must keep its own share within the chip-level limit. The drop analysis
+takes the SRAMs at 9 mW per fakeram7_256x256 (seven, 63 mW), 5 mW per fakeram7_64x256 (two, 10 mW) and 2 mW for the
+fakeram_256x64, which is 75 mW of SRAM power in all. These are the specification's figures for SRAMs reading every cycle.
+
+Hand-off
+========
+
+The block is handed over as its routed database, GDS, LEF, Liberty, netlist, SPEF and constraints for both modes (func
+and shift). With them come the measured pin insertion delays above and the table of worst setup and hold slack for each
+crossing (clk_eq to clk_h, clk_h to clk_eq, clk_eq to clk_q, clk_q to clk_eq) at both corners. The SRAM timing in these
+views rests on the kit's typical view with a 10% derate, so figures that depend on it are estimates.
