@@ -77,12 +77,22 @@ SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers (``rre_sra
 Size parameter
 --------------
 
-The size is set by ``TAPS``, the number of taps per reader. The range is 8 to 12 and the RTL default is 10. Throughput
+The size is set by ``TAPS``, the number of taps per reader. The range is 8 to 12. Throughput
 does not depend on it. Most of the equalizer scales with it (2 x ``TAPS`` products per output position), so one tap more
 or less moves the total by about 1,400 synthesized cells at the equalizer alone (14k / 10). The cells are counted at the first
 synthesis and again at the first placement with repair, and ``TAPS`` is then set to come nearest 50,000 placed cells.
 
-Chosen value: ``TAPS`` = **[to be set from the first synthesis and placement counts]**.
+The first synthesis and placement with repair gave these counts (placed cells leave out the tap cells):
+
+=====  ==================  ===============
+TAPS   synthesized cells   placed cells
+=====  ==================  ===============
+10     33,862              38,298
+12     37,489              42,235
+=====  ==================  ===============
+
+The clock tree and the hold buffers come on top of the placed figure, so we set ``TAPS`` = 12, the value nearest
+50,000 placed cells. The runs record gives the runs behind these counts.
 
 Memories
 ========
@@ -324,10 +334,9 @@ The die is a 2:1 rectangle whose core is filled to 53% by standard cells and mac
 
     core area = (cells + macros) / 0.53, width = 2 x height
 
-Standard-cell area from the first synthesis: **[to be set from the first synthesis]** um2.
-
-With the planning estimate of about 7,000 um2 of cells the core is (7,000 + 23,365) / 0.53 = 57,290 um2, which is
-about 339 x 169 um. The outline is frozen at RTL freeze from the real figure.
+The first synthesis at ``TAPS`` = 12 gives 5,476 um2 of standard cells, so the core is (5,476 + 23,365) / 0.53 =
+54,417 um2, or 329.9 x 165.0 um. That is less cell area than the planning estimate of 7,000 um2. The outline is frozen
+at RTL freeze from the figure of that time.
 
 Placement follows the data flow.
 
@@ -335,7 +344,7 @@ Placement follows the data flow.
   the read data at one end, so each is turned (MX or R180) to bring the read data nearest the logic above. The row
   starts with a 14 um channel at the west end. The second and third macros face each other across a 14 um channel, the
   fourth and fifth across the 24 um center gap, and the sixth and seventh across another 14 um channel. The others stand
-  back to back. The row is 7 x 33.25 + 3 x 14 + 24 = 299 um wide of about 339.
+  back to back. The row is 7 x 33.25 + 3 x 14 + 24 = 299 um wide of about 330.
 * The 24 um gap at the south center holds the clock and scan pins, the bypass muxes, the dividers and the tree root.
 * The two tap macros stand at the north center, facing each other across the interpolator, so that the tap bus drops
   straight into the equalizer below.
