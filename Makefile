@@ -1,0 +1,130 @@
+# rre: synthesis and layout
+
+include tools/tools.mk
+
+BUILD ?= build/rre
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR THREADS
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(filter-out %_model.sv,$(wildcard rtl/*.sv))
+endif
+SDC_FUNC = constraints/rre_func.sdc
+SDC_SHIFT = constraints/rre_shift.sdc
+MACROS = fakeram7_256x256 fakeram7_64x256 fakeram_256x64
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_DIR = $(abspath $(BUILD))/synth
+FLOW_COMMON = flow/settings.tcl flow/load.tcl
+
+.PHONY: synth floorplan scan global_place place clock_tree global_route route final gds picture clock_report \
+  check early equivalence clean FORCE check-tools ci signoff
+synth: $(SYNTH_DIR)/rre.v
+floorplan: $(BUILD)/1_floorplan.odb
+scan: $(BUILD)/2_scan.odb
+global_place: $(BUILD)/3_global_place.odb
+place: $(BUILD)/4_place.odb
+clock_tree: $(BUILD)/5_clock_tree.odb
+global_route: $(BUILD)/6_global_route.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/8_final.odb
+gds: $(BUILD)/8_final.gds
+picture: $(BUILD)/8_final.png
+clock_report: $(BUILD)/clock_report/report.txt
+
+# A stage runs again only when the content of one of its inputs changes: each has a list of
+# input hashes that is rewritten only when it differs.
+define inputs
+$(BUILD)/$(1).inputs: FORCE $(2)
+	@mkdir -p $(BUILD)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call inputs,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl))
+$(eval $(call inputs,1_floorplan,$(SYNTH_DIR)/rre.v $(SDC_FUNC) flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call inputs,2_scan,$(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)))
+$(eval $(call inputs,3_global_place,$(BUILD)/2_scan.odb $(SDC_FUNC) flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)))
+$(eval $(call inputs,4_place,$(BUILD)/3_global_place.odb $(SDC_FUNC) flow/detail_place.tcl flow/report.tcl $(FLOW_COMMON)))
+TREE_COMMON = $(SDC_FUNC) $(SDC_SHIFT) flow/tree_constraints.tcl flow/checks.tcl flow/report.tcl flow/report_stage.tcl $(FLOW_COMMON)
+$(eval $(call inputs,5_clock_tree,$(BUILD)/4_place.odb flow/clock_tree.tcl flow/clock_procs.tcl $(TREE_COMMON)))
+$(eval $(call inputs,6_global_route,$(BUILD)/5_clock_tree.odb flow/global_route.tcl $(TREE_COMMON)))
+$(eval $(call inputs,7_route,$(BUILD)/6_global_route.odb flow/detail_route.tcl $(TREE_COMMON)))
+$(eval $(call inputs,8_final,$(BUILD)/7_route.odb flow/final.tcl $(TREE_COMMON)))
+
+$(SYNTH_DIR)/rre.v: $(BUILD)/synth.inputs
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: $(SYNTH_DIR)/log.txt"
+	@start=$$(date +%s); $(SYNTHESIZE) > $(SYNTH_DIR)/log.txt 2>&1 || { tail -20 $(SYNTH_DIR)/log.txt; exit 1; }; \
+	  echo "synthesis: done in $$(( $$(date +%s) - start )) s"
+	@! grep -E '$(SYNTH_REFUSED)' $(SYNTH_DIR)/log.txt || { rm $@; exit 1; }
+
+# stage NAME, script, input database or netlist
+define stage
+$(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
+	@echo "$(1): $(BUILD)/$(1).log"
+	@start=$$$$(date +%s); env $(3) OUT=$(BUILD)/$(1) SDC=$(SDC_FUNC) $(LAYOUT) $(2) > $(BUILD)/$(1).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1).log; exit 1; }; echo "$(1): done in $$$$(( $$$$(date +%s) - start )) s"
+	@! grep -E '$(LAYOUT_REFUSED)' $(BUILD)/$(1).log || { rm $$@; exit 1; }
+endef
+
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl,NETLIST=$(SYNTH_DIR)/rre.v))
+$(eval $(call stage,2_scan,flow/scan_swap.tcl,IN=$(BUILD)/1_floorplan))
+$(eval $(call stage,3_global_place,flow/global_place.tcl,IN=$(BUILD)/2_scan))
+$(eval $(call stage,4_place,flow/detail_place.tcl,IN=$(BUILD)/3_global_place))
+$(eval $(call stage,5_clock_tree,flow/clock_tree.tcl,IN=$(BUILD)/4_place SDC_SHIFT=$(SDC_SHIFT)))
+$(eval $(call stage,6_global_route,flow/global_route.tcl,IN=$(BUILD)/5_clock_tree SDC_SHIFT=$(SDC_SHIFT)))
+$(eval $(call stage,7_route,flow/detail_route.tcl,IN=$(BUILD)/6_global_route SDC_SHIFT=$(SDC_SHIFT)))
+$(eval $(call stage,8_final,flow/final.tcl,IN=$(BUILD)/7_route SDC_SHIFT=$(SDC_SHIFT)))
+
+# GDS: the final DEF streamed with the kit's cell layouts; the SRAMs have none and stay abstract
+$(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd platform=$(PLATFORM_DIR) -rd design=$(BUILD)/8_final.def \
+	  -rd macros="$(MACROS)" -rd out=$@ > $(BUILD)/8_final.gds.log 2>&1 || { tail -20 $(BUILD)/8_final.gds.log; rm -f $@; exit 1; }
+
+# layout picture
+$(BUILD)/8_final.png: $(BUILD)/8_final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/8_final.def PNG=$@ openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
+	  > $(BUILD)/8_final.png.log 2>&1 || { tail -20 $(BUILD)/8_final.png.log; exit 1; }
+
+# insertion delay and skew of the tree and the routed layout, at SS and FF
+$(BUILD)/clock_report/report.txt: $(BUILD)/5_clock_tree.odb $(BUILD)/8_final.odb scripts/clock_report.py scripts/clock_report.tcl
+	@mkdir -p $(@D)
+	@python3 scripts/clock_report.py --tree $(BUILD)/5_clock_tree.def --routed $(BUILD)/8_final.def --out $(@D) > $@.new 2>&1; \
+	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
+
+# floorplan and scan targets held against the placed design
+check: $(BUILD)/4_place.odb
+	FLOORPLAN_DEF=$(BUILD)/1_floorplan.def PLACED_DEF=$(BUILD)/4_place.def SDC=$(SDC_FUNC) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# sign-off's early checks on the placed layout
+early: $(BUILD)/4_place.odb
+	signoff run signoff/rre.toml --early $(BUILD)/4_place.def
+
+# the synthesized netlist against the RTL
+equivalence: $(SYNTH_DIR)/rre.v
+	$(EQUIVALENCE)
+
+clean:
+	rm -rf $(BUILD)
+
+include sim.mk
+include reports.mk
+
+# every EDA tool that the checks call must be on the path
+check-tools:
+	@for tool in $(TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# the test command of CI
+ci:
+	scripts/ci.sh
+
+# every stage from RTL to GDS, then the sign-off command and the project's own checks.
+# Sign-off writes the parasitics that the crossing table reads.
+SIGNOFF_JOBS ?= 8
+signoff: gds picture clock_report check scan-sim
+	signoff run signoff/rre.toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) reset-sim divider-sim crossing-table vt-share utilization || status=1; \
+	  exit $${status:-0}

@@ -1,0 +1,53 @@
+# rre scan shift mode (times in ps, capacitance in fF)
+
+source /opt/signoff/sdc.tcl
+
+# scan_clk
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# clk_eq still clocks the two divider registers, which sit ahead of the bypass muxes.
+create_clock -name clk_eq -period 889 [get_ports clk_eq]
+set_clock_uncertainty -setup 26.7 [get_clocks clk_eq]
+set_clock_uncertainty -hold 10 [get_clocks clk_eq]
+
+# Every bypass mux selects scan_clk and every scan flop takes SI.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so they carry a wider derate.
+set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# scan chains
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 3000 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_outside -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
+
+# Functional pins are still driven and read by the tester while it shifts, so they take the scan budget.
+set functional_inputs [get_ports {smp_data[*] smp_valid out_ready pes_value[*] pes_wedge[*] pes_valid cmd_data[*] cmd_valid sts_ready rst_n}]
+set functional_outputs [get_ports {out_data[*] out_valid cmd_ready sts_data[*] sts_valid div_phase[*]}]
+set_input_delay {*}$scan_outside -max 3000 $functional_inputs
+set_input_delay {*}$scan_outside -min 0 $functional_inputs
+set_output_delay {*}$scan_outside -max 3000 $functional_outputs
+set_output_delay {*}$scan_outside -min 0 $functional_outputs
+
+# The dividers sit in reset for the whole scan session, so their crossings with scan_clk carry constants.
+# They are bounded to one clk_eq period rather than cut, and their hold is not checked.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_eq] -to [get_clocks scan_clk]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_eq]
+set_false_path -hold -from [get_clocks clk_eq] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_eq]

@@ -1,0 +1,95 @@
+# Flow settings for rre, by stage
+
+# libraries
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set site asap7sc7p5t
+set vt_flavors {L R SL}
+set macro_masters {fakeram7_256x256 fakeram7_64x256 fakeram_256x64}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* *DF*_ASAP7_75t_R *DF*_ASAP7_75t_SL}
+
+# floorplan
+set core_utilization 0.53
+set core_aspect 0.5
+set core_margin 2.16
+set macro_halo {1.08 0.54}
+set tap_distance 25
+
+# Sample row along the south edge, west to east. Each orientation places the next sample
+# macro; channel and gap leave room for logic and for the clock pins.
+set sample_row {channel MX R180 channel MX R180 gap MX R180 channel MX}
+set sample_channel 14.0
+set clock_gap 24.0
+set tap_channel 24.0
+set runout_gap 20.0
+
+# The tree of clk_h and clk_q gets about 260 ps, so their sinks stay within this distance of the clock pins.
+set divided_clocks {clk_h clk_q}
+set divided_clock_reach 200.0
+set reach_margin 10.0
+set reach_step 10.8
+
+# pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+
+# power grid
+set rail_width 0.018
+set mesh_m5 {0.12 5.4 0.300}
+set mesh_m6 {0.288 5.4 0.513}
+set m7_strap_width 0.544
+set strap_width 1.6
+set strap_pitch 21.6
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_chains 8
+set scan_skip {u_clocks.div_* u_resets.u_sync_*}
+
+# placement
+set place_density 0.65
+
+# Clock tree. The buffers may be SLVT, the slew limit at the clock pins applies at SS, and the
+# clk_eq tree's mean arrival may lead the divided trees' mean by the balance at most.
+set clock_muxes {u_clocks.u_clk_eq_mux.u_cell u_clocks.u_clk_h_mux.u_cell u_clocks.u_clk_q_mux.u_cell}
+set clock_port_buffer BUFx4_ASAP7_75t_SL
+set clock_flavor SL
+set clock_gate_size ICGx3
+set root_offset 8.0
+set row_height 0.27
+# The tree's wires run on M5 and M6, which have half the resistance of the layers below or less.
+set clock_tree_layers M5-M6
+set clock_wire_layer M5
+set clock_slew 60
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_balance 15.0
+
+# SRAM clock pins sit this far ahead of the registers of their tree, to spare hold buffers on
+# their inputs, within the tolerance. A feed is tried from the nearest tree nets whose own
+# arrival leads the target by the stated range.
+set sram_lead 30.0
+set sram_clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set sram_feed_lead_min 40.0
+set sram_feed_lead_max 160.0
+set sram_feed_tries 12
+set sram_tolerance 8.0
+set sram_delays_max 8
+
+# Timing repair after the tree and after global routing. Slews are repaired with a margin, since
+# extracted wires load some nets more than the routed estimates. The make include may name
+# options of the layout tool's own for repair_design.
+set setup_margin 0.0
+set hold_margin 10.0
+set slew_margin 25
+set repair_design_options [expr {[info exists ::env(REPAIR_DESIGN_OPTIONS)] ? $::env(REPAIR_DESIGN_OPTIONS) : {}}]
+
+# global routing: capacity held back on each layer
+set routing_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,33 @@
+# Constraints on a built tree, in both modes. Port budgets follow the tree's mean arrival, and
+# shift is timed beside func at both corners, so that repair sees the scan paths too.
+
+set ::clock_tree_built 1
+set_mode func
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+check_constraints
+set mode_clocks [dict create func [lmap clock [all_clocks] { get_name $clock }]]
+set scene_modes {}
+foreach scene [sta::scenes] { dict set scene_modes [$scene name] func }
+
+# shift scenes on the libraries that the func corners were given
+set corner_libs {}
+foreach lib [get_libs *] {
+  set file [get_property $lib filename]
+  foreach {corner code} {slow _SS_ fast _FF_} {
+    if {[string match *${code}* $file]} { dict lappend corner_libs $corner $file }
+  }
+}
+foreach macro $macro_masters {
+  foreach corner {slow fast} { dict lappend corner_libs $corner $lib_dir/$macro.lib }
+}
+set_mode shift
+foreach corner {slow fast} {
+  define_scene shift_$corner -mode shift -liberty [dict get $corner_libs $corner]
+  dict set scene_modes shift_$corner shift
+}
+read_sdc $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+check_constraints
+dict set mode_clocks shift [lmap clock [all_clocks] { get_name $clock }]
+set_mode func

@@ -1,0 +1,352 @@
+# Holds the floorplan and the placed design to the floorplan and scan targets of the plan.
+# Run from the project's root: FLOORPLAN_DEF=.. PLACED_DEF=.. SDC=.. openroad -no_init -exit scripts/check_floorplan.tcl
+
+set failures 0
+set passes 0
+
+proc verdict {name ok detail} {
+  if {$ok} {
+    incr ::passes
+    puts "PASS  $name: $detail"
+  } else {
+    incr ::failures
+    puts "FAIL  $name: $detail"
+  }
+}
+
+# a check that stops with an error fails
+proc check {name body} {
+  if {[catch {uplevel 1 $body} message]} { verdict $name 0 "could not run: $message" }
+}
+
+proc finish {} {
+  puts "check_floorplan: $::passes passed, $::failures failed"
+  exit [expr {$::failures > 0 || $::passes == 0}]
+}
+
+if {[catch {
+  source flow/settings.tcl
+  set platform_dir $::env(PLATFORM_DIR)
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavor $vt_flavors { read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
+  foreach macro $macro_masters { read_lef $platform_dir/lef/$macro.lef }
+} message]} {
+  verdict setup 0 "could not read the settings or the kit: $message"
+  finish
+}
+
+proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+proc box {object} {
+  set bbox [$object getBBox]
+  lmap value [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] { um $value }
+}
+
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { um $value }
+}
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+  }
+  return $found
+}
+
+# read data and the pin edge, from the placed pin shapes
+proc pin_side {inst} {
+  lassign [box $inst] lx ly ux uy
+  lassign [box [$inst findITerm {rd_out[0]}]] px py
+  list [expr {$px < ($lx + $ux) / 2 ? "west" : "east"}] [expr {$py < ($ly + $uy) / 2 ? "bottom" : "top"}]
+}
+
+# floorplan
+if {[catch { read_def $::env(FLOORPLAN_DEF) } message]} {
+  verdict floorplan_read 0 $message
+  finish
+}
+set block [ord::get_db_block]
+
+check utilization {
+  lassign [core_box] lx ly ux uy
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set share [expr {$area / (($ux - $lx) * ($uy - $ly))}]
+  verdict utilization [expr {abs($share - $core_utilization) <= 0.01}] \
+    [format "cells and macros fill %.1f%% of the core at the floorplan, aim %.0f%%" [expr {100 * $share}] [expr {100 * $core_utilization}]]
+}
+
+check aspect {
+  lassign [core_box] lx ly ux uy
+  set ratio [expr {($uy - $ly) / ($ux - $lx)}]
+  verdict aspect [expr {abs($ratio - $core_aspect) <= 0.01}] [format "core %.1f x %.1f um, height over width %.3f" [expr {$ux - $lx}] [expr {$uy - $ly}] $ratio]
+}
+
+# placed design
+if {[catch {
+  odb::dbChip_destroy [[ord::get_db] getChip]
+  read_def $::env(PLACED_DEF)
+} message]} {
+  verdict placed_read 0 $message
+  finish
+}
+set block [ord::get_db_block]
+lassign [core_box] core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+
+check macro_count {
+  set counts [lmap master $macro_masters { llength [macros_of $master] }]
+  verdict macro_count [expr {$counts eq {7 2 1}}] "[join [lmap master $macro_masters count $counts { format "%d %s" $count $master }] {, }]"
+}
+
+check sample_row {
+  set bad {}
+  foreach inst [macros_of fakeram7_256x256] {
+    lassign [box $inst] lx ly ux uy
+    lassign [pin_side $inst] edge data
+    if {abs($ly - $core_ly) > 0.3} { lappend bad "[$inst getName] stands [format %.2f [expr {$ly - $core_ly}]] um off the south edge" }
+    if {[$inst getOrient] ni {MX R180}} { lappend bad "[$inst getName] is [$inst getOrient]" }
+    if {$data ne "top"} { lappend bad "[$inst getName] has its read data at the $data" }
+  }
+  verdict sample_row [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad {; }] : "seven macros flush with the south edge, MX or R180, read data at the top"}]
+}
+
+# every pin edge of the row faces a channel: the core edge, the clock gap or the pin edge of its pair
+check sample_channels {
+  set row [lsort -real -index 1 [lmap inst [macros_of fakeram7_256x256] { list $inst [lindex [box $inst] 0] }]]
+  set bad {}
+  set gaps {}
+  set previous_ux $core_lx
+  set previous_edge ""
+  foreach item $row {
+    set inst [lindex $item 0]
+    lassign [box $inst] lx ly ux uy
+    set edge [lindex [pin_side $inst] 0]
+    set gap [expr {$lx - $previous_ux}]
+    lappend gaps [format %.1f $gap]
+    if {$edge eq "west" && $gap < $sample_channel - 0.5} { lappend bad "[$inst getName] faces a gap of [format %.1f $gap] um" }
+    if {$previous_edge eq "east" && $gap < $sample_channel - 0.5} { lappend bad "the macro west of [$inst getName] faces a gap of [format %.1f $gap] um" }
+    if {$edge eq "west" && $previous_edge eq "west" && $gap > 0.5} { lappend bad "[$inst getName] faces the back of its neighbour" }
+    set previous_ux $ux
+    set previous_edge $edge
+  }
+  set gap [expr {$core_ux - $previous_ux}]
+  lappend gaps [format %.1f $gap]
+  if {$previous_edge eq "east" && $gap < $sample_channel - 0.5} { lappend bad "the east macro faces a gap of [format %.1f $gap] um" }
+  verdict sample_channels [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad {; }] : "pin edges face channels; gaps west to east [join $gaps { }] um"}]
+}
+
+check clock_gap {
+  set row [lsort -real -index 0 [lmap inst [macros_of fakeram7_256x256] { box $inst }]]
+  set widest 0
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    set gap [expr {[lindex $east 0] - [lindex $west 2]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set gap_lx [lindex $west 2]
+      set gap_ux [lindex $east 0]
+    }
+  }
+  set off [expr {abs(($gap_lx + $gap_ux) / 2 - ($core_lx + $core_ux) / 2) / $core_width}]
+  set outside {}
+  foreach term [$block getBTerms] {
+    if {![string match {scan_*} [$term getName]] && [$term getName] ni {clk_eq rst_n div_phase[0] div_phase[1]}} continue
+    set shape [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    set x [um [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+    if {$x < $gap_lx || $x > $gap_ux} { lappend outside [$term getName] }
+  }
+  verdict clock_gap [expr {$widest >= $clock_gap - 0.5 && $off <= 0.1 && ![llength $outside]}] \
+    [format "gap of %.1f um between sample macros, %.1f%% of the width off the middle, %d south pins outside it" $widest [expr {100 * $off}] [llength $outside]]
+}
+
+check tap_banks {
+  lassign [macros_of fakeram7_64x256] first second
+  set bad {}
+  set edges {}
+  foreach inst [list $first $second] {
+    lassign [box $inst] lx ly ux uy
+    lassign [pin_side $inst] edge data
+    if {abs($uy - $core_uy) > 0.3} { lappend bad "[$inst getName] is not flush with the north edge" }
+    if {$data ne "bottom"} { lappend bad "[$inst getName] has its read data at the $data" }
+    lappend edges [list [expr {($lx + $ux) / 2}] $edge]
+  }
+  lassign [lsort -real -index 0 $edges] west east
+  if {[lindex $west 1] ne "east" || [lindex $east 1] ne "west"} { lappend bad "the banks do not face each other" }
+  set middle [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
+  if {abs($middle - ($core_lx + $core_ux) / 2) > 0.1 * $core_width} { lappend bad "the pair is off the north center" }
+  verdict tap_banks [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad {; }] : "north center, facing each other, read data at the bottom"}]
+}
+
+check runout {
+  set inst [lindex [macros_of fakeram_256x64] 0]
+  lassign [box $inst] lx ly ux uy
+  set east [tcl::mathfunc::max {*}[lmap bank [macros_of fakeram7_64x256] { lindex [box $bank] 2 }]]
+  verdict runout [expr {$lx > $east && $ux < $core_ux - 0.1 * $core_width}] \
+    [format "runout macro from x %.1f to %.1f um, east of the tap banks (%.1f) and clear of the north-east corner" $lx $ux $east]
+}
+
+check halos {
+  lassign $macro_halo halo_x halo_y
+  set fences {}
+  foreach master $macro_masters {
+    foreach inst [macros_of $master] {
+      lassign [box $inst] lx ly ux uy
+      lappend fences [list [$inst getName] [expr {$lx - $halo_x + 0.01}] [expr {$ly - $halo_y + 0.01}] [expr {$ux + $halo_x - 0.01}] [expr {$uy + $halo_y - 0.01}]]
+    }
+  }
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [box $inst] lx ly ux uy
+    foreach fence $fences {
+      lassign $fence name fx fy gx gy
+      if {$lx < $gx && $ux > $fx && $ly < $gy && $uy > $fy} { lappend inside "[$inst getName] in the halo of $name" }
+    }
+  }
+  verdict halos [expr {![llength $inside]}] [expr {[llength $inside] ? "[llength $inside] cells, first [lindex $inside 0]" : "no cell within $halo_x x $halo_y um of a macro"}]
+}
+
+check pins {
+  set sides {
+    left {smp_*}
+    right {out_*}
+    top {pes_* cmd_* sts_*}
+    bottom {clk_eq scan_* rst_n div_phase*}
+  }
+  set die [$block getDieArea]
+  set bad {}
+  set count 0
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    set want ""
+    dict for {side patterns} $sides {
+      foreach pattern $patterns { if {[string match $pattern $name]} { set want $side } }
+    }
+    set pins [$term getBPins]
+    if {![llength $pins]} {
+      lappend bad "$name has no pin"
+      continue
+    }
+    set shape [lindex [[lindex $pins 0] getBoxes] 0]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set at [expr {$x <= [$die xMin] + 100 ? "left" : $x >= [$die xMax] - 100 ? "right" : $y <= [$die yMin] + 100 ? "bottom" : "top"}]
+    set layer [[$shape getTechLayer] getRoutingLevel]
+    if {$at ne $want} { lappend bad "$name on the $at edge, not the $want" }
+    if {$layer > 7} { lappend bad "$name on metal $layer" }
+    incr count
+  }
+  verdict pins [expr {![llength $bad] && $count > 0}] [expr {[llength $bad] ? "[llength $bad] misplaced, first: [lindex $bad 0]" : "$count pins on their edges, on M7 or below"}]
+}
+
+check routing_layers {
+  set bad {}
+  foreach {kind range} [list signal $signal_layers clock $clock_layers] {
+    if {![regexp {^M(\d)-M(\d)$} $range -> low high] || $low < 1 || $high > 7 || $low > $high} { lappend bad "$kind layers $range" }
+  }
+  verdict routing_layers [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad {; }] : "signals on $signal_layers, clocks on $clock_layers"}]
+}
+
+# scan chains, traced through the placed netlist
+check scan_chains {
+  suppress_message STA 1212
+  foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_2*.lib.gz] { read_liberty $lib }
+  foreach flavor {LVT RVT SLVT} { read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib }
+  foreach macro $macro_masters { read_liberty $platform_dir/lib/NLDM/$macro.lib }
+  read_sdc $::env(SDC)
+
+  # loads of a net behind buffers and inverters
+  proc scan_loads {net} {
+    set found {}
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set cell [get_lib_cells */[[$inst getMaster] getName]]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[scan_loads [$out getNet]] }
+        }
+      } elseif {[[$term getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      }
+    }
+    foreach port [$net getBTerms] { lappend found [list port [$port getName]] }
+    return $found
+  }
+
+  set on_chain {}
+  set lengths {}
+  set bad {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set clocks {}
+    set length 0
+    set last ""
+    while {1} {
+      if {$net eq "NULL"} { lappend bad "chain $chain is open after [expr {$length}] flops"; break }
+      set next [lsearch -all -inline -index 0 [scan_loads $net] flop]
+      set ports [lsearch -all -inline -index 0 [scan_loads $net] port]
+      if {[lsearch -exact -index 1 $ports scan_out\[$chain\]] >= 0} break
+      if {[llength $next] != 1} { lappend bad "chain $chain forks or ends after $length flops"; break }
+      set inst [lindex $next 0 1]
+      if {[dict exists $on_chain [$inst getName]]} { lappend bad "chain $chain loops at [$inst getName]"; break }
+      dict set on_chain [$inst getName] $chain
+      foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] { dict set clocks [get_name $clock] 1 }
+      set last [$inst getName]
+      incr length
+      set net [[$inst findITerm QN] getNet]
+    }
+    foreach pattern $scan_skip {
+      if {$last ne "" && [string match $pattern $last]} { lappend bad "chain $chain ends on $last" }
+    }
+    if {[dict size $clocks] != 1} { lappend bad "chain $chain spans [dict size $clocks] clock domains ([dict keys $clocks])" }
+    dict lappend lengths [lindex [dict keys $clocks] 0] $length
+    lappend summary "$chain:[dict keys $clocks]:$length"
+  }
+  dict for {clock counts} $lengths {
+    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} { lappend bad "chains on $clock are unbalanced ($counts)" }
+  }
+  set missing 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && ![dict exists $on_chain [$inst getName]]} { incr missing }
+    foreach pattern $scan_skip {
+      if {[string match $pattern [$inst getName]] && [string match SDFH* $master]} { lappend bad "[$inst getName] is a scan flop" }
+    }
+  }
+  if {$missing} { lappend bad "$missing scan flops on no chain" }
+  verdict scan_chains [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 4] {; }] : "chain:clock:length [join $summary { }]"}]
+}
+
+# every clk_h and clk_q sink, SRAM clock pins included, within reach of the clock pins
+check divided_clock_reach {
+  set clock_pin [lindex [[lindex [[$block findBTerm clk_eq] getBPins] 0] getBoxes] 0]
+  set pin_x [um [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
+  set pin_y [um [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]]
+  set reaches {}
+  set ok 1
+  foreach clock $divided_clocks {
+    set farthest 0
+    set sinks [all_registers -clock $clock -clock_pins]
+    foreach pin $sinks {
+      lassign [box [sta::sta_to_db_pin $pin]] lx ly ux uy
+      set reach [expr {abs(($lx + $ux) / 2 - $pin_x) + abs(($ly + $uy) / 2 - $pin_y)}]
+      if {$reach > $farthest} {
+        set farthest $reach
+        set far_name [get_full_name $pin]
+      }
+    }
+    if {![llength $sinks] || $farthest > $divided_clock_reach} { set ok 0 }
+    lappend reaches [format "%s %d sinks, farthest %.0f um (%s)" $clock [llength $sinks] $farthest $far_name]
+  }
+  verdict divided_clock_reach $ok "Manhattan distance from clk_eq, limit $divided_clock_reach um: [join $reaches {; }]"
+}
+
+finish

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Every CI step runs even after an earlier one failed; the last line counts them.
+cd "$(dirname "$0")/.."
+jobs=${CI_JOBS:-8}
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: pass in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "--- $name: FAIL in $(( $(date +%s) - start )) s"
+  fi
+}
+
+# reference model and the cases generated from it
+step model python3 model/test_model.py
+step cases python3 model/gen_cases.py --check --out tests/cases
+
+# bench on the RTL, then the mutants that it must catch
+step function signoff run signoff/rre.toml --only lock,design,bench,mutants --out build/ci/function -j "$jobs"
+
+# flow through placement, with the stages' own checks
+step place make place
+step floorplan make check
+step equivalence make equivalence
+step early signoff run signoff/rre.toml --early build/rre/4_place.def --out build/ci/early -j "$jobs"
+
+[ -z "$failures" ] || echo "failed steps:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,58 @@
+# Project simulations beside the main testbench: reset, divider alignment and scan shift
+
+include tools/sim_tools.mk
+
+.PHONY: reset-sim divider-sim scan-sim
+
+SIM_DIR = $(BUILD)/sim
+SIM_CELL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+SIM_CELLS = $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_*_RVT_*.v) $(SIM_CELL_DIR)/empty.v
+SIM_MODELS = $(wildcard tb/models/*.sv)
+SIM_RTL = $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_MODELS) $(RTL_FILES)
+RESET_SEEDS ?= 1 2 3
+DIVIDER_SEEDS ?= 1 2
+SIM_ARGS ?=
+
+# run: name, top, seed, log, files and plusargs, lines to print. Without a PASS line and a clean exit it fails.
+define sim_run
+start=$$(date +%s%3N); \
+if $(call SIM_RUN,$(2),$(3)) $(5) > $(4) 2>&1 && grep -q '^PASS ' $(4); then verdict=passed; else verdict=failed; failed=1; fi; \
+grep -E '$(6)' $(4); \
+echo "$(1) $$verdict in $$(( $$(date +%s%3N) - start )) ms, log $(4)"
+endef
+
+# Four-state reset from an unknown start and from random register contents, a few seeds each
+reset-sim:
+	@mkdir -p $(SIM_DIR)/reset
+	@failed=0; \
+	for seed in $(RESET_SEEDS); do \
+	  $(call sim_run,reset-sim,rre_reset_tb,$$seed,$(SIM_DIR)/reset/unknown-$$seed.log,\
+	    $(SIM_RTL) tb/rre_reset_tb.sv $(SIM_ARGS) +seed=$$seed +start=unknown,^(PASS|FAIL) ); \
+	  $(call sim_run,reset-sim,rre_reset_tb,$$seed,$(SIM_DIR)/reset/random-$$seed.log,\
+	    $(call SIM_RANDOM_START,$$seed,rre_reset_tb.dut) $(SIM_RTL) tb/rre_reset_tb.sv $(SIM_ARGS) +seed=$$seed +start=random,^(PASS|FAIL) ); \
+	done; \
+	exit $$failed
+
+# Divider alignment after rst_n releases and after scan sessions, from unknown and random starts
+divider-sim:
+	@mkdir -p $(SIM_DIR)/divider
+	@failed=0; \
+	for seed in $(DIVIDER_SEEDS); do \
+	  $(call sim_run,divider-sim,rre_divider_tb,$$seed,$(SIM_DIR)/divider/unknown-$$seed.log,\
+	    $(SIM_RTL) tb/rre_divider_tb.sv $(SIM_ARGS) +seed=$$seed +start=unknown,^(PASS|FAIL|release|scan session) ); \
+	  $(call sim_run,divider-sim,rre_divider_tb,$$seed,$(SIM_DIR)/divider/random-$$seed.log,\
+	    $(call SIM_RANDOM_START,$$seed,rre_divider_tb.dut) $(SIM_RTL) tb/rre_divider_tb.sv $(SIM_ARGS) +seed=$$seed \
+	    +start=random,^(PASS|FAIL|release|scan session) ); \
+	done; \
+	exit $$failed
+
+# Shift through every stitched chain of the placed netlist, with the kit's cell models
+scan-sim: $(BUILD)/4_place.odb
+	@mkdir -p $(SIM_DIR)/scan
+	@python3 scripts/sim_cells.py --netlist $(BUILD)/4_place.v --models $(SIM_CELLS) --out $(SIM_DIR)/scan/cells.v
+	@failed=0; \
+	chains=$$(awk '{ printf "+length%d=%d ", $$2, $$4 } END { printf "+chain_count=%d", NR }' $(BUILD)/3_global_place.chains); \
+	$(call sim_run,scan-sim,rre_scan_tb,1,$(SIM_DIR)/scan/scan.log,\
+	  $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_DIR)/scan/cells.v $(SIM_MODELS) $(BUILD)/4_place.v tb/rre_scan_tb.sv \
+	  $(SIM_ARGS) $$chains,^(PASS|FAIL|chain) ); \
+	exit $$failed
