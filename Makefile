@@ -4,6 +4,7 @@ include tools/tools.mk
 
 BUILD ?= build/rre
 THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR THREADS
 

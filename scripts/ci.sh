@@ -25,8 +25,8 @@ step() {
 step model python3 model/test_model.py
 step cases python3 model/gen_cases.py --check --out tests/cases
 
-# bench on the RTL, then the mutants that it must catch
-step function signoff run signoff/rre.toml --only lock,design,bench,mutants --out build/ci/function -j "$jobs"
+# bench on the RTL, its coverage, and the mutants that it must catch
+step function signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$jobs"
 
 # flow through placement, with the stages' own checks
 step place make place

@@ -7,4 +7,5 @@ foreach flavor $vt_flavors { read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}
 foreach macro $macro_masters { read_lef $platform_dir/lef/$macro.lef }
 read_def $::env(DEF)
 
-save_image -width 1600 -display_option {Instances/Physical/* false} -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PNG)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}]
+save_image -width $width -display_option {Instances/Physical/* false} -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PNG)
