@@ -5,8 +5,7 @@ rre design review
 Before design work began, the architecture plan was reviewed against the requirements. The review worked concrete
 cases through the plan step by step, recomputed its budgets, and kept only faults that it could show with a failing
 case. Every fix below is in the plan and the interface specification as they stand. The last column gives the state of
-the test or run that must show the fix. "Planned" means that it does not exist yet, and no test or run in these tables
-has been run so far.
+the test or run that must show the fix, as of the sign-off run recorded in the runs record.
 
 .. list-table:: Findings of the plan's review
    :header-rows: 1
@@ -26,7 +25,7 @@ has been run so far.
        at every sector start.
      - Bench runs ``+test=workload`` (36,864 positions) and ``+test=lengths`` (32 positions, back-to-back
        lengths that are not multiples of 21).
-     - case data generated, bench planned
+     - passes (workload prints 18,432 cycles; lengths)
    * - 2
      - In replay the samples are ready at once, but block 0's offset needs runout reads after the descriptor, so block 0
        ran on stale taps and the shortfall never recovered.
@@ -34,7 +33,7 @@ has been run so far.
      - Block 0 starts, and every switch happens, only when the next taps are valid. The position model starts on the
        descriptor and runs ahead through the offset queue.
      - Bench run ``+test=replay`` against the model. Assertion on the switch in ``rre_equalizer``.
-     - assertion written and not run, bench planned
+     - passes (replay; assertion active in every run)
    * - 3
      - The divided-clock ports had no clock or phase at the boundary. A divider that restarts one clk_eq edge apart from
        a neighbour's leaves 36 ps of the 925 ps west budget and -54 ps on the east.
@@ -43,7 +42,7 @@ has been run so far.
        for all blocks, and pulsed after every scan session.
      - Divider simulation after reset and after scan. ``rst_n`` and ``div_phase`` budgets in the timing groups of
        ``signoff run`` on the routed layout.
-     - planned
+     - passes (divider simulation; both budgets met in the sign-off run)
    * - 4
      - ``rst_n`` stopped clk_h and clk_q, so their synchronous resets never acted. ``cmd_ready``, ``sts_valid`` and
        ``out_valid`` stayed high, and transfers were lost or repeated.
@@ -52,7 +51,7 @@ has been run so far.
        two cycles of its own clock after the dividers start.
      - Bench run ``+test=resets`` (``rst_n`` in mid-traffic, ports idle, an access on the first edge after
        release). Four-state reset simulation.
-     - case data generated, bench and simulation planned
+     - passes (resets run; reset simulation)
    * - 5
      - The divider restart after scan was untimed. ``scan_mode`` reaching the two divider registers on different edges
        restarts clk_q on a falling clk_h edge, and scanned divider flops restart from shifted values.
@@ -60,7 +59,7 @@ has been run so far.
      - ``scan_mode`` clears the clk_eq reset synchronizer, so the dividers restart from one synchronized flop. Divider
        and synchronizer flops are on no chain.
      - Divider simulation after scan shift. Chain check in the floorplan and scan check in CI.
-     - planned
+     - passes (divider simulation after two scan sessions; chain check)
    * - 6
      - The 420 ps insertion limit was not met. Scan mux, divider, gate and bypass mux cost about 190 ps before the tree,
        a tree of this size takes about 300 ps in LVT on this kit, and the north-east clk_q sinks sat 320 um from the root.
@@ -69,7 +68,7 @@ has been run so far.
        and clk_q sinks within about 200 um of the clock pins, clk_eq root delay only as skew needs. The plan derives
        145 ps ahead of a tree of at most 260 ps.
      - Insertion and skew script on the tree and routed databases, every sink, SS and FF.
-     - planned
+     - passes (at most 364 ps at the tree and 334 ps routed, skew at most 54 ps)
    * - 7
      - With the offset queue full the position model stalled and dropped a one-cycle ``pes_valid``, so a long output
        stall lost a revolution of learning.
@@ -77,34 +76,34 @@ has been run so far.
      - PES learning never stalls and its read-modify-write wins the runout SRAM. Only offset generation waits. The
        specification gives the 16-cycle PES spacing and drops and counts a closer beat.
      - Bench run ``+test=stalls`` with PES traffic, runout read back and compared with the model.
-     - case data generated, bench planned
+     - passes (stalls run, 320 PES beats)
    * - 8
      - A bench assertion on the 12-cycle offset-to-taps bound cannot reach inside the design.
      - minor
      - Assertions in ``rre_tap_interp`` and ``rre_equalizer``. The bench checks from outside that ``out_valid`` never
        drops within a sector while ``out_ready`` is high.
      - The assertions must fire on a mutant that delays the taps.
-     - assertions written and not run, mutant run planned
+     - assertions active in every run; seen to fire on a delayed copy during development, no kept mutant test
    * - 9
      - The throughput limit was stated from the first to the last beat, which leaves the last beat's two cycles
        uncounted.
      - minor
      - ``sector_cycles`` counts to the end of the last beat, 18,432 with no bubble against the limit of 18,500.
      - ``FIGURE sector_cycles`` line of the bench run ``+test=workload``.
-     - case data generated, bench planned
+     - passes (18,432)
    * - 10
      - In shift, scan_clk entering the three trees after unmatched delays skews the clk_eq tree against the divided
        trees.
      - minor
      - The three bypass muxes take scan_clk from one point.
      - Shift-mode hold at SS and FF in ``signoff run``.
-     - planned
+     - passes (shift hold +8.5 ps at FF)
    * - 11
      - Scan ports left unconstrained in func mode fail the CI check for unconstrained endpoints.
      - minor
      - Scan ports are constrained in both modes (in func against clk_eq).
      - ``signoff run --early`` in CI.
-     - constraints written, run planned
+     - passes (early run in CI)
    * - 12
      - SRAM and scan hold buffers (about 12,000 and 1,700) were missing from the size estimate, so a count from
        synthesis alone would overshoot 50,000 placed cells.
@@ -112,7 +111,7 @@ has been run so far.
      - Hold buffers shared ahead of the fan-out to the banks. ``TAPS`` is set from the synthesis and first placement
        counts.
      - Cell counts at synthesis and placement in ``runs/``.
-     - planned
+     - recorded (TAPS record; 45,128 placed cells routed)
 
 A second reading of the plan found three more cases. Their fixes
 are in the plan and the interface specification.
@@ -134,7 +133,7 @@ are in the plan and the interface specification.
      - A fixed arming point. Position 0 is the first beat at the 8th clk_h edge or later after the clk_q edge of the
        descriptor's last word, and earlier beats are ignored by rule.
      - Bench runs that send sample beats before the arming point.
-     - planned
+     - passes (every capture sector gets beats before its arming point)
    * - 14
      - clk_eq logic could leave reset while clk_h and clk_q registers still held requests from before the reset, and act
        on them.
@@ -142,11 +141,11 @@ are in the plan and the interface specification.
      - The clk_eq reset is held until both divided domains have clocked their synchronous resets, and is released
        first.
      - Four-state reset simulation started from random register contents. Bench run ``+test=resets``.
-     - case data generated, bench and simulation planned
+     - passes (reset simulation from random starts; resets run)
    * - 15
      - A reset of one domain during a sector left the other units waiting forever, with no SECTOR_END.
      - serious
      - Every single-domain reset aborts the sector in all units with one aborted SECTOR_END. A descriptor is accepted
        only when every unit is idle.
      - Bench run ``+test=resets`` (each reset alone in mid-traffic, then an access on the first edge after it ends).
-     - case data generated, bench planned
+     - passes (resets run, each soft reset in mid-sector)
