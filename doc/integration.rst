@@ -65,9 +65,19 @@ follows.
 1. Raise ``scan_mode`` and hold it high for the whole session. This holds the dividers and the clk_eq reset synchronizer
    in reset, and the bypass muxes switch every other flop to ``scan_clk``.
 2. Shift with ``scan_en`` high at up to 100 MHz. Capture cycles are ``scan_clk`` pulses with ``scan_en`` low.
-3. Stop ``scan_clk``, then lower ``scan_en`` and ``scan_mode``.
-4. Pulse ``rst_n`` low and release it from the shared clk_eq register. This restarts the dividers from one synchronized
-   flop and realigns them with the neighbours.
+3. Stop ``scan_clk`` low, then lower ``scan_en`` and after it ``scan_mode``.
+4. Pulse ``rst_n`` low for at least one clk_eq cycle and release it from the shared clk_eq register. This restarts the
+   dividers from one synchronized flop in step with the neighbours', and the ports take transfers again as after any
+   release (section Reset above).
+
+The pulse in step 4 is required. When ``scan_mode`` falls with ``rst_n`` high, the dividers restart by themselves. They
+follow the sequence of an ``rst_n`` release if clk_eq is low at the fall, and run one clk_eq edge early if it is high,
+because the clk_eq bypass mux then passes a rising edge as it switches back. The fall is not timed against clk_eq, so
+between steps 3 and 4 the divided clocks may be one clk_eq edge off the neighbours', which the clk_h ports cannot absorb
+(section Reset above). The neighbours must therefore exchange no transfer with the block, and must not rely on
+``div_phase``, until the pulse has ended. The chip may also pull ``rst_n`` low before step 3 and release it after
+``scan_mode`` has fallen. The dividers then stay held through the exit. The interface specification gives the edges of
+each exit (section Reset, Leaving scan mode).
 
 ``clk_eq`` may keep running during the session. Divider and synchronizer flops are on no chain. The scan data ports have
 3 ns each way against ``scan_clk`` in shift, and the functional ports are timed against ``scan_clk`` with the same 3 ns

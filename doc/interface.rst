@@ -77,8 +77,36 @@ Let E0 be the first clk_eq rising edge at which ``rst_n`` is sampled 1. The bloc
 ``div_phase`` follows the same sequence after every release. The testbench sends its first command word on the first
 clk_q edge at which ``cmd_ready`` is 1.
 
-``scan_mode`` = 1 holds the dividers and the clk_eq reset synchronizer in reset. Functional operation after a scan
-session starts with a pulse on ``rst_n``.
+Leaving scan mode
+-----------------
+
+While ``scan_mode`` is 1 the dividers and the clk_eq reset synchronizer are held in reset and ``div_phase`` reads 0.
+When ``scan_mode`` falls with ``rst_n`` high, the block leaves reset by itself and does not wait for ``rst_n``. For this
+exit, let E0 be the first clk_eq rising edge after the fall. What follows depends on the level of clk_eq at the fall,
+because the clk_eq bypass mux then switches from the stopped scan_clk to clk_eq. With clk_eq low the switch makes no
+edge, and the block runs the same sequence as after an ``rst_n`` release. With clk_eq high the switch gives the clk_eq
+logic a rising edge at the fall, which the synchronizer takes as its first, so the whole sequence runs one clk_eq edge
+early.
+
+=================================  ==========================  =======================  ========================
+Start                              clk_h and clk_q first rise  ``div_phase`` first      first clk_q edge with
+                                   together                    seen as 3                ``cmd_ready`` 1
+=================================  ==========================  =======================  ========================
+``rst_n`` release                  E4                          E8                       E64
+``scan_mode`` falls, clk_eq low    E4                          E8                       E64
+``scan_mode`` falls, clk_eq high   E3                          E7                       E63
+=================================  ==========================  =======================  ========================
+
+The table gives the edges that the divider simulation (``make divider-sim``) measures and checks on the RTL. The fall of
+``scan_mode`` is not timed against clk_eq, so a neighbour cannot tell which of the last two rows applies, and in the last
+one the divided clocks are one clk_eq edge off the neighbours'. The synchronizer's release also meets that extra clock
+edge untimed, so a chip may show the middle row where the RTL shows the last.
+
+Alignment with the neighbours is therefore guaranteed only after the ``rst_n`` pulse that the chip gives after every
+scan session. From that pulse's E0 the block follows the first row, whatever happened at the exit. Transfers between
+the fall of ``scan_mode`` and the end of that pulse are not defined. If ``rst_n`` is already low when ``scan_mode``
+falls, the dividers stay in reset until ``rst_n`` is released, at either level of clk_eq, and the first row applies
+from that release.
 
 Samples
 =======
