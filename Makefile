@@ -31,7 +31,7 @@ global_route: $(BUILD)/6_global_route.odb
 route: $(BUILD)/7_route.odb
 final: $(BUILD)/8_final.odb
 gds: $(BUILD)/8_final.gds
-picture: $(BUILD)/8_final.png
+picture: $(BUILD)/8_final.png $(BUILD)/8_final_domains.png
 clock_report: $(BUILD)/clock_report/report.txt
 
 # A stage runs again only when the content of one of its inputs changes: each has a list of
@@ -88,6 +88,13 @@ $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds_merge.py
 $(BUILD)/8_final.png: $(BUILD)/8_final.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/8_final.def PNG=$@ openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 	  > $(BUILD)/8_final.png.log 2>&1 || { tail -20 $(BUILD)/8_final.png.log; exit 1; }
+
+# floorplan picture of a stage: cells by clock domain, macros, pins and the clock root, no wires
+$(BUILD)/%_domains.png: $(BUILD)/%.odb scripts/domain_map.tcl scripts/floorplan_picture.py
+	DEF=$(BUILD)/$*.def OUT=$(BUILD)/$*_domains.txt openroad -no_init -no_splash -exit scripts/domain_map.tcl \
+	  > $(BUILD)/$*_domains.log 2>&1 || { tail -20 $(BUILD)/$*_domains.log; exit 1; }
+	$${PYTHON_EXE:-python3} scripts/floorplan_picture.py $(BUILD)/$*_domains.txt $@ 1000 >> $(BUILD)/$*_domains.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*_domains.log; rm -f $@; exit 1; }
 
 # insertion delay and skew of the tree and the routed layout, at SS and FF
 $(BUILD)/clock_report/report.txt: $(BUILD)/5_clock_tree.odb $(BUILD)/8_final.odb scripts/clock_report.py scripts/clock_report.tcl

@@ -328,15 +328,21 @@ cycle apart costs 889 ps, which leaves 925 - 889 = 36 ps on the west and 835 - 8
 Floorplan
 =========
 
-The die is a 2:1 rectangle whose core is filled to 53% by standard cells and macros at the floorplan.
+The die, which is the outline that the chip sees, is a 2:1 rectangle, and its core is filled to 53% by standard cells
+and macros at the floorplan.
 
     macros = 7 x 33.25 x 84 + 2 x 33.25 x 46.8 + 16.72 x 42 = 19,551 + 3,112 + 702 = 23,365 um2
 
-    core area = (cells + macros) / 0.53, width = 2 x height
+    core area = (cells + macros) / 0.53
+
+The core keeps a 2.16 um margin m on every side, so a core of height h is 2h + 2m wide when the die is 2:1, and
+2h^2 + 2mh equals the core area.
 
 The first synthesis at ``TAPS`` = 12 gives 5,476 um2 of standard cells, so the core is (5,476 + 23,365) / 0.53 =
-54,417 um2, or 329.9 x 165.0 um. That is less cell area than the planning estimate of 7,000 um2. The outline is frozen
-at RTL freeze from the figure of that time.
+54,417 um2 and h = 163.9 um. Rounded to whole rows and sites that is 607 rows and 6,150 sites, a core of 332.10 x
+163.89 um (53.0%) and a die of 336.42 x 168.21 um, exactly 2:1 and 56,590 um2. The cell area is less than the planning
+estimate of 7,000 um2. The outline is frozen at RTL freeze from the figure of that time. The floorplan check holds the
+die to 2:1 within one site of width and one row of height.
 
 Placement follows the data flow.
 
@@ -344,7 +350,7 @@ Placement follows the data flow.
   the read data at one end, so each is turned (MX or R180) to bring the read data nearest the logic above. The row
   starts with a 14 um channel at the west end. The second and third macros face each other across a 14 um channel, the
   fourth and fifth across the 24 um center gap, and the sixth and seventh across another 14 um channel. The others stand
-  back to back. The row is 7 x 33.25 + 3 x 14 + 24 = 299 um wide of about 330.
+  back to back. The row is 7 x 33.25 + 3 x 14 + 24 = 299 um wide of 332.
 * The 24 um gap at the south center holds the clock and scan pins, the bypass muxes, the dividers and the tree root.
 * The two tap macros stand at the north center, facing each other across the interpolator, so that the tap bus drops
   straight into the equalizer below.
@@ -353,10 +359,14 @@ Placement follows the data flow.
 * Capture sits inboard of the west edge above the first macros, the window above the row's center, the equalizer in the
   middle of the die and the output logic inboard of the east edge.
 
-Every clk_h and clk_q sink stays within about 200 um of the clock pins, which the 260 ps tree share allows. A sink in
-the north-east corner would be about 165 um across and 169 um up from the pins, so no divided-clock logic goes there.
-clk_eq sinks may lie farther. The clk_q ports have 1.5 to 2 ns inside the block, which pays for the wire from the north
-edge.
+No region holds the clk_h and clk_q registers. Timing-driven placement puts capture by the west pins, the output logic
+by the east pins and the clk_q logic by the runout macro and the north ports, up to 277 um (Manhattan) from the clock
+pins. Their trees still stay inside the 420 ps insertion budget (at most 358 ps at SS when the tree is built, run R5),
+because a tree that reaches that far costs about as much as the clk_eq tree, which spans the die anyway. An earlier
+floorplan kept every divided-clock sink within 200 um of the clock pins. That region kept all other cells out of about
+60% of the core, split the clk_eq logic into the north-west and north-east corners and needed 60% more wire (runs R3 and
+R4 in the floorplan record). clk_eq sinks may lie anywhere. The clk_q ports have 1.5 to 2 ns inside the block, which pays
+for the wire from the north edge.
 
 The power grid uses the kit's followpin rails, a mesh on M5 and M6 that also strikes the SRAMs' M4 supply stripes, and
 straps on M8 and M9 that carry the block's supply pins. Signals route on M1 to M7. Static IR drop is at most 3% per rail

@@ -8,7 +8,9 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
-# core from the starting utilization at 2:1
+# Core from the starting utilization, inside a die of the given aspect (width over height). With
+# equal margins m all round, a core of height h is a h + 2 m (a - 1) wide, so
+# a h^2 + 2 m (a - 1) h = area / utilization.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set area 0.0
@@ -18,13 +20,16 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {sqrt($area / $core_utilization / $core_aspect)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_width * $core_aspect / $row_height))}]
+set core_area [expr {$area / $core_utilization}]
+set margin_term [expr {$core_margin * ($die_aspect - 1)}]
+set core_height [expr {(sqrt($margin_term * $margin_term + $die_aspect * $core_area) - $margin_term) / $die_aspect}]
+set rows [expr {int(round($core_height / $row_height))}]
+set die_height [expr {$rows * $row_height + 2 * $core_margin}]
+set sites [expr {int(round(($die_aspect * $die_height - 2 * $core_margin) / $site_width))}]
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 align_tracks
-puts "floorplan: cells and macros [format %.0f $area] um2, core [format %.2f [expr {$sites * $site_width}]] x [format %.2f [expr {$rows * $row_height}]] um"
+puts "floorplan: cells and macros [format %.0f $area] um2, core [format %.2f [expr {$sites * $site_width}]] x [format %.2f [expr {$rows * $row_height}]] um, die [format %.2f [expr {$sites * $site_width + 2 * $core_margin}]] x [format %.2f $die_height] um"
 
 set core [$block getCoreArea]
 set core_lx [expr {double([$core xMin]) / $dbu}]

@@ -10,7 +10,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* *DF*_ASAP7_75t_R *DF*_ASAP
 
 # floorplan
 set core_utilization 0.53
-set core_aspect 0.5
+set die_aspect 2.0
 set core_margin 2.16
 set macro_halo {1.08 0.54}
 set tap_distance 25
@@ -23,8 +23,13 @@ set clock_gap 24.0
 set tap_channel 24.0
 set runout_gap 20.0
 
-# The tree of clk_h and clk_q gets about 260 ps, so their sinks stay within this distance of the clock pins.
+# Registers of clk_h and clk_q may be held near the clock pins: within a Manhattan reach (reach),
+# in one box above the clock gap (box), or not at all (none). The measured trees fit the insertion
+# budget with none.
 set divided_clocks {clk_h clk_q}
+set divided_clock_region none
+set divided_box_density 0.5
+set divided_box_aspect 2.0
 set divided_clock_reach 200.0
 set reach_margin 10.0
 set reach_step 10.8

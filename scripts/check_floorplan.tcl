@@ -82,10 +82,15 @@ check utilization {
     [format "cells and macros fill %.1f%% of the core at the floorplan, aim %.0f%%" [expr {100 * $share}] [expr {100 * $core_utilization}]]
 }
 
+# The die is 2:1 when it is within one site in width and one row in height of an exact 2:1
+# rectangle, so twice its height may differ from its width by a site and two rows.
 check aspect {
-  lassign [core_box] lx ly ux uy
-  set ratio [expr {($uy - $ly) / ($ux - $lx)}]
-  verdict aspect [expr {abs($ratio - $core_aspect) <= 0.01}] [format "core %.1f x %.1f um, height over width %.3f" [expr {$ux - $lx}] [expr {$uy - $ly}] $ratio]
+  set die [$block getDieArea]
+  set width [um [expr {[$die xMax] - [$die xMin]}]]
+  set height [um [expr {[$die yMax] - [$die yMin]}]]
+  set tolerance [expr {0.054 + 2 * 0.27}]
+  verdict aspect [expr {abs($width - $die_aspect * $height) <= $tolerance + 1e-6}] \
+    [format "die %.2f x %.2f um, width minus twice the height %.3f um, tolerance %.3f" $width $height [expr {$width - $die_aspect * $height}] $tolerance]
 }
 
 # placed design
@@ -323,30 +328,6 @@ check scan_chains {
   }
   if {$missing} { lappend bad "$missing scan flops on no chain" }
   verdict scan_chains [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 4] {; }] : "chain:clock:length [join $summary { }]"}]
-}
-
-# every clk_h and clk_q sink, SRAM clock pins included, within reach of the clock pins
-check divided_clock_reach {
-  set clock_pin [lindex [[lindex [[$block findBTerm clk_eq] getBPins] 0] getBoxes] 0]
-  set pin_x [um [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
-  set pin_y [um [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]]
-  set reaches {}
-  set ok 1
-  foreach clock $divided_clocks {
-    set farthest 0
-    set sinks [all_registers -clock $clock -clock_pins]
-    foreach pin $sinks {
-      lassign [box [sta::sta_to_db_pin $pin]] lx ly ux uy
-      set reach [expr {abs(($lx + $ux) / 2 - $pin_x) + abs(($ly + $uy) / 2 - $pin_y)}]
-      if {$reach > $farthest} {
-        set farthest $reach
-        set far_name [get_full_name $pin]
-      }
-    }
-    if {![llength $sinks] || $farthest > $divided_clock_reach} { set ok 0 }
-    lappend reaches [format "%s %d sinks, farthest %.0f um (%s)" $clock [llength $sinks] $farthest $far_name]
-  }
-  verdict divided_clock_reach $ok "Manhattan distance from clk_eq, limit $divided_clock_reach um: [join $reaches {; }]"
 }
 
 finish

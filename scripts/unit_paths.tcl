@@ -1,0 +1,66 @@
+# Worst setup path of each clk_eq path class at SS: DEF=.. OUT=.. [SPEF=..] [SDC=..] openroad -no_init -exit scripts/unit_paths.tcl
+# Without SPEF the wires are estimated from placement and the clocks are ideal.
+
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+source flow/settings.tcl
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/rre_func.sdc"}]
+
+# inputs
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavor $vt_flavors { read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
+foreach macro $macro_masters { read_lef $platform_dir/lef/$macro.lef }
+foreach flavor $vt_flavors {
+  foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${flavor}VT_SS_nldm_2*.lib.gz] {
+    if {![string match *250407* $lib]} { read_liberty $lib }
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_SS_nldm_220123.lib
+}
+foreach macro $macro_masters { read_liberty $lib_dir/$macro.lib }
+read_def $::env(DEF)
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  read_sdc $sdc
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
+
+proc cells_of {patterns} {
+  set found {}
+  foreach pattern $patterns { lappend found {*}[get_cells -quiet $pattern] }
+  if {![llength $found]} { error "unit_paths: no cells match $patterns" }
+  return $found
+}
+
+# class, start cells, end cells
+set sample_macros {u_sample_buffer.g_bank*.u_sram.u_macro}
+set tap_macros {u_tap_interp.u_even.u_macro u_tap_interp.u_odd.u_macro}
+set classes [list \
+  "sample SRAM read" $sample_macros {*} \
+  "sample buffer to window" {u_sample_buffer.*} {u_window.*} \
+  "window to equalizer" {u_window.*} {u_equalizer.*} \
+  "tap bus, interpolator to equalizer" {u_tap_interp.*} {u_equalizer.*} \
+  "tap SRAM read to blend" $tap_macros {u_tap_interp.*} \
+  "within the interpolator" {u_tap_interp.*} {u_tap_interp.*} \
+  "within the equalizer" {u_equalizer.*} {u_equalizer.*} \
+  "offset, position model to interpolator" {u_position_model.*} {u_tap_interp.*} \
+]
+
+set out [open $::env(OUT) w]
+puts $out [format "%-40s %9s  %s" "path class" "slack ps" "start and end"]
+foreach {name from to} $classes {
+  set paths [find_timing_paths -from [cells_of $from] -to [cells_of $to] -path_delay max -group_path_count 1]
+  if {![llength $paths]} { error "unit_paths: no path for $name" }
+  set path [lindex $paths 0]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts $out [format "%-40s %9.1f  %s -> %s" $name [sta::time_sta_ui [$path slack]] $start $end]
+}
+set worst [lindex [find_timing_paths -path_group clk_eq -path_delay max -group_path_count 1] 0]
+puts $out [format "%-40s %9.1f  %s -> %s" "worst of clk_eq" [sta::time_sta_ui [$worst slack]] \
+  [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+close $out
+puts "unit_paths: wrote $::env(OUT)"
