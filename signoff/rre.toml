@@ -1,10 +1,14 @@
 include = "signoff/rre.limits.toml"
 design = "design.json"
 
+# -D build=FOLDER judges another build of the flow
+[vars]
+build = "build/rre"
+
 [files]
-synth = "build/rre/synth/rre.v"
-def = "build/rre/8_final.def"
-gds = "build/rre/8_final.gds"
+synth = "$build/synth/rre.v"
+def = "$build/8_final.def"
+gds = "$build/8_final.gds"
 
 [[mode]]
 name = "func"
