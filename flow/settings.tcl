@@ -23,17 +23,6 @@ set clock_gap 24.0
 set tap_channel 24.0
 set runout_gap 20.0
 
-# Registers of clk_h and clk_q may be held near the clock pins: within a Manhattan reach (reach),
-# in one box above the clock gap (box), or not at all (none). The measured trees fit the insertion
-# budget with none.
-set divided_clocks {clk_h clk_q}
-set divided_clock_region none
-set divided_box_density 0.5
-set divided_box_aspect 2.0
-set divided_clock_reach 200.0
-set reach_margin 10.0
-set reach_step 10.8
-
 # pins
 set pin_hor_layer M4
 set pin_ver_layer M5
