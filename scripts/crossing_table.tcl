@@ -238,6 +238,36 @@ foreach row $rows {
   if {$row eq $header} { puts $table $rule }
 }
 puts $table $rule
+
+# start and end register of each worst path
+set path_rows [list [list Crossing Corner Check "Slack ps" "Start register" "End register"]]
+foreach {launch capture} $crossings {
+  foreach corner $corners {
+    foreach check {setup hold} {
+      if {![dict exists $paths $launch $capture $corner $check]} continue
+      lassign [split [dict get $paths $launch $capture $corner $check] ,] start end
+      if {$start eq ""} continue
+      lappend path_rows [list "$launch -> $capture" $corner $check [format %.1f [dict get $slack $launch $capture $corner $check]] \
+        [regsub {/[^/]*$} $start {}] [regsub {/[^/]*$} $end {}]]
+    }
+  }
+}
+set widths [lmap cell [lindex $path_rows 0] { string length $cell }]
+foreach row $path_rows {
+  set index 0
+  foreach cell $row {
+    lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+    incr index
+  }
+}
+set rule [join [lmap width $widths { string repeat = $width }] "  "]
+puts $table ""
+puts $table $rule
+foreach row $path_rows {
+  puts $table [string trimright [join [lmap cell $row width $widths { format %-${width}s $cell }] "  "]]
+  if {$row eq [lindex $path_rows 0]} { puts $table $rule }
+}
+puts $table $rule
 close $table
 
 puts [exec cat $out]
