@@ -19,7 +19,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_DIR = $(abspath $(BUILD))/synth
 FLOW_COMMON = flow/settings.tcl flow/load.tcl
 
-.PHONY: synth floorplan scan global_place place clock_tree global_route route final gds picture clock_report \
+.PHONY: synth floorplan scan global_place place clock_tree global_route route eco final gds picture clock_report \
   check early equivalence clean FORCE check-tools ci signoff
 synth: $(SYNTH_DIR)/rre.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -29,6 +29,7 @@ place: $(BUILD)/4_place.odb
 clock_tree: $(BUILD)/5_clock_tree.odb
 global_route: $(BUILD)/6_global_route.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/8_final.odb
 gds: $(BUILD)/8_final.gds
 picture: $(BUILD)/8_final.png $(BUILD)/8_final_domains.png
@@ -52,7 +53,8 @@ TREE_COMMON = $(SDC_FUNC) $(SDC_SHIFT) flow/tree_constraints.tcl flow/checks.tcl
 $(eval $(call inputs,5_clock_tree,$(BUILD)/4_place.odb flow/clock_tree.tcl flow/clock_procs.tcl $(TREE_COMMON)))
 $(eval $(call inputs,6_global_route,$(BUILD)/5_clock_tree.odb flow/global_route.tcl $(TREE_COMMON)))
 $(eval $(call inputs,7_route,$(BUILD)/6_global_route.odb flow/detail_route.tcl $(TREE_COMMON)))
-$(eval $(call inputs,8_final,$(BUILD)/7_route.odb flow/final.tcl $(TREE_COMMON)))
+$(eval $(call inputs,7_eco,$(BUILD)/7_route.odb flow/eco.tcl $(TREE_COMMON)))
+$(eval $(call inputs,8_final,$(BUILD)/7_eco.odb flow/final.tcl $(TREE_COMMON)))
 
 $(SYNTH_DIR)/rre.v: $(BUILD)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
@@ -77,7 +79,8 @@ $(eval $(call stage,4_place,flow/detail_place.tcl,IN=$(BUILD)/3_global_place))
 $(eval $(call stage,5_clock_tree,flow/clock_tree.tcl,IN=$(BUILD)/4_place SDC_SHIFT=$(SDC_SHIFT)))
 $(eval $(call stage,6_global_route,flow/global_route.tcl,IN=$(BUILD)/5_clock_tree SDC_SHIFT=$(SDC_SHIFT)))
 $(eval $(call stage,7_route,flow/detail_route.tcl,IN=$(BUILD)/6_global_route SDC_SHIFT=$(SDC_SHIFT)))
-$(eval $(call stage,8_final,flow/final.tcl,IN=$(BUILD)/7_route SDC_SHIFT=$(SDC_SHIFT)))
+$(eval $(call stage,7_eco,flow/eco.tcl,IN=$(BUILD)/7_route SDC_SHIFT=$(SDC_SHIFT)))
+$(eval $(call stage,8_final,flow/final.tcl,IN=$(BUILD)/7_eco SDC_SHIFT=$(SDC_SHIFT)))
 
 # GDS: the final DEF streamed with the kit's cell layouts; the SRAMs have none and stay abstract
 $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds_merge.py

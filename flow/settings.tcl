@@ -85,5 +85,19 @@ set repair_design_options [expr {[info exists ::env(REPAIR_DESIGN_OPTIONS)] ? $:
 # global routing: capacity held back on each layer
 set routing_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 
+# ECO on the routed database, with the margins of the repairs before it. It repairs and routes
+# in rounds while anything fails, and routes a round again where the router stops on a pin of an
+# untouched net.
+set eco_setup_margin $setup_margin
+set eco_hold_margin $hold_margin
+set eco_slew_margin $slew_margin
+set eco_rounds 3
+set eco_route_attempts 3
+
+# A trial run may hold back the earlier repairs by margins in the environment, to leave the ECO
+# something to fix. The ECO keeps its own margins above.
+if {[info exists ::env(REPAIR_SETUP_MARGIN)]} { set setup_margin $::env(REPAIR_SETUP_MARGIN) }
+if {[info exists ::env(REPAIR_HOLD_MARGIN)]} { set hold_margin $::env(REPAIR_HOLD_MARGIN) }
+
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
