@@ -41,7 +41,7 @@ report_estimate > $out/synth_estimate.txt
 write_register_record $out/synth_registers.tsv
 write_netlist $out/rre.v
 
-# reference and job for the equivalence check, which runs one folder above
+# references and jobs for the equivalence checks, which run one folder above
 write_reference -findings $out/reference.found $out/reference.v
 set folder [file tail $out]
 # An x, an undriven net or a full or parallel case in the RTL lets the netlist pick a value.
@@ -51,21 +51,36 @@ foreach line [split [read $findings] \n] {
   if {[lindex $line 0] in {x undriven full_case parallel_case}} { set golden_x dont_care }
 }
 close $findings
-set job [open $out/equivalence.yml w]
-puts $job "input_paths:"
-puts $job "  - \['$folder/reference.v', '$folder/reference.v.boxes'\]"
-puts $job "  - \['$folder/rre.v', '$folder/reference.v.boxes'\]"
-puts $job "verilog_design1_top: '$::env(TOP)'"
-puts $job "verilog_design2_top: '$::env(TOP)'"
-puts $job "liberty_files: \[[join [lmap lib $libs { format '%s' $lib }] {, }]\]"
-puts $job "mode: replace"
-puts $job "golden_x: $golden_x"
-puts $job "coarse_cells: true"
-puts $job "clock: \['clk_eq', 'scan_clk'\]"
-puts $job "reset: {rst_n: 0}"
-puts $job "reset_cycles: 4"
-puts $job "control_rule: off"
-puts $job "hints: \['$folder/stages'\]"
-puts $job "report_json: '$folder/equivalence.json'"
-puts $job "budget_wall_s: 1800"
-close $job
+
+proc write_job {path reference netlist report settings} {
+  set job [open $path w]
+  puts $job "input_paths:"
+  puts $job "  - \['$reference', '$reference.boxes'\]"
+  puts $job "  - \['$netlist', '$reference.boxes'\]"
+  puts $job "verilog_design1_top: '$::env(TOP)'"
+  puts $job "verilog_design2_top: '$::env(TOP)'"
+  puts $job "liberty_files: \[[join [lmap lib $::libs { format '%s' $lib }] {, }]\]"
+  puts $job "mode: replace"
+  puts $job "golden_x: $::golden_x"
+  puts $job "coarse_cells: true"
+  puts $job "clock: \['clk_eq', 'scan_clk'\]"
+  puts $job "reset: {rst_n: 0}"
+  puts $job "reset_cycles: 4"
+  puts $job "control_rule: off"
+  foreach line $settings { puts $job $line }
+  puts $job "hints: \['$::folder/stages'\]"
+  puts $job "report_json: '$report'"
+  puts $job "threads: $::env(THREADS)"
+  puts $job "budget_wall_s: 300"
+  close $job
+}
+
+# synthesized netlist
+write_job $out/equivalence.yml $folder/reference.v $folder/rre.v $folder/equivalence.json {}
+
+# Placed netlist, compared in equivalence/ with a reference of its own, and both without scan_out.
+# The chains drive scan_out in the placed netlist while the RTL ties it low. Only scan_mode and
+# scan_en are held low. The functional constraints hold scan_clk and scan_in too, but these stay
+# free so that the proof covers them.
+write_job $out/equivalence_placed.yml equivalence/reference.v equivalence/4_place.v equivalence/placed.json \
+  {"constants: {scan_mode: 0, scan_en: 0}"}

@@ -15,9 +15,8 @@ SYNTHESIZE = env TOP=rre RTL_FILES="$(abspath $(RTL_FILES))" SDC=$(SDC_FUNC) SYN
 LAYOUT_OPTIONS = REPAIR_DESIGN_OPTIONS=-case_ports
 LAYOUT = env $(LAYOUT_OPTIONS) $(LAYOUT_TOOL) -exit
 
-# equivalence of the synthesized netlist with the RTL, guided by the synthesis stages
-# it refuses paths through links, so it runs in the real build folder
-EQUIVALENCE = cd $(realpath $(SYNTH_DIR)/..) && $(EQUIV_TOOL) --config synth/equivalence.yml
+# equivalence of the synthesized and the placed netlist with the RTL, guided by the synthesis stages
+EQUIVALENCE = env TOP=rre RTL_FILES="$(abspath $(RTL_FILES))" tools/equivalence.sh $(BUILD)
 
 SYNTH_EFFORT ?= medium
 
