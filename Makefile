@@ -114,8 +114,8 @@ check: $(BUILD)/4_place.odb
 early: $(BUILD)/4_place.odb
 	signoff run signoff/rre.toml --early $(BUILD)/4_place.def
 
-# the synthesized netlist against the RTL
-equivalence: $(SYNTH_DIR)/rre.v
+# the synthesized and the placed netlist against the RTL
+equivalence: $(SYNTH_DIR)/rre.v $(BUILD)/4_place.odb
 	$(EQUIVALENCE)
 
 clean:
