@@ -201,7 +201,8 @@ clk_q      clk_eq divided by 4   281.25 MHz  3.556 ns   position model, runout S
 scan_clk   block pin             100 MHz     10 ns      shift only, asynchronous to the others
 =========  ====================  ==========  =========  ==============================================================
 
-The dividers are two registers clocked straight from the clk_eq input buffer. Each divided clock leaves through a bypass
+The dividers are two registers (``div_h_reg`` and ``div_q_reg``), started by two arming registers, all clocked
+straight from the clk_eq input buffer. Each divided clock leaves through a bypass
 mux that selects scan_clk when ``scan_mode`` is high, and each generated clock is defined on that mux output. clk_eq
 passes its own bypass mux, and the three muxes take scan_clk from one point. Both divided clocks rise together with a
 clk_eq rising edge, and ``div_phase[1:0]`` shows the divider state at the boundary, registered on clk_eq.
@@ -247,10 +248,15 @@ total                  <= 405   <= 420
 =====================  =======  =======  ==================================================================
 
 Trees of this size on this kit come to about 300 ps with LVT buffers and about 260 ps with SLVT buffers and M5 clock
-wires (planning figures, not yet measured here). Clock buffers may therefore be SLVT, and clock wires use M5 and M6 with a
+wires. Measured here (run R5), the chain ahead of the divided trees takes 134 ps at SS (input buffer 23, divider 61,
+the mux's select inverter 20 and the mux 30), and the worst sink arrives at 358 ps when the tree is built and 326 ps
+routed. Clock buffers may therefore be SLVT, and clock wires use M5 and M6 with a
 non-default rule on the trunks. clk_eq has only the buffer and its mux ahead of its tree. It gets a delay at its root only
 as large as needed to bring its crossing registers within 80 ps of the divided-clock registers, whose chain is 75 ps
-longer. SRAM clock pins hang on the register trees. SLVT stays at or below 25% of cells, and flops are LVT. The
+longer. These four divider registers run on the clk_eq input buffer
+ahead of every tree, about 27 ps from the pin at SS. They are the sources of the divided clocks rather than sinks of the
+clk_eq tree, so they are left out of the 80 ps skew target. Every path to and from them is timed with propagated clocks
+in both modes, and the clock report lists their arrival apart. SRAM clock pins hang on the register trees. SLVT stays at or below 25% of cells, and flops are LVT. The
 implementation reports the measured insertion per sink and the skew per domain and per crossing at SS and FF.
 
 Resets
@@ -341,8 +347,10 @@ The core keeps a 2.16 um margin m on every side, so a core of height h is 2h + 2
 The first synthesis at ``TAPS`` = 12 gives 5,476 um2 of standard cells, so the core is (5,476 + 23,365) / 0.53 =
 54,417 um2 and h = 163.9 um. Rounded to whole rows and sites that is 607 rows and 6,150 sites, a core of 332.10 x
 163.89 um (53.0%) and a die of 336.42 x 168.21 um, exactly 2:1 and 56,590 um2. The cell area is less than the planning
-estimate of 7,000 um2. The outline is frozen at RTL freeze from the figure of that time. The floorplan check holds the
-die to 2:1 within one site of width and one row of height.
+estimate of 7,000 um2. The outline was frozen at RTL freeze from the figure of that time, so the flow takes 607 rows and
+6,150 sites from its settings rather than from the netlist. The floorplan check fails when the die differs from that
+outline, when it is not 2:1 within one site of width and one row of height, or when the starting utilization leaves 52
+to 54%.
 
 Placement follows the data flow.
 
@@ -362,7 +370,8 @@ Placement follows the data flow.
 No region holds the clk_h and clk_q registers. Timing-driven placement puts capture by the west pins, the output logic
 by the east pins and the clk_q logic by the runout macro and the north ports, up to 277 um (Manhattan) from the clock
 pins. Their trees still stay inside the 420 ps insertion budget (at most 358 ps at SS when the tree is built, run R5),
-because a tree that reaches that far costs about as much as the clk_eq tree, which spans the die anyway. An earlier
+because the insertion of a buffered tree on M5 and M6 changes little with distance at this size. In R5 the routed clk_h
+sinks 240 to 277 um from the pins arrive by 300 ps, while the latest clk_h sink (317 ps) lies 160 to 200 um away. An earlier
 floorplan kept every divided-clock sink within 200 um of the clock pins. That region kept all other cells out of about
 60% of the core, split the clk_eq logic into the north-west and north-east corners and needed 60% more wire (runs R3 and
 R4 in the floorplan record). clk_eq sinks may lie anywhere. The clk_q ports have 1.5 to 2 ns inside the block, which pays

@@ -13,11 +13,6 @@ source flow/clock_procs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The fence that kept the clk_h and clk_q registers near the clock pins also keeps every other
-# cell out of the middle of the die. The registers stay where it put them, and the fence goes,
-# so that the root, the tree and the repair buffers can stand there.
-foreach region [$block getRegions] { odb::dbRegion_destroy $region }
-
 # Input buffers for the clock ports, which buffer_ports leaves out. The dividers hang on the clk_eq
 # buffer, and the three bypass muxes take scan_clk from its buffer.
 foreach port {clk_eq scan_clk} {

@@ -8,9 +8,8 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
-# Core from the starting utilization, inside a die of the given aspect (width over height). With
-# equal margins m all round, a core of height h is a h + 2 m (a - 1) wide, so
-# a h^2 + 2 m (a - 1) h = area / utilization.
+# The outline was frozen at RTL freeze (see the settings). The utilization that it gives is
+# printed, and the floorplan check holds it to the plan's 53%.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set area 0.0
@@ -20,16 +19,13 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {$area / $core_utilization}]
-set margin_term [expr {$core_margin * ($die_aspect - 1)}]
-set core_height [expr {(sqrt($margin_term * $margin_term + $die_aspect * $core_area) - $margin_term) / $die_aspect}]
-set rows [expr {int(round($core_height / $row_height))}]
+set rows $core_rows
+set sites $core_sites
 set die_height [expr {$rows * $row_height + 2 * $core_margin}]
-set sites [expr {int(round(($die_aspect * $die_height - 2 * $core_margin) / $site_width))}]
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 align_tracks
-puts "floorplan: cells and macros [format %.0f $area] um2, core [format %.2f [expr {$sites * $site_width}]] x [format %.2f [expr {$rows * $row_height}]] um, die [format %.2f [expr {$sites * $site_width + 2 * $core_margin}]] x [format %.2f $die_height] um"
+puts "floorplan: cells and macros [format %.0f $area] um2, core [format %.2f [expr {$sites * $site_width}]] x [format %.2f [expr {$rows * $row_height}]] um at [format %.1f [expr {100 * $area / ($sites * $site_width * $rows * $row_height)}]]%, die [format %.2f [expr {$sites * $site_width + 2 * $core_margin}]] x [format %.2f $die_height] um"
 
 set core [$block getCoreArea]
 set core_lx [expr {double([$core xMin]) / $dbu}]
@@ -97,7 +93,7 @@ set odd_x [expr {$tap_x + $tap_width + $tap_channel}]
 put_macro $odd $odd_x $tap_y R0
 
 # Runout memory east of the tap banks, pins toward the position model. It is flipped so that its
-# clock pin, a clk_q sink, comes to its south corner and within reach of the clock pins.
+# clock pin, a clk_q sink, comes to its south corner, nearest the clock root.
 set runout [macros_of fakeram_256x64]
 lassign [macro_size $runout] runout_width runout_height
 set runout_x [expr {$odd_x + $tap_width + $runout_gap}]

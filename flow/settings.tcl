@@ -9,9 +9,13 @@ set macro_masters {fakeram7_256x256 fakeram7_64x256 fakeram_256x64}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* *DF*_ASAP7_75t_R *DF*_ASAP7_75t_SL}
 
 # floorplan
+# The outline, frozen at RTL freeze: a 2:1 die whose core started at 53% utilization with the
+# synthesized netlist of that time. The plan derives it.
 set core_utilization 0.53
 set die_aspect 2.0
 set core_margin 2.16
+set core_rows 607
+set core_sites 6150
 set macro_halo {1.08 0.54}
 set tap_distance 25
 

@@ -93,6 +93,16 @@ check aspect {
     [format "die %.2f x %.2f um, width minus twice the height %.3f um, tolerance %.3f" $width $height [expr {$width - $die_aspect * $height}] $tolerance]
 }
 
+check outline {
+  set die [$block getDieArea]
+  set width [um [expr {[$die xMax] - [$die xMin]}]]
+  set height [um [expr {[$die yMax] - [$die yMin]}]]
+  set frozen_width [expr {$core_sites * 0.054 + 2 * $core_margin}]
+  set frozen_height [expr {$core_rows * 0.27 + 2 * $core_margin}]
+  verdict outline [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] \
+    [format "die %.2f x %.2f um, frozen outline %.2f x %.2f um (%d sites, %d rows)" $width $height $frozen_width $frozen_height $core_sites $core_rows]
+}
+
 # placed design
 if {[catch {
   odb::dbChip_destroy [[ord::get_db] getChip]

@@ -23,6 +23,7 @@ SKEW_MAX_PS = 80.0
 INSERTION = re.compile(r"^section insertion (\S+) sinks (\d+) min (\S+) mean (\S+) max (\S+) skew (\S+)$")
 CROSSING = re.compile(r"^section crossing (\S+) (\S+) endpoints (\d+) pairs (\d+) worst (\S+) between (\S+) (\S+)$")
 PORT = re.compile(r"^section port clk_eq driver and pin wire (\S+)$")
+ROOT = re.compile(r"^root (\S+) (\S+) (\S+)$")
 
 
 def run(layout, wires, definition, corner, out):
@@ -37,7 +38,7 @@ def run(layout, wires, definition, corner, out):
 
 
 def parse(lines):
-    found = {"insertion": {}, "crossing": {}, "port": None, "end": False}
+    found = {"insertion": {}, "crossing": {}, "port": None, "end": False, "root": []}
     for line in lines:
         if match := INSERTION.match(line):
             clock, sinks, least, mean, most, skew = match.groups()
@@ -47,6 +48,8 @@ def parse(lines):
             found["crossing"][(launch, capture)] = dict(endpoints=int(ends), pairs=int(pairs), worst=float(worst), start=start, end=end)
         elif match := PORT.match(line):
             found["port"] = float(match.group(1))
+        elif match := ROOT.match(line):
+            found["root"].append(float(match.group(3)))
         elif line == "section end":
             found["end"] = True
     return found
@@ -103,6 +106,12 @@ def main():
                 failures.append(f"{where}: {clock} skew {figures['skew']:.1f} ps over {SKEW_MAX_PS:.0f}")
             rows.append(dict(layout=layout, corner=corner, clock=clock, sinks=figures["sinks"], min_ps=figures["min"],
                              mean_ps=figures["mean"], max_ps=figures["max"], skew_ps=figures["skew"]))
+        # the divider registers start the divided clocks ahead of every tree, outside the skew target
+        if found["root"]:
+            print(f"{where:12s} dividers {len(found['root']):3d} registers on the clk_eq input buffer at"
+                  f" {min(found['root']):6.1f} .. {max(found['root']):6.1f} ps, outside the trees")
+        else:
+            failures.append(f"{where}: no divider registers on the clk_eq input buffer")
         for launch, capture in CROSSINGS:
             figures = found["crossing"].get((launch, capture))
             if figures is None:
