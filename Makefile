@@ -123,6 +123,7 @@ clean:
 
 include sim.mk
 include reports.mk
+include handoff.mk
 
 # every EDA tool that the checks call must be on the path
 check-tools:

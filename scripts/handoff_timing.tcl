@@ -1,0 +1,199 @@
+# Hand-off netlist, SPEF and SDC read back in the timer at one corner
+#   CHECK=constraints: the mode's SDC as written, against the final stage's slack in FINAL_LOG
+#   CHECK=ports: port figures under the SDC that the Liberty model was written from
+# sta -no_init -exit scripts/handoff_timing.tcl, with CHECK, CORNER (SS|FF), MODE, NETLIST, SPEF, SDC, OUT
+
+set platform_dir $::env(PLATFORM_DIR)
+source flow/settings.tcl
+set corner $::env(CORNER)
+set mode $::env(MODE)
+
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+# the kit's own Liberty warns of output timing groups
+suppress_msg 1212
+
+# libraries of this corner only
+foreach flavor {LVT RVT SLVT} {
+  foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${flavor}_${corner}_nldm_2*.lib.gz] {
+    if {![string match *250407* $lib]} { read_liberty $lib }
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+}
+foreach macro $macro_masters { read_liberty $lib_dir/$macro.lib }
+
+# netlist and wires
+foreach file [list $::env(NETLIST) $::env(SPEF) $::env(SDC)] {
+  if {![file readable $file]} { fail "missing input $file" }
+}
+read_verilog $::env(NETLIST)
+link_design rre
+read_spef $::env(SPEF)
+
+# Every net that drives a load must be annotated. Drivers without loads (spare SRAM outputs)
+# may stay bare.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "no parasitic annotation report"
+}
+if {$partial} { fail "$partial drivers are partly annotated" }
+set bare 0
+foreach line [split $annotation \n] {
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  set driver [concat [get_pins -quiet $name] [get_ports -quiet $name]]
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq "NULL" || ![llength $net]} continue
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] || [llength [get_ports -quiet -of_objects $net]]} {
+    incr bare
+  }
+}
+if {$bare} { fail "$bare loaded nets have no parasitics" }
+puts "annotation: every loaded net, $unannotated drivers without loads"
+
+# constraints, on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Shift holds scan_en at 1, and with it the enable of the clock gates, through which this timer
+# then passes no edge, so their registers would go untimed. The constant moves from the port to
+# the scan flops' SE pins, and scan_en gets a zero input delay in its place.
+if {$mode eq "shift"} {
+  set scan_pins {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend scan_pins $pin }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_pins
+  set_input_delay 0 -clock scan_clk [get_ports scan_en]
+  puts "constraints: scan_en held at 1 on [llength $scan_pins] scan flops, not on the clock gates"
+
+  # scan_clk and clk_eq share no period, and their crossings are bounded by set_max_delay alone
+  suppress_msg 1010
+}
+
+# In shift this timer's search for register clocks goes through the bypass muxes that scan_mode
+# holds, and lists clk_eq as a second clock. Such a pin passes if its arrivals carry one clock.
+with_output_to_variable gaps { check_setup -verbose }
+set sections [regexp -all -inline -line {^Warning: .*$} $gaps]
+set left {}
+foreach section $sections {
+  if {$mode eq "shift" && [regexp {register/latch pins with multiple clocks} $section]} {
+    set start [expr {[string first $section $gaps] + [string length $section]}]
+    set pins {}
+    foreach line [split [string range $gaps $start end] \n] {
+      if {[regexp {^  (\S+)$} $line -> name]} { lappend pins $name } elseif {[string trim $line] ne ""} break
+    }
+    foreach name $pins {
+      set clocks [llength [get_property [get_pins $name] clocks]]
+      if {$clocks != 1} { lappend left "$name has arrivals of $clocks clocks" }
+    }
+    puts "constraints: [llength $pins] register pins listed with several clocks, [expr {[llength $pins] - [llength $left]}] with arrivals of one"
+  } else {
+    lappend left $section
+  }
+}
+if {[llength $left] || ![llength $sections] && [string trim $gaps] ne ""} {
+  puts $gaps
+  fail "check_setup reports gaps in $::env(SDC): [lindex $left 0]"
+}
+puts "constraints: $::env(SDC) read, check_setup clean"
+
+# Worst slack by clock in func, over all clocks in shift, beside the final stage's own figure.
+# Where an input delay counts from a register's clock pin, this timer credits the clock path that
+# the pin shares with the capturing register and the layout tool's does not (21 ps on one clk_h
+# path), so only a gap of more than 25 ps fails, as does a negative slack.
+if {$::env(CHECK) eq "constraints"} {
+  set scene [dict get {func,SS slow func,FF fast shift,SS shift_slow shift,FF shift_fast} $mode,$corner]
+  set final {}
+  set file [open $::env(FINAL_LOG)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^scene: (\S+)\s+(\S+)\s+(setup|hold)\s+worst\s+(\S+) ps} $line -> name group check value] && $name eq $scene} {
+      dict set final $group $check $value
+    }
+  }
+  close $file
+  set out [open $::env(OUT) w]
+  puts $out "mode,corner,group,check,worst_ps,final_ps,difference_ps"
+  set groups [expr {$mode eq "func" ? [lsort [lmap clock [all_clocks] { get_name $clock }]] : "all"}]
+  set failed 0
+  foreach group $groups {
+    foreach {check delay} {setup max hold min} {
+      set options [expr {$group eq "all" ? {} : [list -path_group $group]}]
+      set worst [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$options]
+      if {![llength $worst]} { fail "no $check paths in group $group" }
+      set slack [get_property [lindex $worst 0] slack]
+      if {![dict exists $final $group $check]} { fail "no $scene $group $check line in $::env(FINAL_LOG)" }
+      set flow [dict get $final $group $check]
+      set difference [expr {$slack - $flow}]
+      if {abs($difference) > 25.0 || $slack < 0} { incr failed }
+      puts $out [format "%s,%s,%s,%s,%.1f,%.1f,%+.1f" $mode $corner $group $check $slack $flow $difference]
+      puts [format "slack: %-6s %-5s worst %8.1f ps, final stage %8.1f ps, %+6.1f ps" $group $check $slack $flow $difference]
+    }
+  }
+  close $out
+  if {$failed} { fail "$failed worst slacks are negative or differ from the final stage's by more than 25 ps" }
+  exit 0
+}
+
+# Port figures, with every input at 0 and ideal edges, for each transition at the port. At an
+# input, the setup and hold that the port needs against the clock pin's edge (recovery and removal
+# count as setup and hold, as the model writes them), at an output the latest and earliest arrival
+# after the launching edge. Each is the worst over every path through the port. scan_en is left
+# out in shift, where it is a constant of the mode that the model carries no arc for. Point
+# arrivals leave out the launching edge's offset, so the time inside the block is taken between
+# the first and last points.
+foreach clock [all_clocks] {
+  if {[sta::time_sta_ui [lindex [$clock waveform] 0]] != 0.0} { fail "clock [get_name $clock] does not rise at 0" }
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[llength [get_ports -quiet [get_full_name $source]]]} { lappend clock_ports [get_full_name $source] }
+  }
+}
+set out [open $::env(OUT) w]
+puts $out "port,direction,figure,value_ps,paths"
+foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
+  set direction [get_property [get_ports $port] direction]
+  puts $out "$port,$direction,port,,"
+  if {$port in $clock_ports || $mode eq "shift" && $port eq "scan_en"} continue
+  set figures {}
+  foreach edge {rise fall} {
+    if {$direction eq "input"} {
+      foreach delay {max min} {
+        foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+          if {![$end is_check]} { fail "$port reaches [get_full_name [get_property $end endpoint]], which is no register check" }
+          set points [get_property $end points]
+          if {[get_full_name [get_property [lindex $points 0] pin]] ne $port} { fail "a path from $port starts elsewhere" }
+          set inside [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+          set clock [sta::time_sta_ui [$end target_clk_delay]]
+          set margin [sta::time_sta_ui [$end margin]]
+          set role [dict get {setup setup recovery setup hold hold removal hold} [$end check_role]]
+          set value [expr {$delay eq "max" ? $inside - $clock + $margin : $clock - $inside + $margin}]
+          dict lappend figures ${role}_$edge $value
+        }
+      }
+    } else {
+      foreach {figure delay} {late max early min} {
+        set ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay $delay -group_path_count 1000000 \
+          -endpoint_path_count 50 -unique_paths_to_endpoint]
+        foreach end $ends {
+          set start [get_full_name [get_property $end startpoint]]
+          if {[llength [get_ports -quiet $start]]} { fail "$port is reached from the port $start without a register" }
+          dict lappend figures ${figure}_$edge [get_property [lindex [get_property $end points] end] arrival]
+        }
+      }
+    }
+  }
+  dict for {figure values} $figures {
+    set value [expr {[string match early* $figure] ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}]
+    puts $out [format "%s,%s,%s,%.2f,%d" $port $direction $figure $value [llength $values]]
+  }
+}
+close $out
+puts "ports: figures of [llength [get_ports *]] ports written to $::env(OUT)"
