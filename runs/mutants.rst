@@ -3,44 +3,142 @@ Mutant survivors
 
 The mutant check of ``signoff run signoff/rre.toml --only mutants`` passed its bars from the
 first run at ``TAPS`` = 12 (26 of 30 over all modules, 20 of 20 in control logic). Each
-survivor of the default draw was then read against the RTL and either caught by a better test
-or shown not to be visible at the ports under any input the interface specification allows.
+survivor was then read against the RTL and given a better test where the ports or a crossing
+could show it. The scores below come from ``signoff run signoff/rre.toml --only
+bench,coverage,mutants`` with the default draw, ``--seed 2`` and ``--seed 3``, before and after
+the bench changes described here. Coverage stayed at 99.8% of lines and 99.6% of branches.
 
-==========================================  ==========================================================
-Survivor (default draw)                     Outcome
-==========================================  ==========================================================
-``rre_sample_buffer``: ``rd_bank[5]``       Caught. The runs almost never put a capture write and a
-inverted in the bank conflict test          window read in one bank in one cycle. The lengths run now
-                                            repeats its 37,632-position sector twice with a one-beat
-                                            output stall every 300 beats, which walks the read lag
-                                            through every bank: 57 conflicts, 8 of them in bank 5.
-``rre_packet``: ``cmd_ready`` stuck at 1    Caught. The packets run now sends the last word of a
-in ``cmd_fire``                             REG_WRITE and of a bad descriptor against a full status
-                                            queue; the mutant takes the word twice.
-``rre_packet``: ``rsp_present`` inverted    Not visible. The flag toggles on the three clk_eq edges
-                                            between clk_q edges, so at every clk_q sampling edge it
-                                            equals the original. Port traces of all seven runs are
-                                            identical to the design's. In silicon the hand-off would
-                                            break, which zero-delay simulation cannot show.
-``rre_packet``: ``grid_present`` stuck at   Not visible within the specification. ``cmd_ready``
-1                                           returns 8 clk_eq cycles sooner after each GRID_WRITE and
-                                            the grid write still completes; the specification does
-                                            not bound the GRID_WRITE turnaround.
-==========================================  ==========================================================
+==========  =============  =============  =============  =============
+Draw        All, before    Control,       All, after     Control,
+                           before                        after
+==========  =============  =============  =============  =============
+default     28 of 30       20 of 20       28 of 30       20 of 20
+--seed 2    27 of 30       16 of 20       27 of 30       16 of 20
+--seed 3    26 of 30       20 of 20       27 of 30       20 of 20
+==========  =============  =============  =============  =============
 
-With the better tests the default draw catches 28 of 30 and 20 of 20. Two other draws were
-run for review (``--seed 2``: 27 of 30 and 16 of 20; ``--seed 3``: 26 of 30 and 20 of 20).
-One seed-2 survivor (bit 1 of ``owed + 1`` in ``room_one``) is now caught by the packets run,
-which fills the status queue while a SECTOR_END is owed. These survivors of those draws are
-open and not yet analysed:
+Survivors of the default draw
+-----------------------------
 
-* seed 2: ``busy_q`` in the position model, the clk_eq mux's ``clk1`` pin, the equalizer's
-  ``issue`` as the running condition, the window's ``started``, ``busy_eq``'s reset constant,
-  ``desc_accept`` as the load condition of ``sec_angle_step``, the output unit's
-  ``abort_pending`` inverted;
-* seed 3: ``soft_units`` in the register unit, the output unit's ``stage_flush`` inverted, the
-  clk_eq mux's ``select`` pin, the runout SRAM's ``ce`` stuck at 1.
+==================================================  ======================================================
+Survivor                                            Outcome
+==================================================  ======================================================
+``rd_bank[5]`` inverted in ``rre_sample_buffer``    Caught. The runs almost never put a capture write and a
+                                                    window read in one bank in one cycle. The lengths run
+                                                    now repeats its 37,632-position sector twice with a
+                                                    one-beat output stall every 300 beats, which walks the
+                                                    read lag through every bank: 57 conflicts, 8 of them in
+                                                    bank 5.
+``cmd_ready`` stuck at 1 in ``cmd_fire``            Caught. The packets run now sends the last word of a
+                                                    REG_WRITE and of a bad descriptor against a full status
+                                                    queue; the mutant takes the word twice.
+``rsp_present`` inverted in ``rre_packet``          Caught by the hand-off checks below, not by the
+                                                    mutant check. The flag toggles on each clk_eq edge
+                                                    between its loads, so it changes on the edge where clk_q
+                                                    rises. Zero-delay simulation hands clk_q the value after
+                                                    that edge, which equals the original, while silicon
+                                                    would capture the value before it.
+``grid_present`` stuck at 1 in ``rre_packet``       Lives. The parser takes the header after a GRID_WRITE
+                                                    on the second clk_q edge after the last data word
+                                                    instead of the fourth. The point is still written first,
+                                                    because an interpolator read holds the grid bank for one
+                                                    cycle only. The interface specification does not bound
+                                                    this turnaround.
+==================================================  ======================================================
 
-The two clock mux survivors act only with ``scan_mode`` high, which the functional bench never
-sets. The inverted-flop survivors in the output unit look like the ``rsp_present`` case; that
-reading is not yet checked.
+Survivors of the review draws
+-----------------------------
+
+One seed-2 survivor of the first run (bit 1 of ``owed + 1`` in ``room_one``) was already caught
+by the packets run, which fills the status queue while a SECTOR_END is owed. The others:
+
+=====  ==========================================  ==========================================================
+Draw   Survivor                                    Outcome
+=====  ==========================================  ==========================================================
+3      ``rre_regs``: ``req_data[0] |               Caught by the resets run. The mutant leaves capture
+       sector_running`` inverted in                running through an abort. The bench used to send idle
+       ``soft_units``                              sample beats during the soft reset, and capture used them
+                                                   up. It now keeps the sample port quiet from the CONTROL
+                                                   write to the end of the reset, as the interface
+                                                   specification (section Soft resets) says the testbench
+                                                   does, and the descriptor on the first edge after the
+                                                   reset is refused with ERROR 3.
+3      ``rre_output``: ``stage_flush`` inverted    Caught by the hand-off checks, not by the mutant check,
+                                                   for the reason given for ``rsp_present``. Here the edge is
+                                                   a clk_h edge.
+2      clk_q bypass mux: ``scan_clk`` pin stuck    Lives in the RTL check. Caught by the scan shift
+       at 1                                        simulation of the placed netlist with the same pin tied:
+                                                   chain 7, the clk_q chain, returned 124 of 124 bits wrong.
+3      clk_q bypass mux: select inverter input     Lives in the RTL check. Caught by the scan shift
+       stuck at 0                                  simulation in the same way (chain 7, 124 of 124 wrong),
+                                                   because the stopped divider register then reaches clk_q.
+2      ``rre_window``: ``started`` set on the      Lives. The window starts on one landed word instead of
+       first cycle                                 two, so the first beat of a capture sector leaves 52
+                                                   clk_eq cycles after the descriptor instead of 62. Data and
+                                                   the continuity of ``out_valid`` are unchanged in all seven
+                                                   runs. The specification records the fill but does not
+                                                   bound it.
+3      runout SRAM: ``ce`` stuck at 1              Lives. The macro is then also enabled while the clk_q
+                                                   domain is in reset, so a PES update still in its write
+                                                   stage when ``rst_n`` falls is written when the clocks
+                                                   restart instead of being dropped. The specification does
+                                                   not say what happens to such an update. This was read
+                                                   from the RTL and not simulated.
+2      ``rre_position_model``: ``blocks_left !=    Lives, not proved. ``pm_busy`` drops for a clk_q cycle or
+       0`` stuck at 0 in ``busy_q``                more after a sector starts, but the busy level is only
+                                                   consulted when no sector runs, and then no block is left.
+2      ``rre_equalizer``: ``running`` not          Lives, not proved. After the last pair the window has no
+       cleared after the last pair                 pair to give, and the next sector start or reset loads
+                                                   the flag again.
+2      ``rre_position_model``: ``busy_eq`` reset   Lives, not proved. ``pm_busy`` stays high for up to four
+       value 1                                     clk_eq cycles after the position model leaves reset. No
+                                                   descriptor reaches the register unit in that time: after
+                                                   a CONTROL write the earliest comes 33 clk_eq cycles later,
+                                                   on the edge that refreshes the level, and after ``rst_n``
+                                                   much later still.
+2      ``rre_regs``: ``sec_angle_step`` loaded     Lives, not proved. The register follows the packet
+       in every cycle but the accept               unit's shift register, but the position model takes the
+                                                   step on the third clk_q edge after the descriptor's last
+                                                   word, and the next packet cannot shift new data in before
+                                                   the sixth.
+2      ``rre_output``: ``abort_pending``           Lives, not proved. The flag only feeds the output flush,
+       inverted                                    and every abort also resets the equalize path one cycle
+                                                   later, which clears the same queue. Coverage shows the
+                                                   same thing: lines 133 and 134 of rre_output.sv, the abort
+                                                   drain, are never reached.
+=====  ==========================================  ==========================================================
+
+The five rows marked "not proved" pass all seven bench runs with the same cycle count in
+each as the design. None of them is equal to the original at the ports of its own module,
+so a module-level proof does not apply. An equivalence of the whole block from reset was tried
+for ``abort_pending`` and ``busy_eq``, with both copies in functional mode, the dividers and
+clock gates modelled and the SRAMs cut at their pins (about 31,000 state bits). Neither was
+decided after 15 minutes, so no proof is claimed and they remain survivors.
+
+Hand-off checks
+---------------
+
+The bench binds a small checker to each clk_eq register that a clk_q or clk_h register samples
+without an enable of its own: ``rsp_present``, ``end_present`` and ``grid_present`` in
+``rre_packet``, ``start_present`` and ``pop_return`` in ``rre_position_model``, ``learn_enable``,
+``learn_shift`` and ``cap_arm`` in ``rre_regs``, ``units_q``, ``units_eq``, ``release_q`` and
+``release_h`` in ``rre_resets``, and the staging register of ``rre_output``. Each must hold its
+value across the clk_eq edge on which its capturing clock rises, as the rre retry equalizer
+plan (section Crossings) asks of a hand-off loaded with a one-cycle enable. A change on that
+edge is an error.
+
+With the mutation applied by hand to a copy of the RTL, the check failed in all seven runs in
+Verilator for ``rsp_present`` and for ``stage_flush``, and in the workload and packets runs in
+the simulator, which were the only ones tried there. The ``release_q`` check also failed when
+the clk_q release was moved onto a clk_q edge. The mutant check simulates a flattened netlist
+of each mutated design, in which the bound checkers have no module to attach to, so the two
+survivors still count against its score.
+
+Scan-mode survivors
+-------------------
+
+In RTL the scan ports are tied off and ``scan_mode`` holds every domain in reset, so a bypass
+mux that does not pass ``scan_clk`` changes nothing that the ports show. It does stop the
+shift of every clk_q chain. A copy of the placed netlist (RTL c48b949) with each mutation
+applied failed the scan shift simulation (the ``scan-sim`` target's bench), while the
+unmodified netlist passed.
