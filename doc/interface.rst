@@ -69,7 +69,9 @@ Reset
 
 While ``rst_n`` is low the whole block is in reset. The handshakes go idle at once, without waiting for a clock:
 ``cmd_ready``, ``sts_valid`` and ``out_valid`` are 0, and sample, PES and command beats are ignored. ``div_phase`` reads
-0. SRAM contents are kept through a reset, and are undefined after power-up.
+0. SRAM contents are kept through a reset, and are undefined after power-up. A PES beat accepted on one of the last four
+clk_q edges before ``rst_n`` falls is lost, and its wedge keeps its earlier value. A beat accepted earlier has been
+written.
 
 Let E0 be the first clk_eq rising edge at which ``rst_n`` is sampled 1. The block takes transfers on every port from the
 64th clk_eq rising edge after E0 on, and never before it. By that edge ``div_phase`` is counting, and from then on
@@ -160,6 +162,10 @@ per block, maps offsets with origin -3,000 and grid shift 4, and shifts outputs 
 
 The same sector in replay starts with 0x11000042.
 
+A GRID_WRITE is written into the grid before the parser takes the next header. With the next header waiting,
+``cmd_ready`` is 0 on the three clk_q edges after the edge that transfers the last data word and 1 on the fourth, so the
+header transfers 16 clk_eq cycles after that word.
+
 Status words
 ------------
 
@@ -227,7 +233,9 @@ In replay mode sample beats are ignored, and the equalizer reads the L positions
 
 The equalizer never passes the capture write pointer. Block 0 starts, and every tap switch happens, only when the next
 taps are valid. In capture mode, with ``smp_valid`` high on every clk_h edge from the arming edge and ``out_ready`` held
-1, ``out_valid`` does not drop from the sector's first output beat to its last.
+1, ``out_valid`` does not drop from the sector's first output beat to its last. If, in addition, the sector has 64
+positions or more and no PES beat or runout command transfers from the descriptor's header to the first output beat,
+that beat transfers on the 31st clk_h edge after the clk_q edge that transfers word 4 (E+62 in the example above).
 
 Output beat m carries y[4m] to y[4m+3], with y[4m+p] at ``out_data[8*p +: 8]``, and a sector has L/4 beats.
 Backpressure (``out_ready`` = 0) stalls the equalizer, the window, the interpolator and offset generation. Capture and

@@ -6,16 +6,18 @@ first run at ``TAPS`` = 12 (26 of 30 over all modules, 20 of 20 in control logic
 survivor was then read against the RTL and given a better test where the ports or a crossing
 could show it. The scores below come from ``signoff run signoff/rre.toml --only
 bench,coverage,mutants`` with the default draw, ``--seed 2`` and ``--seed 3``, before and after
-the bench changes described here. Coverage stayed at 99.8% of lines and 99.6% of branches.
+the bench changes described here, and last with the checks of the three interface rules below
+(RTL c48b949, bench of the commit that adds those rules). Coverage stayed at 99.8% of lines and 99.6% of branches.
 
-==========  =============  =============  =============  =============
-Draw        All, before    Control,       All, after     Control,
-                           before                        after
-==========  =============  =============  =============  =============
-default     28 of 30       20 of 20       28 of 30       20 of 20
---seed 2    27 of 30       16 of 20       27 of 30       16 of 20
---seed 3    26 of 30       20 of 20       27 of 30       20 of 20
-==========  =============  =============  =============  =============
+==========  ===========  ===========  ===========  ===========  ===========  ===========
+Draw        All, before  Control,     All, after   Control,     All, with    Control,
+                         before                    after        the rules    with the
+                                                                             rules
+==========  ===========  ===========  ===========  ===========  ===========  ===========
+default     28 of 30     20 of 20     28 of 30     20 of 20     29 of 30     20 of 20
+--seed 2    27 of 30     16 of 20     27 of 30     16 of 20     27 of 30     17 of 20
+--seed 3    26 of 30     20 of 20     27 of 30     20 of 20     28 of 30     20 of 20
+==========  ===========  ===========  ===========  ===========  ===========  ===========
 
 Survivors of the default draw
 -----------------------------
@@ -38,12 +40,11 @@ Survivor                                            Outcome
                                                     rises. Zero-delay simulation hands clk_q the value after
                                                     that edge, which equals the original, while silicon
                                                     would capture the value before it.
-``grid_present`` stuck at 1 in ``rre_packet``       Lives. The parser takes the header after a GRID_WRITE
+``grid_present`` stuck at 1 in ``rre_packet``       Caught. The parser took the header after a GRID_WRITE
                                                     on the second clk_q edge after the last data word
-                                                    instead of the fourth. The point is still written first,
-                                                    because an interpolator read holds the grid bank for one
-                                                    cycle only. The interface specification does not bound
-                                                    this turnaround.
+                                                    instead of the fourth. The interface specification
+                                                    (section Command packets) now bounds this turnaround,
+                                                    and the bench checks it (Interface rules below).
 ==================================================  ======================================================
 
 Survivors of the review draws
@@ -72,18 +73,18 @@ Draw   Survivor                                    Outcome
 3      clk_q bypass mux: select inverter input     Lives in the RTL check. Caught by the scan shift
        stuck at 0                                  simulation in the same way (chain 7, 124 of 124 wrong),
                                                    because the stopped divider register then reaches clk_q.
-2      ``rre_window``: ``started`` set on the      Lives. The window starts on one landed word instead of
+2      ``rre_window``: ``started`` set on the      Caught. The window starts on one landed word instead of
        first cycle                                 two, so the first beat of a capture sector leaves 52
                                                    clk_eq cycles after the descriptor instead of 62. Data and
-                                                   the continuity of ``out_valid`` are unchanged in all seven
-                                                   runs. The specification records the fill but does not
-                                                   bound it.
-3      runout SRAM: ``ce`` stuck at 1              Lives. The macro is then also enabled while the clk_q
-                                                   domain is in reset, so a PES update still in its write
-                                                   stage when ``rst_n`` falls is written when the clocks
-                                                   restart instead of being dropped. The specification does
-                                                   not say what happens to such an update. This was read
-                                                   from the RTL and not simulated.
+                                                   the continuity of ``out_valid`` are unchanged. The
+                                                   specification (section Sector operation) now gives the
+                                                   fill, and the bench times it (Interface rules below).
+3      runout SRAM: ``ce`` stuck at 1              Caught by the resets run. The macro is then also enabled
+                                                   while the clk_q domain is in reset, so a PES update still
+                                                   in its write stage when ``rst_n`` falls is written when
+                                                   the clocks restart instead of being dropped. The
+                                                   specification (section Reset) now says that such a beat
+                                                   is lost (Interface rules below).
 2      ``rre_position_model``: ``blocks_left !=    Lives, not proved. ``pm_busy`` drops for a clk_q cycle or
        0`` stuck at 0 in ``busy_q``                more after a sector starts, but the busy level is only
                                                    consulted when no sector runs, and then no block is left.
@@ -114,6 +115,47 @@ so a module-level proof does not apply. An equivalence of the whole block from r
 for ``abort_pending`` and ``busy_eq``, with both copies in functional mode, the dividers and
 clock gates modelled and the SRAMs cut at their pins (about 31,000 state bits). Neither was
 decided after 15 minutes, so no proof is claimed and they remain survivors.
+
+Interface rules
+---------------
+
+Three survivors lived because the interface specification did not bound what they change. Each
+rule below was first measured on the RTL in Verilator, then added to the specification, and the
+bench now checks it wherever a run meets its conditions.
+
+* GRID_WRITE turnaround. With the next header waiting, ``cmd_ready`` is 0 on the three clk_q
+  edges after the last data word and 1 on the fourth. This held for all 926 GRID_WRITEs of the
+  seven runs whose next header waited, including the points that the angles run rewrites while a
+  sector runs. The bench checks every such GRID_WRITE.
+* Fill. With samples on every clk_h edge from the arming edge, ``out_ready`` held 1 and no PES
+  beat or runout command from the descriptor's header on, the first beat of a capture sector of
+  64 positions or more transfers 62 clk_eq cycles after word 4. This held for the 33 sectors that
+  met these conditions (none in the stalls and angles runs), and also for the 9 such sectors of
+  the workload and lengths runs rebuilt with ``TAPS`` = 8. The bench times each such sector.
+* PES beat before ``rst_n``. A copy of the resets run placed one accepted PES beat on the 1st to
+  7th and on the 9th clk_q edge before ``rst_n`` falls. RUNOUT_READ returned the earlier value of
+  the wedge for the last four edges and the learned one for the others, because the write stage
+  takes the SRAM on the fourth clk_q edge after the beat. The resets run now sends a beat on the
+  fourth edge before the mid-sector ``rst_n`` and one on the fifth before the mid-packet ``rst_n``,
+  and reads both words back. With the bench told to expect the fifth-edge beat lost, that read
+  failed, as it should.
+
+Each mutation was applied by hand to a copy of the RTL and run through the bench in Verilator,
+and in the simulator for the workload, packets and resets runs only.
+
+============================  ===============  ===========================  =====================
+Mutation                      Bench before     Bench with the rules         Simulator, with the
+                                                                            rules
+============================  ===============  ===========================  =====================
+``grid_present`` stuck at 1   passes all 7     fails all 7                  fails all 3
+``started`` on the first      passes all 7     fails 5 (first beat at 52),  fails all 3
+cycle                                          passes stalls and angles
+runout SRAM ``ce`` stuck      passes all 7     fails resets, passes 6       fails resets, passes
+at 1                                                                        2
+============================  ===============  ===========================  =====================
+
+The unchanged RTL passes all seven runs in both. The resets run grew from 19,491 to 19,605 clk_eq
+cycles, and the other runs kept their cycle counts.
 
 Hand-off checks
 ---------------
