@@ -64,11 +64,12 @@ the test or run that must show the fix, as of the sign-off run recorded in the r
      - The 420 ps insertion limit was not met. Scan mux, divider, gate and bypass mux cost about 190 ps before the tree,
        a tree of this size takes about 300 ps in LVT on this kit, and the north-east clk_q sinks sat 320 um from the root.
      - serious
-     - Dividers clocked from the input buffer, generated clocks on the bypass muxes, SLVT clock buffers allowed, clk_h
-       and clk_q sinks within about 200 um of the clock pins, clk_eq root delay only as skew needs. The plan derives
-       145 ps ahead of a tree of at most 260 ps.
+     - Dividers clocked from the input buffer, generated clocks on the bypass muxes, SLVT clock buffers allowed, clk_eq
+       root delay only as skew needs. The plan derives 145 ps ahead of a tree of at most 260 ps. The first layout also
+       held the clk_h and clk_q sinks within about 200 um of the clock pins; the measured trees showed that this was
+       not needed, and placement is now free (second review below).
      - Insertion and skew script on the tree and routed databases, every sink, SS and FF.
-     - passes (at most 364 ps at the tree and 334 ps routed, skew at most 54 ps)
+     - passes (run R7: at most 358 ps at the tree and 326 ps routed, skew at most 51 ps)
    * - 7
      - With the offset queue full the position model stalled and dropped a one-cycle ``pes_valid``, so a long output
        stall lost a revolution of learning.
@@ -149,3 +150,59 @@ are in the plan and the interface specification.
        only when every unit is idle.
      - Bench run ``+test=resets`` (each reset alone in mid-traffic, then an access on the first edge after it ends).
      - passes (resets run, each soft reset in mid-sector)
+
+Review of the floorplan change
+==============================
+
+Two changes to the floorplan were reviewed in the same way before the final layout: the die, not the core, became
+exactly 2:1, and the clk_h and clk_q registers lost the region that held them within 200 um of the clock pins. The
+review worked the insertion budget, skew, hold, port budgets, area, IR drop and the shift mode through the changed plan
+with the figures of run R5, and found no serious fault.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 3 30 7 30 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 16
+     - The outline was recomputed from the netlist's cell area on every run. With 5% more cell area the die would
+       grow to 338.04 x 169.02 um with every check still passing, so the outline that the chip sees could move
+       unnoticed.
+     - moderate
+     - The frozen outline (607 rows, 6,150 sites) stands in the flow's settings, and the starting utilization is
+       checked against it.
+     - Floorplan check, which fails when the die is not the frozen outline.
+     - passes (failed on the earlier 334.26 x 169.29 um outline)
+   * - 17
+     - The insertion delays handed to the chip clock owner were still those of the fenced layout. A chip balanced on
+       them would see the west and east ports 13.7 ps off at SS.
+     - moderate
+     - The integration notes take their insertion and crossing tables from the final sign-off run.
+     - Clock report on the signed-off layout.
+     - passes (run R7)
+   * - 18
+     - The first review's fix 6 still named the 200 um limit, and the plan still called the tree figures unmeasured.
+     - minor
+     - Fix 6 restated, and the plan gives the measured chain ahead of the trees (134 ps at SS) and the sink arrivals.
+     - None (text).
+     - done
+   * - 19
+     - The four divider registers run on the clk_eq input buffer at about 27 ps, against clk_eq tree sinks at 270 to
+       321 ps, which reads as 294 ps of skew within clk_eq.
+     - minor
+     - The plan states that they are the sources of the divided clocks, outside the skew target, with every path to
+       and from them timed with propagated clocks. The clock report lists them apart.
+     - Clock report (divider row); slack in both modes.
+     - passes (run R7)
+   * - 20
+     - The README gave the SRAM share of power as the specification's figures, which sum to 75 mW, while it quoted
+       104.5 mW.
+     - minor
+     - The README gives the sign-off command's SRAM figure as the estimate it is.
+     - None (text).
+     - done

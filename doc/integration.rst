@@ -21,15 +21,60 @@ insertion delays, which the chip clock owner uses to balance the chip tree, are 
 recorded in the runs record, with late arrivals and the 5% derate.
 
 ========  ======  ==============================================================================
-Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum)
+Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run R7
 ========  ======  ==============================================================================
-clk_eq    SS      273.9, 318.4, 323.7 ps
-clk_h     SS      303.4, 315.4, 333.6 ps
-clk_q     SS      290.0, 310.9, 314.1 ps
-clk_eq    FF      168.0, 201.3, 209.7 ps
-clk_h     FF      182.1, 191.6, 207.3 ps
-clk_q     FF      174.4, 187.4, 190.2 ps
+clk_eq    SS      269.8, 314.9, 320.6 ps
+clk_h     SS      291.5, 301.7, 316.5 ps
+clk_q     SS      291.2, 319.6, 325.5 ps
+clk_eq    FF      161.6, 194.2, 200.7 ps
+clk_h     FF      172.4, 183.1, 192.5 ps
+clk_q     FF      171.8, 192.7, 197.1 ps
 ========  ======  ==============================================================================
+
+The four divider registers are clocked from the ``clk_eq`` input buffer ahead of every tree, at 26.9 ps (SS) and
+16.4 ps (FF) from the pin. They start the divided clocks and are not sinks of the clk_eq tree.
+
+Crossing slack
+==============
+
+Every crossing between clk_eq and a divided clock is a register-to-register path timed in one clk_eq period with
+propagated clocks. The table gives the worst setup and hold slack of each crossing in func mode, on the routed layout
+of run R7 with the parasitics that the sign-off command extracted, at SS and FF with the 5% derate. ``make
+crossing-table`` writes it, with the full path reports, from the routed database.
+
+===============  =========  ========  =======  ========  =======
+Crossing         Endpoints  SS setup  SS hold  FF setup  FF hold
+===============  =========  ========  =======  ========  =======
+clk_eq -> clk_h  52         459.2     27.8     643.5     21.8
+clk_h -> clk_eq  1,768      155.4     62.1     445.9     25.8
+clk_eq -> clk_q  97         370.0     54.6     567.9     24.0
+clk_q -> clk_eq  668        206.9     86.5     536.5     19.3
+===============  =========  ========  =======  ========  =======
+
+The worst path of each figure runs between these registers (slack in ps):
+
+===============  ======  =====  =====  ========================================  ========================================
+Crossing         Corner  Check  Slack  Start register                            End register
+===============  ======  =====  =====  ========================================  ========================================
+clk_eq -> clk_h  SS      setup  459.2  ``u_regs.sec_length[14]``                 ``u_capture.beats_left[12]``
+clk_eq -> clk_h  SS      hold   27.8   ``u_resets.release_h``                    ``u_resets.u_sync_h.stage1_reg``
+clk_eq -> clk_h  FF      setup  643.5  ``u_regs.sec_length[14]``                 ``u_capture.beats_left[12]``
+clk_eq -> clk_h  FF      hold   21.8   ``u_resets.release_h``                    ``u_resets.u_sync_h.stage1_reg``
+clk_h -> clk_eq  SS      setup  155.4  ``u_capture.word_slots[181]``             ``u_sample_buffer.g_bank[6]`` SRAM
+clk_h -> clk_eq  SS      hold   62.1   ``u_capture.word_slots[179]``             ``u_sample_buffer.g_bank[1]`` SRAM
+clk_h -> clk_eq  FF      setup  445.9  ``u_capture.word_slots[150]``             ``u_sample_buffer.g_bank[6]`` SRAM
+clk_h -> clk_eq  FF      hold   25.8   ``u_capture.word_slots[44]``              ``u_sample_buffer.g_bank[0]`` SRAM
+clk_eq -> clk_q  SS      setup  370.0  ``u_packet.end_present``                  ``u_packet.end_was_tag[3]``
+clk_eq -> clk_q  SS      hold   54.6   ``u_regs.sec_start_angle[4]``             ``u_position_model.angle[4]``
+clk_eq -> clk_q  FF      setup  567.9  ``u_packet.end_present``                  ``u_packet.end_was_tag[3]``
+clk_eq -> clk_q  FF      hold   24.0   ``u_regs.sec_start_angle[4]``             ``u_position_model.angle[4]``
+clk_q -> clk_eq  SS      setup  206.9  ``u_position_model.return_even``          ``u_position_model.busy_eq``
+clk_q -> clk_eq  SS      hold   86.5   ``u_packet.header_field[7]``              ``u_regs.sector_tag[7]``
+clk_q -> clk_eq  FF      setup  536.5  ``u_position_model.return_even``          ``u_position_model.busy_eq``
+clk_q -> clk_eq  FF      hold   19.3   ``u_packet.shift_rest[143]``              ``u_tap_interp.u_even`` SRAM
+===============  ======  =====  =====  ========================================  ========================================
+
+Paths that end at an SRAM rest on its typical-only view with a 10% derate, so those figures are estimates.
 
 Reset
 =====
@@ -124,6 +169,26 @@ Hand-off
 ========
 
 The block is handed over as its routed database, GDS, LEF, Liberty, netlist, SPEF and constraints for both modes (func
-and shift). With them come the measured pin insertion delays above and the table of worst setup and hold slack for each
-crossing (clk_eq to clk_h, clk_h to clk_eq, clk_eq to clk_q, clk_q to clk_eq) at both corners. The SRAM timing in these
-views rests on the kit's typical view with a 10% derate, so figures that depend on it are estimates.
+and shift). ``make handoff`` writes them from the routed layout into build/rre/handoff, and ``make handoff-check`` reads
+each one back with a tool other than its writer (the hand-off record in runs/ gives what was compared). With them come
+the measured pin insertion delays and the crossing table above. The SRAM timing in these views rests on the kit's typical
+view with a 10% derate, so figures that depend on it are estimates.
+
+============================  ==============================================================================
+View                          Contents
+============================  ==============================================================================
+rre.odb, rre.def, rre.gds     the routed layout (the SRAMs stay abstract in the GDS)
+rre.lef                       abstract: die outline, pins on the edges of the port table, every used layer
+                              blocked over the die
+rre_func_SS.lib, _FF.lib      timing models of func mode, one corner each
+rre_shift_SS.lib, _FF.lib     timing models of shift mode
+rre.v, rre_physical.v         netlist without and with fill, decap and tap cells
+rre_SS.spef, rre_FF.spef      parasitics of the routed layout
+rre_func.sdc, rre_shift.sdc   the constraints of each mode as the timer reads them on the routed layout
+============================  ==============================================================================
+
+A top that uses the Liberty models must note three things. The models leave the 5% OCV derate out of their arcs, so
+the top must time them under the same 5% late and early derate on cell and net delays that the block uses. Every arc
+of the func model is given against ``clk_eq``, also for the clk_h and clk_q ports, because those clocks are made inside
+the block, so the top needs multicycle paths of 2 and 4 on those ports, with ``div_phase`` giving the phase. And the
+abstract blocks every routing layer over the whole die, so the top routes nothing across the block.

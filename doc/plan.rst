@@ -6,7 +6,8 @@ The block ``rre`` is the TDMR retry equalizer of a disk controller, built in ASA
 (0.63 V, 100 C). When a sector fails to decode, the block captures it from two readers that straddle the track, learns
 the track's repeatable runout from the servo PES, turns each 32-position block's reader offset into a set of interpolated
 2D taps, and equalizes the buffered sector at two positions per clk_eq cycle. Configuration and status travel on a 32-bit
-packet port. The block is about 50,000 placed cells with ten SRAMs and makes its own half- and quarter-rate clocks.
+packet port. The block has about 44,000 placed cells (44,379 in run R7) with ten SRAMs and makes its own half- and quarter-rate
+clocks.
 
 ``rre`` is one flat level. A partition would put a second clock tree and a block boundary inside the 420 ps insertion
 budget and the one-period crossings, and a layout of this size takes only minutes, so we do not split it.
@@ -49,6 +50,12 @@ Cell counts are synthesis estimates at ``TAPS`` = 10, before scan, clock tree an
 36,600. Layout adds about 13,000 more (clock tree, scan hold repair at about 800 buffers per 2,900 flops, and mostly SRAM
 hold buffers, since every SRAM input needs 50 ps of hold at every corner). That gives about 49,600 placed cells. SRAM
 hold buffers go once on the shared write-data and address nets, ahead of the fan-out to the banks.
+
+That estimate was high. At ``TAPS`` = 12, the top of the range, synthesis gives 37,479 cells and the routed layout
+44,379 (run R7), so layout added about 6,900 rather than 13,000. The difference is hold repair, which the allowance
+counted mostly as SRAM hold buffers. The SRAM clock pins hang on the register trees 30 ps ahead of their registers, so
+the SRAM inputs need little hold repair, and the routed layout holds 3,125 hold buffers in all. Timing and slew repair
+account for about 3,700 cells and the clock trees for about 640.
 
 ==================================  ===============  ===============  ======  ============================================
 Unit (module)                       Clock            Memories         Cells   Job
