@@ -138,5 +138,5 @@ ci:
 SIGNOFF_JOBS ?= 8
 signoff: gds picture clock_report check scan-sim
 	signoff run signoff/rre.toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) reset-sim divider-sim crossing-table vt-share utilization || status=1; \
+	  $(MAKE) reset-sim divider-sim handoff-sim crossing-table vt-share utilization || status=1; \
 	  exit $${status:-0}

@@ -2,7 +2,7 @@
 
 include tools/sim_tools.mk
 
-.PHONY: reset-sim divider-sim scan-sim
+.PHONY: reset-sim divider-sim scan-sim handoff-sim
 
 SIM_DIR = $(BUILD)/sim
 SIM_CELL_DIR = $(PLATFORM_DIR)/verilog/stdcell
@@ -55,4 +55,21 @@ scan-sim: $(BUILD)/4_place.odb
 	$(call sim_run,scan-sim,rre_scan_tb,1,$(SIM_DIR)/scan/scan.log,\
 	  $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_DIR)/scan/cells.v $(SIM_MODELS) $(BUILD)/4_place.v tb/rre_scan_tb.sv \
 	  $(SIM_ARGS) $$chains,^(PASS|FAIL|chain) ); \
+	exit $$failed
+
+# The bench's runs with checks bound to the clk_eq registers that clk_h and clk_q sample. They reach
+# inside the design, so they stay out of the bench that sign-off runs. A run passes with a clean exit,
+# the bench's PASS line and no error line.
+HANDOFF_TESTS ?= workload replay stalls packets resets lengths angles
+HANDOFF_RTL ?= $(RTL_FILES)
+handoff-sim:
+	@mkdir -p $(SIM_DIR)/handoff
+	@failed=0; \
+	for test in $(HANDOFF_TESTS); do \
+	  log=$(SIM_DIR)/handoff/$$test.log; start=$$(date +%s); \
+	  if $(call SIM_RUN,rre_tb,1) $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_MODELS) $(HANDOFF_RTL) tb/rre_tb_pkg.sv tb/rre_tb.sv \
+	    tb/rre_handoff_checks.sv +test=$$test > $$log 2>&1 && grep -q '^BENCH PASS' $$log && ! grep -qiE '^(%?error|fatal)|changed from' $$log; \
+	  then verdict=passed; else verdict=failed; failed=1; grep -iE 'changed from|^BENCH (PASS|FAIL)' $$log | head -3; fi; \
+	  echo "handoff-sim $$test $$verdict in $$(( $$(date +%s) - start )) s, log $$log"; \
+	done; \
 	exit $$failed

@@ -160,7 +160,7 @@ cycles, and the other runs kept their cycle counts.
 Hand-off checks
 ---------------
 
-The bench binds a small checker to each clk_eq register that a clk_q or clk_h register samples
+A small checker is bound to each clk_eq register that a clk_q or clk_h register samples
 without an enable of its own: ``rsp_present``, ``end_present`` and ``grid_present`` in
 ``rre_packet``, ``start_present`` and ``pop_return`` in ``rre_position_model``, ``learn_enable``,
 ``learn_shift`` and ``cap_arm`` in ``rre_regs``, ``units_q``, ``units_eq``, ``release_q`` and
@@ -175,6 +175,14 @@ the simulator, which were the only ones tried there. The ``release_q`` check als
 the clk_q release was moved onto a clk_q edge. The mutant check simulates a flattened netlist
 of each mutated design, in which the bound checkers have no module to attach to, so the two
 survivors still count against its score.
+
+The checks were first bound from the bench file itself. Sign-off's design check fails a bench
+that reaches inside the design (``bench/inside``, 12 places, seen in the first full run on the
+2:1 layout), so they now stand in tb/rre_handoff_checks.sv, and ``make handoff-sim`` runs all
+seven bench runs in the simulator with that file added. It runs in CI and in ``make signoff``.
+On a copy of the RTL whose ``rsp_present`` toggles between its loads, it failed the packets and
+workload runs with "rsp_present changed from 0 to 1 on a clk_eq edge shared with its capturing
+clock", and it passes on the RTL.
 
 Scan-mode survivors
 -------------------

@@ -28,6 +28,9 @@ step cases python3 model/gen_cases.py --check --out tests/cases
 # bench on the RTL, its coverage, and the mutants that it must catch
 step function signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$jobs"
 
+# bench runs with the hand-off checks bound inside the design
+step handoff-sim make handoff-sim
+
 # flow through placement, with the stages' own checks
 step place make place
 step floorplan make check
