@@ -3,20 +3,25 @@ Hand-off views
 
 ``make handoff`` writes the views that chip integration takes from the final routed database,
 and ``make handoff-check`` reads each of them back in a tool other than the one that wrote it.
-The figures below come from one run in build folder h-handoff on a clean export of commit
-f675f7f with the hand-off files of this record added, rebuilt from RTL at 4 threads::
+The figures below come from run R7's layout, commit c5fd874, rebuilt in its own build folder
+(handoff-r7) from RTL at 4 threads::
 
-    make handoff BUILD=build/h-handoff THREADS=4
-    make handoff-check -j 2 BUILD=build/h-handoff
+    make handoff BUILD=build/handoff-r7 THREADS=4
+    make handoff-check BUILD=build/handoff-r7 THREADS=4
 
-The layout of that run has 45,128 placed cells and a 334.26 x 169.29 um die. From an empty build
-folder the views were ready after 4.6 minutes, and the read-back took 6 minutes at two jobs.
+The rebuild gave R7's layout. Its ``8_final.def``, compared with R7's in build/rre without comment
+and DATE lines, is identical, and in fact the two files and the two databases are equal byte for
+byte. The GDS differs only in the dates of its library and structure records. The layout has
+44,379 placed cells and a 336.42 x 168.21 um die. From an empty build folder the views were ready
+after 3.9 minutes, and the read-back took 8.8 minutes as one job, with a sign-off run sharing the
+machine. The views were first built on an earlier layout (commit f675f7f, a 1.975:1 die with
+45,128 cells), and every check below was run again on this one.
 
 Views
 -----
 
 Everything lands in ``$(BUILD)/handoff``. The layout tool writes the abstract, the netlists, the
-parasitics and the timing models, each in a session of its own (flow/handoff_*.tcl).
+parasitics, the timing models and the constraints, each in a session of its own (flow/handoff_*.tcl).
 
 =========================  ============================================================================
 File                       Contents
@@ -30,7 +35,7 @@ rre_physical.v             netlist with every cell of the DEF and the supply con
 rre_SS.spef, rre_FF.spef   parasitics from the platform's extraction rules
 rre_func_SS.lib, _FF.lib   timing model of func, one corner a file
 rre_shift_SS.lib, _FF.lib  timing model of shift, one corner a file
-rre_func.sdc, _shift.sdc   the block's constraints as written
+rre_func.sdc, _shift.sdc   each mode's constraints, written from the routed layout
 =========================  ============================================================================
 
 The platform's rules file holds a single extraction model, and sign-off extracts ASAP7 with that
@@ -45,16 +50,18 @@ separate files of the same cell ``rre``. Every arc of the func model names ``clk
 the clk_h and clk_q ports, because those clocks are made inside the block. The model cannot say
 which clk_eq edges are clk_h or clk_q edges, so a top that times these ports against clk_eq
 needs multicycle paths of 2 and 4 on them, with ``div_phase`` giving the phase. The models carry
-the insertion delay as a clock tree path of 21.3 to 320.2 ps at SS (13.9 to 202.8 ps at FF). The
-short end matches the divider registers, which are clocked straight from the clk_eq input buffer,
-and the long end the register trees that the integration notes list.
+the insertion delay as a clock tree path of 21.4 to 313.2 ps at SS (14.0 to 194.5 ps at FF), for
+a rising edge with no input slew. The short end is the divider registers, which are clocked
+straight from the clk_eq input buffer, and the long end the latest clk_q register, in the packet
+logic (313.3 ps from the pin in OpenSTA without derate).
 
-The SDC files are the constraints of constraints/, and they need the built tree. A reader sets
-``::clock_tree_built`` to 1 and propagated clocks, and the port delays then count from the mean
-clock arrival of each domain's registers, through a reference pin that the procedures of
-/opt/signoff/sdc.tcl, which each file sources, pick from the tree. A reader without that file
-cannot read them. They fit the flat block only, and a top that uses the Liberty model takes the
-block's latency from the model's arcs.
+The SDC files are written by flow/handoff_sdc.tcl. The timer reads the mode's constraints of
+constraints/ on the routed layout with the tree built and writes them out whole, so each port
+delay names the register clock pin that it counts from (``u_capture.armed`` for the 166 lines of
+the clk_h ports, for example) and the file sets its clocks propagated itself. It sources no helper
+script. The driving cells name no library and the cell and net derates are given apart, so one
+file serves SS and FF. Because the reference pins lie inside the block, the files fit the flat
+block only, and a top that uses the Liberty model takes the block's latency from the model's arcs.
 
 Read-back
 ---------
@@ -62,12 +69,12 @@ Read-back
 =========  ===============  ===========================================================================
 Part       Tool             Result
 =========  ===============  ===========================================================================
-layout     KLayout          LEF outline and GDS DIEAREA equal the DEF die (334.260 x 169.290 um). All
+layout     KLayout          LEF outline and GDS DIEAREA equal the DEF die (336.420 x 168.210 um). All
                             200 signal pins of LEF and GDS touch the edge that the port table of the
                             integration notes gives (east 34, north 94, south 23, west 49), and VDD
                             and VSS are present. The LEF obstructs M1 to M9 and the Vt layers.
-netlist    OpenROAD         rre_physical.v links with 842,654 cells, equal to the DEF's components,
-                            797,516 of them physical-only. rre.v links with 45,138 cells (10 SRAMs)
+netlist    OpenROAD         rre_physical.v links with 842,867 cells, equal to the DEF's components,
+                            798,478 of them physical-only. rre.v links with 44,389 cells (10 SRAMs)
                             and no physical-only cell.
 slack      OpenSTA          rre.v with each SPEF and each SDC as written: every loaded net annotated,
                             check_setup clean, worst slack beside the final stage's in the table below
@@ -75,29 +82,31 @@ model      OpenSTA          each Liberty model read and instanced: its 200 pins 
                             ports, and every arc is held to the routed port figures (below)
 =========  ===============  ===========================================================================
 
-Worst slack in ps, read back against the final stage's own report:
+All ten parts passed (``handoff-check: PASS, 10 parts``). Worst slack in ps, read back against
+the final stage's own report:
 
 =====  ======  =============  ===========  =============  ===========
 Mode   Group   SS setup       SS hold      FF setup       FF hold
 =====  ======  =============  ===========  =============  ===========
-func   clk_eq  29.0 (28.6)    29.9 (29.9)  289.3 (280.4)  8.6 (8.6)
-func   clk_h   327.7 (311.7)  35.8 (33.3)  579.6 (573.4)  11.2 (11.1)
-func   clk_q   352.5 (352.4)  33.9 (33.9)  551.3 (551.2)  10.4 (8.2)
-shift  all     160.8 (160.4)  29.9 (29.9)  528.8 (528.5)  8.6 (8.6)
+func   clk_eq  70.1 (70.1)    27.1 (27.1)  292.5 (282.7)  8.4 (8.4)
+func   clk_h   382.7 (361.5)  24.5 (24.7)  614.7 (604.7)  9.7 (9.7)
+func   clk_q   368.9 (368.9)  30.4 (30.4)  568.2 (568.2)  8.8 (8.8)
+shift  all     163.8 (163.4)  27.1 (27.1)  547.9 (547.7)  8.4 (8.4)
 =====  ======  =============  ===========  =============  ===========
 
-The final stage's figure is in brackets. The 16 ps on clk_h setup is one path from ``out_ready``,
-whose input delay counts from a register's clock pin. OpenSTA credits the 21.35 ps of clock path
-that this pin shares with the capturing register, and the layout tool's timer does not. The part
-fails on a gap of more than 25 ps or a negative slack.
+The final stage's figure is in brackets. The 21.2 ps on clk_h setup at SS is one path, from
+``out_ready`` to ``u_output.count[2]``, whose input delay counts from a register's clock pin.
+OpenSTA credits the 21.6 ps of clock path that this pin shares with the capturing register, and
+the layout tool's timer does not. The part fails on a gap of more than 25 ps or a negative
+slack, so this path uses most of that allowance.
 
 Two things of OpenSTA needed care in shift. It passes no edge through a clock gate whose enable
 is held at 1, so the read-back moves the scan_en constant from the port to the 7,882 scan flops'
-SE pins and leaves the three clock gates free (3,132 endpoints would otherwise go untimed). Its
-check for registers with several clocks also follows clk_eq through the bypass muxes that
-scan_mode holds, and lists 5,996 register pins. The part accepts that list only where the
-arrivals at every listed pin carry one clock, and they do. The shift slack then matches the
-final stage's to 0.4 ps.
+SE pins and leaves the three clock gates free (3,132 endpoints go untimed without the move, as a
+probe on this layout showed again). Its check for registers with several clocks also follows
+clk_eq through the bypass muxes that scan_mode holds, and lists 5,996 register pins. The part
+accepts that list only where the arrivals at every listed pin carry one clock, and they do. The
+shift slack then matches the final stage's to 0.4 ps.
 
 Timing models against the routed timing
 ---------------------------------------
@@ -108,55 +117,60 @@ arrival at an output after the launching edge, with ideal input edges, 5 fF load
 model's constraints. The model, instanced in a small wrapper, must match each figure to within
 5 ps on the unsafe side and 25 ps on the safe side.
 
-At first the clock-to-output arcs came out 22 to 46 ps short of the routed latest arrival at SS,
-and 9 to 31 ps past the routed earliest arrival, which is optimistic for the top in both setup
-and hold. The model writer leaves the SDC's 5% on-chip variation out of clock-to-output arcs. A
-model written from the constraints without any ``set_timing_derate`` had the same arcs (899.8 ps
-on ``cmd_ready``), while its setup and hold arcs changed. A top applies its own derate to the
-delay arcs of an instance, as to every other cell, but not to check arcs. The check therefore
-times the model under the mode's four global derates, and the model then agrees:
+The model writer leaves the SDC's 5% on-chip variation out of clock-to-output arcs. This was
+found on the earlier layout and shows again on this one. Timed without any derate, the func SS
+model's clock-to-output arcs come out 20.4 to 36.9 ps short of the routed latest arrival and
+10.5 to 25.0 ps past the routed earliest arrival, which is optimistic for the top in both setup
+and hold. A func SS model written from the constraints without any ``set_timing_derate`` has the
+same arcs (835.0 ps for the late fall of ``cmd_ready``), while all 442 of its setup and hold
+figures moved, by up to 42 ps. A top applies its own derate to the delay arcs of an instance, as
+to every other cell, but not to check arcs. The check therefore times the model under the mode's
+four global derates. The Before column is the same check with the derate lines skipped, run from
+a copy of the script that was not kept:
 
 =========  =====  ===========  ====================
 Model      Check  Before       After
 =========  =====  ===========  ====================
-func SS    late   45.7         0.7 (16.2 safe)
-func SS    early  31.4         0.3 (16.1 safe)
-func SS    setup  0.4          0.4 (5.3 safe)
-func SS    hold   0.2          0.2 (18.6 safe)
-func FF    late   23.8         0.2 (8.1 safe)
-func FF    early  16.6         0.2 (8.6 safe)
-shift SS   late   41.1         0.8 (16.2 safe)
-shift SS   early  26.9         0.0 (16.2 safe)
-shift FF   late   21.5         0.2 (8.0 safe)
-shift FF   early  14.3         0.1 (8.6 safe)
+func SS    late   36.9         0.3 (15.4 safe)
+func SS    early  25.0         0.2 (12.5 safe)
+func SS    setup  0.3          0.3 (5.5 safe)
+func SS    hold   0.2          0.2 (5.9 safe)
+func FF    late   19.6         0.0 (7.6 safe)
+func FF    early  14.8         0.1 (6.9 safe)
+shift SS   late   32.2         0.3 (15.3 safe)
+shift SS   early  20.2         0.0 (12.7 safe)
+shift FF   late   17.3         0.0 (7.7 safe)
+shift FF   early  12.1         0.0 (6.8 safe)
 =========  =====  ===========  ====================
 
 Each entry is the largest error in ps on the unsafe side over the 750 figures of a func model or
-the 780 of a shift model, with the largest on the safe side in brackets. Setup and hold of the FF
-and shift models stayed within 0.6 ps on the unsafe side before and after. The largest safe-side
-error is the fall hold of ``cmd_valid`` (206.4 ps in the model, 187.8 ps routed). The top must therefore time the block's models with the same 5% derate on cell
-and net delays that the block uses, as the specification's OCV asks. The integration notes do
-not say this yet.
+the 780 of a shift model, with the largest on the safe side in brackets. Without the derates 308
+figures of each model failed (276 of the shift FF model). Setup and hold of the FF and shift
+models stayed within 0.4 ps on the unsafe side before and after. The largest safe-side error is
+the late fall of ``cmd_ready`` in the func SS model (876.8 ps in the model, 861.4 ps routed). The
+integration notes ask the top to time the models with the same 5% derate on cell and net delays
+that the block uses, as the specification's OCV requires.
 
-OpenSTA's own ``write_timing_model`` on the same netlist, SPEF and constraints was tried for
-comparison. It wrote arcs only for the nine ports that clk_eq registers time (``rst_n``,
-``div_phase`` and ``scan_out[1]`` to ``[6]``) and none for the ports of the divided clocks, and
-the model check failed it with 746 unmatched figures.
+OpenSTA's own ``write_timing_model`` on the same netlist, SPEF and model constraints was tried
+again on this layout for comparison. It wrote arcs only for the nine ports that clk_eq registers
+time (``rst_n``, ``div_phase`` and ``scan_out[1]`` to ``[6]``) and none for the ports of the
+divided clocks. The model check failed it, with 716 figures that have no arc and 18 of the other
+34 outside the bounds.
 
 Failure on bad inputs
 ---------------------
 
-Each part was seen to fail once on a bad input:
+Each part was seen to fail once on a bad input, all on copies of this run's views:
 
 * LEF with the ``smp_valid`` pin moved to the east edge: ``FAIL lef: smp_valid on M4 at
-  (334.218, 102.924) touches east, not west``.
-* LEF with SIZE 334.26 BY 170.37: ``FAIL lef: outline (0.000, 0.000) (334.260, 170.370) is not the
-  die (0.000, 0.000) (334.260, 169.290)``.
-* The timing netlist given as the physical one: ``FAIL 45138 cells against 842654 components in
+  (336.378, 101.196) touches east, not west``.
+* LEF with SIZE 336.42 BY 169.29: ``FAIL lef: outline (0.000, 0.000) (336.420, 169.290) is not the
+  die (0.000, 0.000) (336.420, 168.210)``.
+* The timing netlist given as the physical one: ``FAIL 44389 cells against 842867 components in
   the DEF``.
-* The FF func model held to the SS figures: 694 of 750 figures outside, the worst 454 ps.
-* The func SDC without the two ``pes_*`` input delay lines: ``FAIL check_setup reports gaps ...
-  There are 26 input ports missing set_input_delay``.
+* The FF func model held to the SS figures: 665 of 750 figures outside, the worst 411.9 ps.
+* The func SDC without the 52 input delay lines of the ``pes_*`` ports: ``FAIL check_setup reports
+  gaps ... There are 26 input ports missing set_input_delay``.
 * OpenSTA's own model, above, failed on the pins that it left without arcs.
 
 Not checked
@@ -168,3 +182,10 @@ kit has no antenna rules). The SRAMs stay abstract in the GDS, since the kit has
 them. The physical netlist was linked, not compared by LVS. The SPEF was read only by OpenSTA,
 and the DEF only for its die and component count. Timing that rests on the SRAMs' typical-only
 views is an estimate, here as everywhere.
+
+The SDC no longer needs a helper script, but it was read back only by OpenSTA on the flat
+netlist. Its reference pins belong to this layout, so every new layout must write it again, as
+``make handoff`` does. The clk_h setup read-back sits 21.2 ps from the final stage's figure, close
+to the part's 25 ps allowance, so a layout with a longer shared clock path to that register could
+fail the part without a timing fault. The FF setup gaps of about 10 ps on clk_eq and clk_h were
+not traced.

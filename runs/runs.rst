@@ -1,21 +1,42 @@
 Runs
 ====
 
-One row per run that reached a stage. Slack is in ps at the SS corner with 5% derate and the
-specification's uncertainty; before the clock tree the clocks are ideal and hold is not yet
-repaired. Area is standard-cell area without taps and fill. Each run's record is named in the
-last column. At sign-off the slack is the worst over every clock, mode and corner, and DRC counts
-the markers of rules that stock blocks do not break. Global routing overflow was 2 tracks on 2
-gcell edges in R3, over the adjusted capacity only, with free physical tracks.
+One row per run that reached a stage and decided something. Slack is in ps at the SS corner with 5% derate and the
+specification's uncertainty; before the clock tree the clocks are ideal and hold is not yet repaired. At global route
+the slack is after the repair on the routed estimates. Overflow is the global router's last figure, in tracks over the
+adjusted capacity. At sign-off the slack is the worst over every clock, mode and corner, and DRC counts the markers of
+rules that stock blocks do not break. Area is standard-cell area without taps and fill. Each run's record is named in
+the last column.
 
-====  ==========  ====  ===========  ===========  ===========  ========  =====  ==========  =====================
-Run   RTL         TAPS  Stage        WNS eq/h/q   TNS          Hold WNS  DRC    Area um2    Record
-====  ==========  ====  ===========  ===========  ===========  ========  =====  ==========  =====================
-R1    c025337     10    placement    +12/+236/    0            -3.4      n/a    5,917       taps.rst
-                                     +305
-R2    c025337,    12    placement    +28/+167/    0            -4.8      n/a    6,530       taps.rst
-      TAPS=12                        +399
-R3    c48b949     12    global       +8/+280/     0            +10.0     n/a    n/a         signoff_first.rst
-                        route        +343
-R3    c48b949     12    sign-off     +32.9        0            +8.5      0      6,737       signoff_first.rst
-====  ==========  ====  ===========  ===========  ===========  ========  =====  ==========  =====================
+=====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
+Run    Commit      Die        Stage        WNS eq/h/q   TNS    Hold WNS  Overflow  DRC    Area um2  Record
+=====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
+R1     c025337     1.975:1    placement    +12/+236/    0      -3.4      n/a       n/a    5,917     taps.rst
+                   TAPS=10                 +305
+R2     c025337,    1.975:1    placement    +28/+167/    0      -4.8      n/a       n/a    6,530     taps.rst
+       TAPS=12                             +399
+R3     c48b949     1.975:1    global       +8/+280/     0      +10.0     2         n/a    n/a       signoff_first.rst
+       (RTL),                 route        +343
+       20ed7e4
+R3     same        1.975:1    sign-off     +32.9        0      +8.5      2         0      6,737     signoff_first.rst
+R4     7f556dd     2:1,       global       +42/+242/    0      +10.0     15        n/a    n/a       floorplan.rst
+                   fenced     route        +250
+R5     7f556dd     2:1, free  global       +67/+370/    0      +10.0     1         n/a    n/a       floorplan.rst
+                              route        +372
+R5     same        2:1, free  routed,      +78.7        0      +8.3      1         n/a    6,687     floorplan.rst
+                              slack and
+                              clocks only
+R6     7f556dd     2:1, box   global       +11/+418/    0      +10.1     69        n/a    n/a       floorplan.rst
+                              route        +394
+E1     ad236fb     2:1, free  ECO trial    +69.7        0      +12.1     1         0      6,674     eco.rst
+       + ECO
+R7a    c5fd874     2:1, free  sign-off     +78.7        0      +8.3      1         0      6,687     signoff_final.rst
+                              (FAIL:
+                              bench
+                              inside)
+R7     96463bf     2:1, free  sign-off     +78.7        0      +8.3      1         0      6,687     signoff_final.rst
+=====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
+
+R3 was also run again on this machine from commit f675f7f for the floorplan comparison, with the same figures at
+placement and global route to within a few ps. The hand-off views were first built on that layout (handoff.rst) and
+then again on R7's.
