@@ -2,7 +2,21 @@
 
 include tools/tools.mk
 
+# Speed grade: flow/grades.tcl holds what differs between grades. Each grade builds in a folder and
+# is judged by a sign-off configuration of its own; 1g125 is release 1.0.
+GRADE ?= 1g125
+CLK_EQ_PERIOD := $(shell tclsh flow/grades.tcl period $(GRADE))
+ifeq ($(CLK_EQ_PERIOD),)
+$(error unknown grade '$(GRADE)')
+endif
+ifeq ($(GRADE),1g125)
 BUILD ?= build/rre
+SIGNOFF_CONFIG ?= signoff/rre.toml
+else
+BUILD ?= build/rre-$(GRADE)
+SIGNOFF_CONFIG ?= signoff/rre-$(GRADE).toml
+endif
+export GRADE CLK_EQ_PERIOD
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -17,7 +31,8 @@ SDC_SHIFT = constraints/rre_shift.sdc
 MACROS = fakeram7_256x256 fakeram7_64x256 fakeram_256x64
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_DIR = $(abspath $(BUILD))/synth
-FLOW_COMMON = flow/settings.tcl flow/load.tcl
+GRADE_ENTRY = $(BUILD)/grade.txt
+FLOW_COMMON = flow/settings.tcl flow/load.tcl $(GRADE_ENTRY)
 
 .PHONY: synth floorplan scan global_place place clock_tree global_route route eco final gds picture clock_report \
   check early equivalence clean FORCE check-tools ci signoff
@@ -44,7 +59,13 @@ $(BUILD)/$(1).inputs: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call inputs,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl))
+# the grade's own entry of flow/grades.tcl, rewritten only when it differs
+$(GRADE_ENTRY): FORCE
+	@mkdir -p $(BUILD)
+	@tclsh flow/grades.tcl show $(GRADE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call inputs,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(GRADE_ENTRY)))
 $(eval $(call inputs,1_floorplan,$(SYNTH_DIR)/rre.v $(SDC_FUNC) flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call inputs,2_scan,$(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)))
 $(eval $(call inputs,3_global_place,$(BUILD)/2_scan.odb $(SDC_FUNC) flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)))
@@ -63,13 +84,15 @@ $(SYNTH_DIR)/rre.v: $(BUILD)/synth.inputs
 	  echo "synthesis: done in $$(( $$(date +%s) - start )) s"
 	@! grep -E '$(SYNTH_REFUSED)' $(SYNTH_DIR)/log.txt || { rm $@; exit 1; }
 
-# stage NAME, script, input database or netlist
+# stage NAME, script, input database or netlist. The database is dated when its stage ends, since a
+# stage that passes its input on unchanged (the ECO with nothing to repair) copies it with its old date.
 define stage
 $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
 	@echo "$(1): $(BUILD)/$(1).log"
 	@start=$$$$(date +%s); env $(3) OUT=$(BUILD)/$(1) SDC=$(SDC_FUNC) $(LAYOUT) $(2) > $(BUILD)/$(1).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1).log; exit 1; }; echo "$(1): done in $$$$(( $$$$(date +%s) - start )) s"
 	@! grep -E '$(LAYOUT_REFUSED)' $(BUILD)/$(1).log || { rm $$@; exit 1; }
+	@touch $$@
 endef
 
 $(eval $(call stage,1_floorplan,flow/floorplan.tcl,NETLIST=$(SYNTH_DIR)/rre.v))
@@ -112,7 +135,7 @@ check: $(BUILD)/4_place.odb
 
 # sign-off's early checks on the placed layout
 early: $(BUILD)/4_place.odb
-	signoff run signoff/rre.toml --early $(BUILD)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
 
 # the synthesized and the placed netlist against the RTL
 equivalence: $(SYNTH_DIR)/rre.v $(BUILD)/4_place.odb
@@ -137,6 +160,6 @@ ci:
 # Sign-off writes the parasitics that the crossing table reads.
 SIGNOFF_JOBS ?= 8
 signoff: gds picture clock_report check scan-sim
-	signoff run signoff/rre.toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) reset-sim divider-sim handoff-sim crossing-table vt-share utilization || status=1; \
 	  exit $${status:-0}

@@ -2,12 +2,21 @@
 
 source /opt/signoff/sdc.tcl
 
+# clk_eq period in ps. A speed grade passes its own in CLK_EQ_PERIOD (the flow's grade settings and the
+# grade's sign-off configuration); 889 is the 1.125 GHz grade of release 1.0. The setup uncertainties
+# below stay fixed in ps for every grade.
+if {[info exists ::env(CLK_EQ_PERIOD)]} {
+  set clk_eq_period $::env(CLK_EQ_PERIOD)
+} else {
+  set clk_eq_period 889
+}
+
 # bypass mux outputs of the divided clocks
 set h_mux_out [get_pins u_clocks.u_clk_h_mux.u_cell/Y]
 set q_mux_out [get_pins u_clocks.u_clk_q_mux.u_cell/Y]
 
 # clk_eq
-create_clock -name clk_eq -period 889 [get_ports clk_eq]
+create_clock -name clk_eq -period $clk_eq_period [get_ports clk_eq]
 set_clock_uncertainty -setup 26.7 [get_clocks clk_eq]
 set_clock_uncertainty -hold 10 [get_clocks clk_eq]
 

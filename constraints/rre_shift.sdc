@@ -2,13 +2,22 @@
 
 source /opt/signoff/sdc.tcl
 
+# clk_eq period in ps. A speed grade passes its own in CLK_EQ_PERIOD (the flow's grade settings and the
+# grade's sign-off configuration); 889 is the 1.125 GHz grade of release 1.0. The setup uncertainties
+# below stay fixed in ps for every grade.
+if {[info exists ::env(CLK_EQ_PERIOD)]} {
+  set clk_eq_period $::env(CLK_EQ_PERIOD)
+} else {
+  set clk_eq_period 889
+}
+
 # scan_clk
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # clk_eq still clocks the two divider registers, which sit ahead of the bypass muxes.
-create_clock -name clk_eq -period 889 [get_ports clk_eq]
+create_clock -name clk_eq -period $clk_eq_period [get_ports clk_eq]
 set_clock_uncertainty -setup 26.7 [get_clocks clk_eq]
 set_clock_uncertainty -hold 10 [get_clocks clk_eq]
 
@@ -47,7 +56,7 @@ set_output_delay {*}$scan_outside -min 0 $functional_outputs
 
 # The dividers sit in reset for the whole scan session, so their crossings with scan_clk carry constants.
 # They are bounded to one clk_eq period rather than cut, and their hold is not checked.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_eq] -to [get_clocks scan_clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_eq]
+set_max_delay $clk_eq_period -ignore_clock_latency -from [get_clocks clk_eq] -to [get_clocks scan_clk]
+set_max_delay $clk_eq_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_eq]
 set_false_path -hold -from [get_clocks clk_eq] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_eq]

@@ -98,10 +98,27 @@ set eco_slew_margin $slew_margin
 set eco_rounds 3
 set eco_route_attempts 3
 
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Speed grade, from GRADE in the environment (1g125 by default). flow/grades.tcl gives its clk_eq
+# period and the settings above that it sets otherwise; the constraints read the period from
+# CLK_EQ_PERIOD. A grade that changes a margin of the repairs names the ECO's margin too.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "1g125"}]
+source flow/grades.tcl
+if {![dict exists $grades $grade]} { error "unknown grade '$grade': [dict keys $grades]" }
+set clk_eq_period [dict get $grades $grade clk_eq_period]
+if {[info exists ::env(CLK_EQ_PERIOD)] && $::env(CLK_EQ_PERIOD) != $clk_eq_period} {
+  error "CLK_EQ_PERIOD $::env(CLK_EQ_PERIOD) is not the period $clk_eq_period of grade $grade"
+}
+set ::env(CLK_EQ_PERIOD) $clk_eq_period
+dict for {name value} [dict get $grades $grade settings] {
+  if {![info exists $name]} { error "grade $grade names an unknown setting '$name'" }
+  set $name $value
+}
+
 # A trial run may hold back the earlier repairs by margins in the environment, to leave the ECO
 # something to fix. The ECO keeps its own margins above.
 if {[info exists ::env(REPAIR_SETUP_MARGIN)]} { set setup_margin $::env(REPAIR_SETUP_MARGIN) }
 if {[info exists ::env(REPAIR_HOLD_MARGIN)]} { set hold_margin $::env(REPAIR_HOLD_MARGIN) }
-
-# fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -37,6 +37,11 @@ step floorplan make check
 step equivalence make equivalence
 step early signoff run signoff/rre.toml --early build/rre/4_place.def --out build/ci/early -j "$jobs"
 
+# the 1.25 GHz grade: its configuration includes the locked limits, and its flow through placement
+step lock-1g25 signoff run signoff/rre-1g25.toml --only lock --out build/ci/lock-1g25
+step place-1g25 make place GRADE=1g25
+step early-1g25 signoff run signoff/rre-1g25.toml --early build/rre-1g25/4_place.def --out build/ci/early-1g25 -j "$jobs"
+
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,4 +1,5 @@
-include = "signoff/rre.limits.toml"
+# rre at the 1.125 GHz grade (release 1.0): clk_eq at 889 ps
+include = ["signoff/rre.limits.toml", "signoff/rre.common.toml"]
 design = "design.json"
 
 # -D build=FOLDER judges another build of the flow
@@ -10,71 +11,13 @@ synth = "$build/synth/rre.v"
 def = "$build/8_final.def"
 gds = "$build/8_final.gds"
 
+# the constraints take the grade's clk_eq period in ps
 [[mode]]
 name = "func"
 sdc = ["constraints/rre_func.sdc"]
+vars = { CLK_EQ_PERIOD = "889" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rre_shift.sdc"]
-
-[[macro]]
-name = "fakeram7_256x256"
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# The chain outputs are timed in the functional mode too, against clk_eq, so that no endpoint is left open.
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.444]
-
-# In shift the tester keeps driving and reading the functional pins, on the scan budget.
-[[timing.port]]
-name = "smp_*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "out_*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "pes_*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "cmd_*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "sts_*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "rst_n"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "div_phase*"
-modes = ["shift"]
-output_ns = [0.0, 3.0]
+vars = { CLK_EQ_PERIOD = "889" }
