@@ -104,9 +104,21 @@ if {[llength $left] || ![llength $sections] && [string trim $gaps] ne ""} {
 puts "constraints: $::env(SDC) read, check_setup clean"
 
 # Worst slack by clock in func, over all clocks in shift, beside the final stage's own figure.
-# Where an input delay counts from a register's clock pin, this timer credits the clock path that
-# the pin shares with the capturing register and the layout tool's does not (21 ps on one clk_h
-# path), so only a gap of more than 25 ps fails, as does a negative slack.
+# Where an input delay counts from a register's clock pin (-reference_pin, as the port budgets do),
+# this timer credits the clock reconvergence pessimism of the path that the reference pin shares with
+# the capturing register: the 5% early and late derates on the same buffers, from clk_eq through the
+# divider and its bypass mux. Sign-off's timer does the same. The layout tool's timer credits it between
+# registers but not from a reference pin, so its figure for such a path is that much lower. The
+# comparison is therefore made like with like: the worst slack as the layout tool counts it is the
+# worse of the worst path that starts at a register or macro, credit included, and the worst path that
+# starts at an input port, credit left out; that must match the final stage's within 2 ps. The worst
+# slack as sign-off counts it, credit included, must not be negative. Both are written down, with the
+# credit on the worst port path.
+# An output delay that counts from a register's clock pin is the other case. This timer takes the
+# pin's own early arrival and no credit; the layout tool sets the reference at an arrival of its own
+# model and credits part of the shared path (on the worst FF path of release 1.0, 174.0 ps and 16.8 ps
+# of credit against this timer's 200.6 ps, 9.8 ps worse; sign-off's timer read 295.8 ps against this
+# view's 292.5). Where the worst path ends at an output port, the two may differ by up to 12 ps.
 if {$::env(CHECK) eq "constraints"} {
   set scene [dict get {func,SS slow func,FF fast shift,SS shift_slow shift,FF shift_fast} $mode,$corner]
   set final {}
@@ -117,26 +129,62 @@ if {$::env(CHECK) eq "constraints"} {
     }
   }
   close $file
+  set inputs [all_inputs -no_clocks]
+  # worst slack, and the start and end of its path, of a group's paths from some startpoints
+  proc worst_path {delay options from} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$options {*}$from]
+    if {![llength $paths]} { return {} }
+    set path [lindex $paths 0]
+    return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
   set out [open $::env(OUT) w]
-  puts $out "mode,corner,group,check,worst_ps,final_ps,difference_ps"
+  puts $out "mode,corner,group,check,worst_ps,port_credit_ps,layout_view_ps,final_ps,difference_ps,tolerance_ps"
   set groups [expr {$mode eq "func" ? [lsort [lmap clock [all_clocks] { get_name $clock }]] : "all"}]
   set failed 0
   foreach group $groups {
     foreach {check delay} {setup max hold min} {
       set options [expr {$group eq "all" ? {} : [list -path_group $group]}]
-      set worst [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$options]
+      set worst [worst_path $delay $options {}]
       if {![llength $worst]} { fail "no $check paths in group $group" }
-      set slack [get_property [lindex $worst 0] slack]
+      set slack [lindex $worst 0]
+      # the worst path from an input port with and without the credit, and the worst from a register
+      set ::sta_crpr_enabled 0
+      set port_bare [worst_path $delay $options [list -from $inputs]]
+      set ::sta_crpr_enabled 1
+      set port_credited [worst_path $delay $options [list -from $inputs]]
+      set credit 0.0
+      set layout_view $slack
+      if {[llength $port_bare]} {
+        set bare_slack [lindex $port_bare 0]
+        if {[lrange $port_bare 1 2] eq [lrange $port_credited 1 2]} {
+          set credit [expr {[lindex $port_credited 0] - $bare_slack}]
+        }
+        # the worst path that does not start at an input port, credit included
+        set others [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack {*}$options]
+        set register_slack {}
+        foreach path $others {
+          if {![llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+            set register_slack [get_property $path slack]
+            break
+          }
+        }
+        set layout_view [expr {$register_slack eq {} ? $bare_slack : min($bare_slack, $register_slack)}]
+      }
       if {![dict exists $final $group $check]} { fail "no $scene $group $check line in $::env(FINAL_LOG)" }
       set flow [dict get $final $group $check]
-      set difference [expr {$slack - $flow}]
-      if {abs($difference) > 25.0 || $slack < 0} { incr failed }
-      puts $out [format "%s,%s,%s,%s,%.1f,%.1f,%+.1f" $mode $corner $group $check $slack $flow $difference]
-      puts [format "slack: %-6s %-5s worst %8.1f ps, final stage %8.1f ps, %+6.1f ps" $group $check $slack $flow $difference]
+      set difference [expr {$layout_view - $flow}]
+      set end_port [get_ports -quiet [lindex $worst 2]]
+      set tolerance [expr {[llength $end_port] && [get_property $end_port direction] eq "output" ? 12.0 : 2.0}]
+      if {abs($difference) > $tolerance || $slack < 0} { incr failed }
+      puts $out [format "%s,%s,%s,%s,%.1f,%.1f,%.1f,%.1f,%+.1f,%.0f" $mode $corner $group $check $slack $credit $layout_view \
+        $flow $difference $tolerance]
+      puts [format "slack: %-6s %-5s worst %8.1f ps (port credit %5.1f), as the layout tool counts %8.1f ps, final stage %8.1f ps, %+6.1f ps (within %.0f)" \
+        $group $check $slack $credit $layout_view $flow $difference $tolerance]
     }
   }
   close $out
-  if {$failed} { fail "$failed worst slacks are negative or differ from the final stage's by more than 25 ps" }
+  if {$failed} { fail "$failed worst slacks are negative or, counted as the layout tool does, differ from the final stage's by more than their tolerance" }
   exit 0
 }
 

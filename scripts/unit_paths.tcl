@@ -1,4 +1,4 @@
-# Worst setup path of each clk_eq path class at SS: DEF=.. OUT=.. [SPEF=..] [SDC=..] openroad -no_init -exit scripts/unit_paths.tcl
+# Worst setup path of each clk_eq path class at SS, then setup by clock, crossing and port group: DEF=.. OUT=.. [SPEF=..] [SDC=..] openroad -no_init -exit scripts/unit_paths.tcl
 # Without SPEF the wires are estimated from placement and the clocks are ideal.
 
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
@@ -62,5 +62,63 @@ foreach {name from to} $classes {
 set worst [lindex [find_timing_paths -path_group clk_eq -path_delay max -group_path_count 1] 0]
 puts $out [format "%-40s %9.1f  %s -> %s" "worst of clk_eq" [sta::time_sta_ui [$worst slack]] \
   [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+
+# Setup of each clock: worst and total negative slack and the failing endpoints, over the
+# endpoints that the clock captures.
+proc endpoint_slacks {paths} {
+  set slacks {}
+  foreach path $paths { lappend slacks [sta::time_sta_ui [$path slack]] }
+  return $slacks
+}
+proc summary {slacks} {
+  if {![llength $slacks]} { return [format "%9s %10s %6s %8s" - - 0 0] }
+  set worst [tcl::mathfunc::min {*}$slacks]
+  set total 0.0
+  set failing 0
+  foreach slack $slacks { if {$slack < 0} { set total [expr {$total + $slack}]; incr failing } }
+  return [format "%9.1f %10.1f %6d %8d" $worst $total $failing [llength $slacks]]
+}
+set clocks {clk_eq clk_h clk_q}
+puts $out ""
+puts $out [format "%-40s %9s %10s %6s %8s" "setup by capturing clock" "WNS ps" "TNS ps" "fail" "ends"]
+foreach clock $clocks {
+  set paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+  puts $out [format "%-40s %s" $clock [summary [endpoint_slacks $paths]]]
+}
+
+# each pair of launching and capturing clocks, the crossings among them
+puts $out ""
+puts $out [format "%-40s %9s %10s %6s %8s" "setup by launch and capture clock" "WNS ps" "TNS ps" "fail" "ends"]
+foreach from $clocks {
+  foreach to $clocks {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    if {![llength $paths]} continue
+    puts $out [format "%-40s %s" "$from -> $to" [summary [endpoint_slacks $paths]]]
+  }
+}
+
+# each port group of the interface specification, inputs to registers and registers to outputs
+set port_groups {
+  "smp in" {smp_data[*] smp_valid} in
+  "out in (out_ready)" {out_ready} in
+  "out out" {out_data[*] out_valid} out
+  "pes in" {pes_value[*] pes_wedge[*] pes_valid} in
+  "cmd/sts in" {cmd_data[*] cmd_valid sts_ready} in
+  "cmd/sts out" {cmd_ready sts_data[*] sts_valid} out
+  "rst_n in" {rst_n} in
+  "div_phase out" {div_phase[*]} out
+}
+puts $out ""
+puts $out [format "%-40s %9s %10s %6s %8s" "setup by port group" "WNS ps" "TNS ps" "fail" "ends"]
+foreach {name ports direction} $port_groups {
+  if {$direction eq "in"} {
+    set paths [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+  } else {
+    set paths [find_timing_paths -to [get_ports $ports] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+  }
+  if {![llength $paths]} { error "unit_paths: no path for the port group $name" }
+  puts $out [format "%-40s %s" $name [summary [endpoint_slacks $paths]]]
+}
 close $out
 puts "unit_paths: wrote $::env(OUT)"
