@@ -111,7 +111,7 @@ puts "constraints: $::env(SDC) read, check_setup clean"
 # registers but not from a reference pin, so its figure for such a path is that much lower. The
 # comparison is therefore made like with like: the worst slack as the layout tool counts it is the
 # worse of the worst path that starts at a register or macro, credit included, and the worst path that
-# starts at an input port, credit left out; that must match the final stage's within 2 ps. The worst
+# starts at an input port, credit left out; that must match the final stage's within 8 ps. The worst
 # slack as sign-off counts it, credit included, must not be negative. Both are written down, with the
 # credit on the worst port path.
 # An output delay that counts from a register's clock pin is the other case. This timer takes the
@@ -119,6 +119,9 @@ puts "constraints: $::env(SDC) read, check_setup clean"
 # model and credits part of the shared path (on the worst FF path of release 1.0, 174.0 ps and 16.8 ps
 # of credit against this timer's 200.6 ps, 9.8 ps worse; sign-off's timer read 295.8 ps against this
 # view's 292.5). Where the worst path ends at an output port, the two may differ by up to 12 ps.
+# The 8 ps elsewhere covers the choice among a cell's state-dependent arcs (Liberty 'when' groups),
+# which the two timers make differently with the same SPEF, slew and load: on the worst clk_eq path of
+# the 1.25 GHz grade one AO33x2 arc read 68.7 ps in the layout tool and 63.4 ps here, 5.5 ps on the path.
 if {$::env(CHECK) eq "constraints"} {
   set scene [dict get {func,SS slow func,FF fast shift,SS shift_slow shift,FF shift_fast} $mode,$corner]
   set final {}
@@ -175,7 +178,7 @@ if {$::env(CHECK) eq "constraints"} {
       set flow [dict get $final $group $check]
       set difference [expr {$layout_view - $flow}]
       set end_port [get_ports -quiet [lindex $worst 2]]
-      set tolerance [expr {[llength $end_port] && [get_property $end_port direction] eq "output" ? 12.0 : 2.0}]
+      set tolerance [expr {[llength $end_port] && [get_property $end_port direction] eq "output" ? 12.0 : 8.0}]
       if {abs($difference) > $tolerance || $slack < 0} { incr failed }
       puts $out [format "%s,%s,%s,%s,%.1f,%.1f,%.1f,%.1f,%+.1f,%.0f" $mode $corner $group $check $slack $credit $layout_view \
         $flow $difference $tolerance]

@@ -22,3 +22,7 @@ vars = { CLK_EQ_PERIOD = "800" }
 name = "shift"
 sdc = ["constraints/rre_shift.sdc"]
 vars = { CLK_EQ_PERIOD = "800" }
+
+# power and drop on the bench's workload run at the grade's period
+[power]
+workload = "test=workload +period_ns=0.8"
