@@ -2,7 +2,8 @@
 rre integration notes
 =======================
 
-The block ``rre`` runs from one chip clock, clk_eq at 1.125 GHz, and makes its own clk_h (divided by 2) and clk_q
+The block ``rre`` runs from one chip clock, clk_eq at 1.125 GHz (release 1.0) or 1.25 GHz (the faster grade of
+release 1.1, section The 1.25 GHz grade), and makes its own clk_h (divided by 2) and clk_q
 (divided by 4) on the block. Its neighbours on the west and east ports run on clk_h and the servo and control side on
 clk_q, so the chip must start every divider on these clocks on the same clk_eq edge. Everything else the chip provides
 is ordinary: a reset, a scan clock and static test controls, the port drivers and loads, and supply on M8 and M9.
@@ -11,7 +12,7 @@ Clock pins
 ==========
 
 ``clk_eq`` and ``scan_clk`` enter at the south center of the block, next to ``scan_mode``, ``scan_en``, ``rst_n``,
-``div_phase`` and the scan data ports. ``clk_eq`` comes from the chip PLL with a period of 0.889 ns. ``scan_clk`` is at
+``div_phase`` and the scan data ports. ``clk_eq`` comes from the chip PLL with a period of 0.889 ns (0.800 ns at the 1.25 GHz grade). ``scan_clk`` is at
 most 100 MHz and is asynchronous to ``clk_eq``. It is used only while ``scan_mode`` is high.
 
 Inside the block the insertion delay from the ``clk_eq`` pin to every flop and SRAM clock pin is at most 420 ps on all
@@ -76,6 +77,60 @@ clk_q -> clk_eq  FF      hold   19.3   ``u_packet.shift_rest[143]``             
 
 Paths that end at an SRAM rest on its typical-only view with a 10% derate, so those figures are estimates.
 
+The 1.25 GHz grade
+==================
+
+The faster grade is the same RTL, die, macro places and pins, built with clk_eq at 0.800 ns (``make GRADE=1g25``,
+build folder build/rre-1g25) and signed off by signoff/rre-1g25.toml. The port budgets of the interface
+specification stay the same in ps, and so do the setup uncertainties (3.3% of the faster periods). Its views come from
+``make handoff GRADE=1g25``, and its layout is not the 1.125 GHz one: a top takes the views of the grade that it builds
+with. The figures below are from the grade's final sign-off run G4 (runs/grade_1g25.rst), routed layout, late
+arrivals with the 5% derate, as above.
+
+========  ======  ==============================================================================
+Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run G4
+========  ======  ==============================================================================
+clk_eq    SS      273.4, 315.3, 320.6 ps
+clk_h     SS      299.0, 312.4, 333.1 ps
+clk_q     SS      268.0, 303.5, 314.7 ps
+clk_eq    FF      162.2, 192.6, 197.2 ps
+clk_h     FF      176.7, 187.9, 203.9 ps
+clk_q     FF      158.7, 184.5, 195.0 ps
+========  ======  ==============================================================================
+
+The divider registers are at 27.3 ps (SS) and 16.5 ps (FF) from the pin. Crossing slack at the grade, on the
+parasitics that the sign-off command extracted (``make crossing-table GRADE=1g25``):
+
+===============  =========  ========  =======  ========  =======
+Crossing         Endpoints  SS setup  SS hold  FF setup  FF hold
+===============  =========  ========  =======  ========  =======
+clk_eq -> clk_h  52         407.5     73.7     565.4     37.8
+clk_h -> clk_eq  1,768      138.4     71.8     354.1     14.3
+clk_eq -> clk_q  97         331.3     53.8     510.3     21.2
+clk_q -> clk_eq  668        286.9     82.3     510.6     23.1
+===============  =========  ========  =======  ========  =======
+
+===============  ======  =====  =====  ========================================  ========================================
+Crossing         Corner  Check  Slack  Start register                            End register
+===============  ======  =====  =====  ========================================  ========================================
+clk_eq -> clk_h  SS      setup  407.5  ``u_regs.sec_length[12]``                 ``u_capture.beats_left[10]``
+clk_eq -> clk_h  SS      hold   73.7   ``u_regs.cap_arm``                        ``u_capture.arm_h``
+clk_eq -> clk_h  FF      setup  565.4  ``u_regs.sec_length[12]``                 ``u_capture.beats_left[10]``
+clk_eq -> clk_h  FF      hold   37.8   ``u_output.stage_data[20]``               ``u_output.in_data[20]``
+clk_h -> clk_eq  SS      setup  138.4  ``u_capture.word_slots[213]``             ``u_sample_buffer.g_bank[6]`` SRAM
+clk_h -> clk_eq  SS      hold   71.8   ``u_capture.word_slots[45]``              ``u_sample_buffer.g_bank[2]`` SRAM
+clk_h -> clk_eq  FF      setup  354.1  ``u_capture.word_slots[172]``             ``u_sample_buffer.g_bank[6]`` SRAM
+clk_h -> clk_eq  FF      hold   14.3   ``u_capture.word_slots[45]``              ``u_sample_buffer.g_bank[2]`` SRAM
+clk_eq -> clk_q  SS      setup  331.3  ``u_regs.sec_length[12]``                 ``u_position_model.blocks_left[7]``
+clk_eq -> clk_q  SS      hold   53.8   ``u_regs.learn_shift[2]``                 ``u_position_model.learn_shift_q[2]``
+clk_eq -> clk_q  FF      setup  510.3  ``u_regs.sec_length[12]``                 ``u_position_model.blocks_left[7]``
+clk_eq -> clk_q  FF      hold   21.2   ``u_regs.learn_shift[2]``                 ``u_position_model.learn_shift_q[2]``
+clk_q -> clk_eq  SS      setup  286.9  ``u_packet.header_field[0]``              ``u_tap_interp.u_odd`` SRAM
+clk_q -> clk_eq  SS      hold   82.3   ``u_packet.shift_rest[166]``              ``u_regs.sec_start_angle[6]``
+clk_q -> clk_eq  FF      setup  510.6  ``u_packet.header_field[0]``              ``u_tap_interp.u_even`` SRAM
+clk_q -> clk_eq  FF      hold   23.1   ``u_packet.shift_rest[212]``              ``u_tap_interp.u_even`` SRAM
+===============  ======  =====  =====  ========================================  ========================================
+
 Reset
 =====
 
@@ -87,6 +142,7 @@ after every release.
 
 The shared register matters because the clk_h ports have little room for a phase error. A divider that starts one clk_eq
 edge apart from a neighbour's costs 889 ps, which leaves 36 ps of the west input budget and -54 ps on the east output.
+At the 1.25 GHz grade it costs 800 ps of a 1,600 ps clk_h cycle, which leaves -53 ps and -143 ps.
 
 The block takes transfers on every port from the 64th clk_eq rising edge after the first edge at which ``rst_n`` is
 sampled high. Before that edge ``cmd_ready``, ``sts_valid`` and ``out_valid`` are 0, and sample and PES beats are

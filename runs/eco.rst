@@ -117,3 +117,15 @@ by library only. Slew and capacitance repair never ran, since no run broke a lim
 ran only in the hand trial. The step that reroutes nets whose pins the router can no longer reach was
 never needed, so it is untested. Given the global-routed database in place of the routed one, the
 stage stopped as it should, with 49,772 signal nets reported without a wire.
+
+Rerun on every make call (fixed in commit c60c0ba)
+--------------------------------------------------
+
+With nothing to repair the stage passes its input on with ``file copy``, which keeps the routed
+database's date. 7_eco.odb was then older than its input list, and every ``make`` call ran the stage
+again (9 s, the same result). The stage rule of the Makefile now touches each stage's database when
+the stage ends; a stage still runs again only when the content of one of its inputs changes, as its
+input list of hashes records. On build/rre (1.125 GHz), after the rule changed: the first ``make
+final`` ran 7_eco once more, since its database still had the old date, and 8_final did not run
+(7_eco.odb's content was unchanged); the second ``make final`` printed nothing and ran no stage.
+Seen with ``make -d final``, every input list is checked and none is rewritten.

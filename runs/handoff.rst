@@ -97,8 +97,9 @@ shift  all     163.8 (163.4)  27.1 (27.1)  547.9 (547.7)  8.4 (8.4)
 The final stage's figure is in brackets. The 21.2 ps on clk_h setup at SS is one path, from
 ``out_ready`` to ``u_output.count[2]``, whose input delay counts from a register's clock pin.
 OpenSTA credits the 21.6 ps of clock path that this pin shares with the capturing register, and
-the layout tool's timer does not. The part fails on a gap of more than 25 ps or a negative
-slack, so this path uses most of that allowance.
+the layout tool's timer does not. At release 1.0 the part failed on a gap of more than 25 ps or a
+negative slack, so this path used most of that allowance. Release 1.1 compares like with like
+(section Release 1.1 below).
 
 Two things of OpenSTA needed care in shift. It passes no edge through a clock gate whose enable
 is held at 1, so the read-back moves the scan_en constant from the port to the 7,882 scan flops'
@@ -185,7 +186,56 @@ views is an estimate, here as everywhere.
 
 The SDC no longer needs a helper script, but it was read back only by OpenSTA on the flat
 netlist. Its reference pins belong to this layout, so every new layout must write it again, as
-``make handoff`` does. The clk_h setup read-back sits 21.2 ps from the final stage's figure, close
-to the part's 25 ps allowance, so a layout with a longer shared clock path to that register could
-fail the part without a timing fault. The FF setup gaps of about 10 ps on clk_eq and clk_h were
-not traced.
+``make handoff`` does. The gaps between the view and the final stage are traced in the next
+section.
+
+Release 1.1: both grades, and the read-back gap
+-----------------------------------------------
+
+``make handoff`` and ``make handoff-check`` ran on the 1.125 GHz layout (build/rre, the layout of R7,
+rebuilt by R8's flow) and on the 1.25 GHz layout (``GRADE=1g25``, build/rre-1g25, G3's layout, which G4
+rebuilt byte for byte). Both passed all ten parts.
+
+Which side is right. The view is read by OpenSTA, the timer that sign-off uses, and sign-off reads
+the same paths as the view does; the final stage's figure comes from the layout tool's own timer,
+which differs from OpenSTA in three places, each seen on a path report of both timers:
+
+* An input delay that counts from a register's clock pin (``-reference_pin``, as every port budget
+  does): OpenSTA credits the clock reconvergence pessimism of the stretch that the reference pin
+  shares with the capturing register, the 5% early and late derates on the 216 ps from the
+  ``clk_eq`` pin through the divider register and the bypass mux. The layout tool credits it
+  between registers but not from a reference pin. That is the 21.6 ps on ``out_ready`` at SS
+  (11.1 ps at FF). The credit is right: both arrivals run through the same buffers, and sign-off
+  counts it too.
+* An output delay that counts from a register's clock pin: OpenSTA takes the pin's early arrival
+  (200.6 ps at FF on ``u_equalizer.g_lane[0].acc[2]``) and no credit; the layout tool sets the
+  reference at 174.0 ps and credits 16.8 ps, 9.8 ps worse on ``scan_out[2]`` at 1.125 GHz (10.4 ps
+  on the grade). Sign-off's own run read the path at 295.8 ps, 3.3 ps from the view's 292.5 (its
+  extraction differs slightly), so the view is on sign-off's side here too.
+* Cells with state-dependent arcs (Liberty ``when`` groups): with the same SPEF (the final stage's
+  and the hand-off SS file are equal byte for byte), input slew and load, one AO33x2 arc on the
+  grade's worst clk_eq path reads 68.7 ps in the layout tool and 63.4 ps in OpenSTA, 5.5 ps on the
+  path (43.9 against 49.4 ps; sign-off 52.6 ps).
+
+The part now takes, for each group, the worst path from an input port without the credit and the
+worst path from a register or macro with it, the worse of the two being the figure as the layout
+tool counts it, and holds that to the final stage's figure within 8 ps (the arc choice above) or
+12 ps where the worst path ends at an output port. The slack with the credit, as sign-off counts it,
+must not be negative. On the 1.125 GHz layout the clk_h gap fell from 21.2 to 0.4 ps (SS) and from
+10.0 to 1.2 ps (FF); the clk_eq FF gap of 9.8 ps is the output case. A copy of the final log with one
+figure moved by 10 ps failed the part (``FAIL 1 worst slacks are negative or ... differ from the final
+stage's by more than their tolerance``); with the earlier 25 ps allowance a 21 ps error passed.
+
+Worst slack in ps at the grade, the view as the layout tool counts it (final stage in brackets):
+
+=====  ======  =============  ===========  =============  ===========
+Mode   Group   SS setup       SS hold      FF setup       FF hold
+=====  ======  =============  ===========  =============  ===========
+func   clk_eq  49.4 (43.9)    28.5 (28.5)  225.5 (215.1)  9.3 (9.3)
+func   clk_h   152.5 (152.6)  32.3 (32.3)  413.6 (413.6)  9.8 (9.8)
+func   clk_q   326.7 (326.7)  30.3 (30.3)  506.8 (506.8)  8.7 (8.7)
+shift  all     52.0 (52.0)    28.5 (28.5)  444.8 (444.8)  9.3 (9.3)
+=====  ======  =============  ===========  =============  ===========
+
+The gaps that remain are the arc choice (clk_eq SS setup, 5.5 ps) and the output reference (clk_eq FF
+setup, 10.4 ps, the closest to its allowance). The model parts passed at the grade as at 1.125 GHz.

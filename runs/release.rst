@@ -1,5 +1,41 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Both grades from commit 8807060, each judged on the layout that its ``make signoff`` had just built from an empty
+build folder (runs R8 and G4) with the release bars, in which nothing may be open. The two runs shared the machine
+at 6 jobs each and took about 19 minutes::
+
+    signoff run signoff/rre.toml --release --out build/rre/release -j 6
+    signoff run signoff/rre-1g25.toml --release --out build/rre-1g25/release -j 6
+
+1.125 GHz (run R8's layout, the layout of release 1.0)::
+
+    PASS  lock         3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  goals        2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS rre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... power_mw=122.21 period_ns=0.889 setup_slack_ns=0.078653 hold_slack_ns=0.008294
+
+1.25 GHz (run G4's layout)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  goals        2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS rre-1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... power_mw=127.41 period_ns=0.8 setup_slack_ns=0.052628 hold_slack_ns=0.009116
+
+Each record check compared the run's figures with its own rows of runs/signoff.csv: the rre rows written by run R7
+and the rre-1g25 rows written by run G4. signoff/pending is empty. Not applicable, for both: no ECO freezes a
+database (frozen), the kit has no antenna rules, no generated view is committed (rebuilt), the block has no hardened
+macro of its own (levels), and no project-specific fault is listed (faults).
+
 Release 1.0
-===========
+-----------
 
 The release run judged run R7's layout (commit 96463bf, build folder build/rre of ``make signoff``) with the release
 bars, in which nothing may be open::

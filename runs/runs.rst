@@ -35,8 +35,27 @@ R7a    c5fd874     2:1, free  sign-off     +78.7        0      +8.3      1      
                               bench
                               inside)
 R7     96463bf     2:1, free  sign-off     +78.7        0      +8.3      1         0      6,687     signoff_final.rst
+G1     c60c0ba     1g25,      global       +18/+142/    0      +10.0     3         n/a    n/a       grade_1g25.rst
+       (tree)      released   route        +322
+                   flow
+G1     same        same       routed,      +25.6        0      +6.5      3         n/a    n/a       grade_1g25.rst
+                              timing only
+G2     c60c0ba     1g25,      global       +40/+164/    0      +10.0     2         n/a    n/a       grade_1g25.rst
+                   margin 30  route        +321
+G2     same        same       routed,      +52.6        0      +9.1      2         n/a    n/a       grade_1g25.rst
+                              timing only
+G3     c60c0ba     1g25       sign-off     +52.6        0      +9.1      2         0      6,724     grade_1g25.rst
+                              (FAIL:
+                              power, ir)
+R8     8807060     1g125      sign-off     +78.7        0      +8.3      1         0      6,687     grade_1g25.rst
+G4     8807060     1g25       sign-off     +52.6        0      +9.1      2         0      6,724     grade_1g25.rst
 =====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
 
 R3 was also run again on this machine from commit f675f7f for the floorplan comparison, with the same figures at
 placement and global route to within a few ps. The hand-off views were first built on that layout (handoff.rst) and
 then again on R7's.
+
+G1 to G4 are the 1.25 GHz grade (clk_eq at 0.800 ns) on the frozen outline; their slack at global route and
+sign-off is at 0.800 ns. G3 failed only power and IR, because the workload then ran at 0.889 ns; the grade's
+configuration gained the workload's period and G4 repeated the run. R8 is the 1.125 GHz grade again on the release
+1.1 commit, from an empty build folder, with R7's figures.
