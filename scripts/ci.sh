@@ -37,8 +37,10 @@ step floorplan make check
 step equivalence make equivalence
 step early signoff run signoff/rre.toml --early build/rre/4_place.def --out build/ci/early -j "$jobs"
 
-# the 1.25 GHz grade: its configuration includes the locked limits, and its flow through placement
-step lock-1g25 signoff run signoff/rre-1g25.toml --only lock --out build/ci/lock-1g25
+# the 1.25 GHz grade: its configuration (which includes the locked limits) with the design check, and
+# its flow through placement. Without the lock folder beside the checkout the lock check has nothing to
+# compare, so the design check keeps the step from judging nothing.
+step config-1g25 signoff run signoff/rre-1g25.toml --only lock,design --out build/ci/config-1g25
 step place-1g25 make place GRADE=1g25
 step early-1g25 signoff run signoff/rre-1g25.toml --early build/rre-1g25/4_place.def --out build/ci/early-1g25 -j "$jobs"
 
