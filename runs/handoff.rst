@@ -194,7 +194,8 @@ Release 1.1: both grades, and the read-back gap
 
 ``make handoff`` and ``make handoff-check`` ran on the 1.125 GHz layout (build/rre, the layout of R7,
 rebuilt by R8's flow) and on the 1.25 GHz layout (``GRADE=1g25``, build/rre-1g25, G3's layout, which G4
-rebuilt byte for byte). Both passed all ten parts.
+rebuilt byte for byte). Both passed all ten parts, and passed again with the same figures when the
+views were written anew in the build folders of runs R8 and G4 (commit 8807060).
 
 Which side is right. The view is read by OpenSTA, the timer that sign-off uses, and sign-off reads
 the same paths as the view does; the final stage's figure comes from the layout tool's own timer,
