@@ -1,12 +1,32 @@
 # Stage checks: a gap in the constraints, an illegal macro or an unconnected supply stops the flow
 
 proc check_constraints {} {
-  with_output_to_variable gaps { check_setup -verbose }
-  if {[string trim $gaps] ne ""} {
-    puts $gaps
+  with_output_to_variable report { check_setup -verbose }
+
+  # Spare flops have their clock tied, so they are the only registers that may go unclocked.
+  set gaps {}
+  set section {}
+  set items {}
+  set spares 0
+  foreach line [concat [split $report "\n"] [list "Warning: end"]] {
+    if {[string trim $line] eq ""} continue
+    if {[string match "Warning:*" $line]} {
+      if {$section ne "" && ([llength $items] || ![string match "*unclocked register*" $section])} {
+        lappend gaps $section {*}$items
+      }
+      set section $line
+      set items {}
+    } elseif {[string match "*unclocked register*" $section] && [string match "spare_*/CLK" [string trim $line]]} {
+      incr spares
+    } else {
+      lappend items $line
+    }
+  }
+  if {[llength $gaps]} {
+    puts [join $gaps "\n"]
     error "check: the constraints leave gaps"
   }
-  puts "check: every port and endpoint is constrained"
+  puts "check: every port and endpoint is constrained, $spares spare flop clock pins tied"
 }
 
 proc check_macros {} {

@@ -20,6 +20,7 @@ foreach name {scan_mode scan_en} {
 global_placement -timing_driven -density $place_density
 
 source flow/scan_stitch.tcl
+source flow/spares.tcl
 
 source flow/checks.tcl
 check_constraints

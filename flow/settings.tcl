@@ -50,6 +50,11 @@ set scan_skip {u_clocks.div_* u_resets.u_sync_*}
 # placement
 set place_density 0.65
 
+# Spare groups: one on a grid of this pitch in um over the standard-cell area, and one beside
+# the clock root at this offset east of the clk_eq pin
+set spare_pitch 30.0
+set spare_root_offset 2.0
+
 # Clock tree. The buffers may be SLVT, the slew limit at the clock pins applies at SS, and the
 # clk_eq tree's mean arrival may lead the divided trees' mean by the balance at most.
 set clock_muxes {u_clocks.u_clk_eq_mux.u_cell u_clocks.u_clk_h_mux.u_cell u_clocks.u_clk_q_mux.u_cell}

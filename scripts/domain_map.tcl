@@ -90,6 +90,12 @@ foreach inst [$block getInsts] {
     set class macro
   } elseif {[$master getType] ne "CORE"} {
     continue
+  } elseif {[string match spare_* [$inst getName]]} {
+    # a spare that an ECO has wired drives a net
+    set class spare
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set class spare_used }
+    }
   } elseif {[dict exists $domain_of [$inst getName]]} {
     set class [dict get $domain_of [$inst getName]]
   } else {

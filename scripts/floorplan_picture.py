@@ -17,9 +17,11 @@ STYLE = {
     "root": (8, 0xD01010, 0xD01010, True),
     "die": (9, 0x000000, 0x000000, True),
     "legend": (10, 0x000000, 0x000000, True),
+    "spare": (11, 0xC000C0, 0xC000C0, True),
+    "spare_used": (12, 0x000000, 0x000000, True),
 }
 LEGEND = [("clk_eq", "clk_eq logic"), ("clk_h", "clk_h logic"), ("clk_q", "clk_q logic"),
-          ("other", "ports, resets"), ("macro", "SRAM"), ("root", "clock root")]
+          ("other", "ports, resets"), ("macro", "SRAM"), ("root", "clock root"), ("spare", "spare cells")]
 
 
 def main():
@@ -50,6 +52,8 @@ def main():
                 continue
             if name in ("pin", "clock_pin", "root"):
                 box = box.enlarged(1.2, 1.2)
+            elif name in ("spare", "spare_used"):
+                box = box.enlarged(1.0, 1.0)
             top.shapes(layers[name]).insert(box)
             counts[name] = counts.get(name, 0) + 1
     if die is None or not counts.get("macro"):
@@ -75,7 +79,7 @@ def main():
     view.show_layout(layout, False)
     view.clear_layers()
     # the first layer listed is drawn on top
-    for name in ("legend", "root", "clock_pin", "pin", "die", "clk_q", "clk_h", "clk_eq", "other", "macro"):
+    for name in ("legend", "spare_used", "spare", "root", "clock_pin", "pin", "die", "clk_q", "clk_h", "clk_eq", "other", "macro"):
         number, fill, frame, solid = STYLE[name]
         node = lay.LayerPropertiesNode()
         node.source = f"{number}/0@1"
