@@ -68,7 +68,7 @@ $(GRADE_ENTRY): FORCE
 $(eval $(call inputs,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(GRADE_ENTRY)))
 $(eval $(call inputs,1_floorplan,$(SYNTH_DIR)/rre.v $(SDC_FUNC) flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call inputs,2_scan,$(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)))
-$(eval $(call inputs,3_global_place,$(BUILD)/2_scan.odb $(SDC_FUNC) flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)))
+$(eval $(call inputs,3_global_place,$(BUILD)/2_scan.odb $(SDC_FUNC) flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON)))
 $(eval $(call inputs,4_place,$(BUILD)/3_global_place.odb $(SDC_FUNC) flow/detail_place.tcl flow/report.tcl $(FLOW_COMMON)))
 TREE_COMMON = $(SDC_FUNC) $(SDC_SHIFT) flow/tree_constraints.tcl flow/checks.tcl flow/report.tcl flow/report_stage.tcl $(FLOW_COMMON)
 $(eval $(call inputs,5_clock_tree,$(BUILD)/4_place.odb flow/clock_tree.tcl flow/clock_procs.tcl $(TREE_COMMON)))
@@ -146,6 +146,7 @@ clean:
 
 include sim.mk
 include reports.mk
+include eco.mk
 include handoff.mk
 
 # every EDA tool that the checks call must be on the path
@@ -156,10 +157,11 @@ check-tools:
 ci:
 	scripts/ci.sh
 
-# every stage from RTL to GDS, then the sign-off command and the project's own checks.
-# Sign-off writes the parasitics that the crossing table reads.
+# every stage from RTL to GDS, then the sign-off command and the project's own checks, for the
+# base and then for its scan exit revision. Sign-off writes the parasitics that the crossing table reads.
 SIGNOFF_JOBS ?= 8
 signoff: gds picture clock_report check scan-sim
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) reset-sim divider-sim handoff-sim crossing-table vt-share utilization || status=1; \
+	  $(MAKE) eco-signoff $(ECO_CHECKS) || status=1; \
 	  exit $${status:-0}

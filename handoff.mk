@@ -1,7 +1,9 @@
-# Hand-off views of the final layout, and their read-back by other tools
+# Hand-off views of the final layout, and their read-back by other tools. From release 1.2 the views
+# are those of the scan exit revision; HANDOFF_SOURCE=$(BUILD) writes the base's.
+HANDOFF_SOURCE ?= $(ECO_BUILD)
 
-HANDOFF = $(BUILD)/handoff
-HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF = $(HANDOFF_SOURCE)/handoff
+HANDOFF_WORK = $(HANDOFF_SOURCE)/handoff_work
 HANDOFF_CORNERS = SS FF
 HANDOFF_MODES = func shift
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rre_$(mode)_$(corner).lib))
@@ -29,26 +31,26 @@ define handoff_link
 	@echo "handoff: $@"
 endef
 
-$(HANDOFF)/rre.odb: $(BUILD)/8_final.odb
+$(HANDOFF)/rre.odb: $(HANDOFF_SOURCE)/8_final.odb
 	$(call handoff_link,$<)
 
-$(HANDOFF)/rre.def: $(BUILD)/8_final.odb
-	$(call handoff_link,$(BUILD)/8_final.def)
+$(HANDOFF)/rre.def: $(HANDOFF_SOURCE)/8_final.odb
+	$(call handoff_link,$(HANDOFF_SOURCE)/8_final.def)
 
-$(HANDOFF)/rre.gds: $(BUILD)/8_final.gds
+$(HANDOFF)/rre.gds: $(HANDOFF_SOURCE)/8_final.gds
 	$(call handoff_link,$<)
 
 # abstract and both netlists come from one session
-$(HANDOFF)/rre.lef $(HANDOFF)/rre.v $(HANDOFF)/rre_physical.v &: $(BUILD)/8_final.odb flow/handoff_abstract.tcl flow/settings.tcl flow/load.tcl
-	$(call handoff_session,abstract,flow/handoff_abstract.tcl,IN=$(BUILD)/8_final OUT=$(HANDOFF))
+$(HANDOFF)/rre.lef $(HANDOFF)/rre.v $(HANDOFF)/rre_physical.v &: $(HANDOFF_SOURCE)/8_final.odb flow/handoff_abstract.tcl flow/settings.tcl flow/load.tcl
+	$(call handoff_session,abstract,flow/handoff_abstract.tcl,IN=$(HANDOFF_SOURCE)/8_final OUT=$(HANDOFF))
 
 # One extraction for each corner, from the platform's rules.
-$(HANDOFF)/rre_%.spef: $(BUILD)/8_final.odb flow/handoff_parasitics.tcl flow/settings.tcl flow/load.tcl
-	$(call handoff_session,spef_$*,flow/handoff_parasitics.tcl,IN=$(BUILD)/8_final SPEF=$@)
+$(HANDOFF)/rre_%.spef: $(HANDOFF_SOURCE)/8_final.odb flow/handoff_parasitics.tcl flow/settings.tcl flow/load.tcl
+	$(call handoff_session,spef_$*,flow/handoff_parasitics.tcl,IN=$(HANDOFF_SOURCE)/8_final SPEF=$@)
 
 # each mode's constraints as the timer reads them on the routed layout
-$(HANDOFF)/rre_%.sdc: constraints/rre_%.sdc $(BUILD)/8_final.odb flow/handoff_sdc.tcl flow/settings.tcl flow/load.tcl
-	$(call handoff_session,sdc_$*,flow/handoff_sdc.tcl,IN=$(BUILD)/8_final SDC=$< OUT=$@)
+$(HANDOFF)/rre_%.sdc: constraints/rre_%.sdc $(HANDOFF_SOURCE)/8_final.odb flow/handoff_sdc.tcl flow/settings.tcl flow/load.tcl
+	$(call handoff_session,sdc_$*,flow/handoff_sdc.tcl,IN=$(HANDOFF_SOURCE)/8_final SDC=$< OUT=$@)
 
 # The model's constraints leave out the port drivers, which the top sets for itself.
 $(HANDOFF_WORK)/rre_%_model.sdc: constraints/rre_%.sdc
@@ -59,8 +61,8 @@ $(HANDOFF_WORK)/rre_%_model.sdc: constraints/rre_%.sdc
 
 # Liberty model of one mode at one corner, in a session of its own
 define handoff_model
-$(HANDOFF)/rre_$(1)_$(2).lib: $(BUILD)/8_final.odb $(HANDOFF)/rre_$(2).spef $(HANDOFF_WORK)/rre_$(1)_model.sdc flow/handoff_model.tcl flow/settings.tcl
-	$$(call handoff_session,model_$(1)_$(2),flow/handoff_model.tcl,IN=$(BUILD)/8_final CORNER=$(2) MODE=$(1) \
+$(HANDOFF)/rre_$(1)_$(2).lib: $(HANDOFF_SOURCE)/8_final.odb $(HANDOFF)/rre_$(2).spef $(HANDOFF_WORK)/rre_$(1)_model.sdc flow/handoff_model.tcl flow/settings.tcl
+	$$(call handoff_session,model_$(1)_$(2),flow/handoff_model.tcl,IN=$(HANDOFF_SOURCE)/8_final CORNER=$(2) MODE=$(1) \
 	  SPEF=$(HANDOFF)/rre_$(2).spef SDC=$(HANDOFF_WORK)/rre_$(1)_model.sdc LIB=$$@)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
@@ -97,7 +99,7 @@ $(HANDOFF_CHECK)/netlist.verdict: FORCE $(HANDOFF)/rre.v $(HANDOFF)/rre_physical
 define handoff_timing_parts
 $(HANDOFF_CHECK)/slack_$(1)_$(2).verdict: FORCE $(HANDOFF)/rre.v $(HANDOFF)/rre_$(2).spef $(HANDOFF)/rre_$(1).sdc scripts/handoff_timing.tcl
 	$$(call handoff_part,slack_$(1)_$(2),$(HANDOFF_TIMER) CHECK=constraints CORNER=$(2) MODE=$(1) SPEF=$(HANDOFF)/rre_$(2).spef \
-	  SDC=$(HANDOFF)/rre_$(1).sdc FINAL_LOG=$(BUILD)/8_final.log OUT=$(HANDOFF_CHECK)/slack_$(1)_$(2).csv \
+	  SDC=$(HANDOFF)/rre_$(1).sdc FINAL_LOG=$(HANDOFF_SOURCE)/8_final.log OUT=$(HANDOFF_CHECK)/slack_$(1)_$(2).csv \
 	  sta -no_init -exit scripts/handoff_timing.tcl)
 
 $(HANDOFF_CHECK)/ports_$(1)_$(2).csv: FORCE $(HANDOFF)/rre.v $(HANDOFF)/rre_$(2).spef $(HANDOFF_WORK)/rre_$(1)_model.sdc scripts/handoff_timing.tcl

@@ -206,3 +206,74 @@ with the figures of run R5, and found no serious fault.
      - The README gives the sign-off command's SRAM figure as the estimate it is.
      - None (text).
      - done
+
+Review of the scan exit revision
+================================
+
+The plan of the scan exit revision (plan, section Scan exit revision) was reviewed against the interface specification
+before its layout was made. The review worked exits with clk_eq low, high and stopped, a fall of ``scan_mode`` near a
+falling clk_eq edge, scan_clk left high, ``rst_n`` low during the exit and released before and after the first falling
+edge, scan entry, a CONTROL soft reset right after the exit, and the timing in both modes, on the RTL and in a probe
+simulation. It found the cases below, and found the rest correct: every exit releases the synchronizers half a period
+from any rising edge, ``rst_n`` still clears all six synchronizer flops at once, and no port takes a transfer before
+E64 after an exit, even with random traffic through the session.
+
+.. list-table:: Findings of the scan exit review
+   :header-rows: 1
+   :widths: 3 30 7 30 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 21
+     - ``rst_n`` is low when ``scan_mode`` falls in the low phase of clk_eq, and is released later in that same phase,
+       before the next falling edge. The register is still clear, so the sequence starts one edge after the release's
+       E0 (E5, E9, E65), where the base gives E4, E8, E64. The same happens with clk_eq stopped across the fall and
+       the release, and at power-up if ``rst_n`` is released before clk_eq has fallen once.
+     - serious
+     - The integration notes ask that ``rst_n`` stay low for a running clk_eq cycle after ``scan_mode`` falls, and
+       for a running clk_eq cycle in any reset pulse. The interface specification states the outcome of a shorter
+       pulse (the later of the two E0s). Forcing the register set while ``rst_n`` is low was weighed and not taken:
+       it needs a second asynchronous input whose release RTL simulation does not model, and an exception on a
+       recovery path that cannot be met.
+     - Divider simulation of the revision: releases at several points of the ``rst_n`` window, one cycle after the
+       fall and sooner, with clk_eq running and stopped.
+     - see runs (S3, S4)
+   * - 22
+     - Counted from the first rising edge after the fall, as the base's table is, the revision gives E5, E9, E65 for
+       an exit with clk_eq low and E4, E8, E64 with clk_eq high, so the plan's "same at both levels" holds only from
+       another edge.
+     - moderate
+     - The interface specification counts the revision's exit from the first rising edge after the first falling
+       edge that follows the fall (E0 after F0), and keeps the one-edge uncertainty of a fall close to a falling edge.
+       The integration notes follow it.
+     - Divider simulation of the revision (exits low, high, stopped low and high, scan_clk high).
+     - see runs (S3, S4)
+   * - 23
+     - The plan put a NAND2 and an inverter after the present clear gate. ``rst_n`` recovery into the clk_h
+       synchronizer is the 1.25 GHz grade's worst setup path at +58.9 ps, and the two cells cost about 30 to 53 ps.
+     - moderate
+     - The register's output takes the place of ``scan_mode`` on the scan side of the present clear gate, so
+       ``rst_n`` passes no added cell. Only the register and its clock inverter are spares.
+     - Sign-off timing of the revision at both grades.
+     - see runs (S3, S4)
+   * - 24
+     - The register launches into the clk_h and clk_q synchronizers from a clock about 40 ps from the pin, against
+       trees of about 300 ps, which the project's 80 ps crossing skew target does not allow for, and the clock report
+       left the pair out without saying so.
+     - minor
+     - The plan names the register beside the divider registers, outside every skew group. The clock report lists
+       its insertion and the slack of its paths.
+     - Clock report of the revision (falling-edge rows); slack in both modes.
+     - see runs (S3, S4)
+   * - 25
+     - The plan and the layout edit described different circuits (pins of the register, the AND gates, the spare
+       group). Both computed the same logic, but the edit took spares far from the clock root, with a long branch on
+       the clk_eq pin's net.
+     - minor
+     - Plan and edit describe one circuit, built from the group beside the clock root.
+     - None (text), and the edit's log of the spares that it takes.
+     - done

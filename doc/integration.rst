@@ -134,7 +134,7 @@ clk_q -> clk_eq  FF      hold   23.1   ``u_packet.shift_rest[212]``             
 Reset
 =====
 
-``rst_n`` asserts asynchronously, and a low pulse of one clk_eq cycle or more resets the whole block. Its release is
+``rst_n`` asserts asynchronously, and a low pulse of one running clk_eq cycle or more resets the whole block. Its release is
 timed on clk_eq, with an input delay of at most 444 ps against the mean clk_eq arrival at the block's registers. The chip
 must release ``rst_n`` from one clk_eq register that is shared by every block on these clocks, so that all dividers start
 on the same clk_eq edge. The dividers leave reset on a fixed clk_eq edge after the release, and ``div_phase`` is the same
@@ -171,14 +171,21 @@ follows.
    dividers from one synchronized flop in step with the neighbours', and the ports take transfers again as after any
    release (section Reset above).
 
-The pulse in step 4 is required. When ``scan_mode`` falls with ``rst_n`` high, the dividers restart by themselves. They
-follow the sequence of an ``rst_n`` release if clk_eq is low at the fall, and run one clk_eq edge early if it is high,
-because the clk_eq bypass mux then passes a rising edge as it switches back. The fall is not timed against clk_eq, so
-between steps 3 and 4 the divided clocks may be one clk_eq edge off the neighbours', which the clk_h ports cannot absorb
-(section Reset above). The neighbours must therefore exchange no transfer with the block, and must not rely on
-``div_phase``, until the pulse has ended. The chip may also pull ``rst_n`` low before step 3 and release it after
-``scan_mode`` has fallen. The dividers then stay held through the exit. The interface specification gives the edges of
-each exit (section Reset, Leaving scan mode).
+The pulse in step 4 is required. When ``scan_mode`` falls with ``rst_n`` high, the dividers restart by themselves, and
+the fall is not timed against clk_eq, so between steps 3 and 4 the divided clocks may be one clk_eq edge off the
+neighbours', which the clk_h ports cannot absorb (section Reset above). The neighbours must therefore exchange no
+transfer with the block, and must not rely on ``div_phase``, until the pulse has ended.
+
+How the block restarts by itself differs between revisions. In the base (releases 1.0 and 1.1) the dividers follow the
+sequence of an ``rst_n`` release if clk_eq is low at the fall, and run one clk_eq edge early if it is high, because the
+clk_eq bypass mux then passes a rising edge as it switches back. In the scan exit revision of release 1.2 the reset
+synchronizers are released on the first falling edge of the clk_eq pin after the fall, so the restart is the same at
+both levels of clk_eq and with clk_eq stopped, and no synchronizer release meets the mux's edge.
+
+The chip may also pull ``rst_n`` low before step 3 and release it after ``scan_mode`` has fallen. The dividers then stay
+held through the exit. In the scan exit revision ``rst_n`` must then stay low for at least one running clk_eq cycle
+after the fall, which step 4's pulse does by itself. A release sooner than that starts the dividers one clk_eq edge
+after the neighbours'. The interface specification gives the edges of each exit (section Reset, Leaving scan mode).
 
 ``clk_eq`` may keep running during the session. Divider and synchronizer flops are on no chain. The scan data ports have
 3 ns each way against ``scan_clk`` in shift, and the functional ports are timed against ``scan_clk`` with the same 3 ns

@@ -83,32 +83,48 @@ Leaving scan mode
 -----------------
 
 While ``scan_mode`` is 1 the dividers and the clk_eq reset synchronizer are held in reset and ``div_phase`` reads 0.
-When ``scan_mode`` falls with ``rst_n`` high, the block leaves reset by itself and does not wait for ``rst_n``. For this
-exit, let E0 be the first clk_eq rising edge after the fall. What follows depends on the level of clk_eq at the fall,
-because the clk_eq bypass mux then switches from the stopped scan_clk to clk_eq. With clk_eq low the switch makes no
-edge, and the block runs the same sequence as after an ``rst_n`` release. With clk_eq high the switch gives the clk_eq
+When ``scan_mode`` falls with ``rst_n`` high, the block leaves reset by itself and does not wait for ``rst_n``. How it
+does so differs between the base (releases 1.0 and 1.1) and the scan exit revision of release 1.2.
+
+In the base, let E0 be the first clk_eq rising edge after the fall. What follows depends on the level of clk_eq at the
+fall, because the clk_eq bypass mux then switches from the stopped scan_clk to clk_eq. With clk_eq low the switch makes
+no edge, and the block runs the same sequence as after an ``rst_n`` release. With clk_eq high the switch gives the clk_eq
 logic a rising edge at the fall, which the synchronizer takes as its first, so the whole sequence runs one clk_eq edge
-early.
+early. The synchronizer's release also meets that extra clock edge untimed, so a chip may show the middle row where the
+RTL shows the last.
 
-=================================  ==========================  =======================  ========================
-Start                              clk_h and clk_q first rise  ``div_phase`` first      first clk_q edge with
-                                   together                    seen as 3                ``cmd_ready`` 1
-=================================  ==========================  =======================  ========================
-``rst_n`` release                  E4                          E8                       E64
-``scan_mode`` falls, clk_eq low    E4                          E8                       E64
-``scan_mode`` falls, clk_eq high   E3                          E7                       E63
-=================================  ==========================  =======================  ========================
+In the scan exit revision the synchronizers are released on the first falling edge of the clk_eq pin after the fall
+(F0), and E0 is the first rising edge after F0. The sequence is then the same at both levels of clk_eq, and also when
+clk_eq is stopped across the fall (F0 is then the first falling edge after it restarts). The level of scan_clk at the
+fall does not matter.
 
-The table gives the edges that the divider simulation (``make divider-sim``) measures and checks on the RTL. The fall of
-``scan_mode`` is not timed against clk_eq, so a neighbour cannot tell which of the last two rows applies, and in the last
-one the divided clocks are one clk_eq edge off the neighbours'. The synchronizer's release also meets that extra clock
-edge untimed, so a chip may show the middle row where the RTL shows the last.
+=====================================  =========  ==========================  =======================  ======================
+Start                                  E0         clk_h and clk_q first rise  ``div_phase`` first      first clk_q edge with
+                                                  together                    seen as 3                ``cmd_ready`` 1
+=====================================  =========  ==========================  =======================  ======================
+``rst_n`` release, every revision      see Reset  E4                          E8                       E64
+Base: ``scan_mode`` falls, clk_eq low  after the  E4                          E8                       E64
+                                       fall
+Base: ``scan_mode`` falls, clk_eq      after the  E3                          E7                       E63
+high                                   fall
+Revision: ``scan_mode`` falls, clk_eq  after F0   E4                          E8                       E64
+low, high or stopped
+=====================================  =========  ==========================  =======================  ======================
+
+The table gives the edges that the divider simulation (``make divider-sim``, and for the revision the patched one)
+measures and checks. The fall of ``scan_mode`` is not timed against clk_eq, so a neighbour cannot tell which clk_eq cycle
+holds F0, and the divided clocks may be off the neighbours'. In the revision a fall close to a falling clk_eq edge can
+also make F0 that edge or the next one.
 
 Alignment with the neighbours is therefore guaranteed only after the ``rst_n`` pulse that the chip gives after every
 scan session. From that pulse's E0 the block follows the first row, whatever happened at the exit. Transfers between
 the fall of ``scan_mode`` and the end of that pulse are not defined. If ``rst_n`` is already low when ``scan_mode``
-falls, the dividers stay in reset until ``rst_n`` is released, at either level of clk_eq, and the first row applies
-from that release.
+falls, the dividers stay in reset until ``rst_n`` is released, at either level of clk_eq. In the base the first row
+applies from that release. In the revision it applies when ``rst_n`` stays low for at least one clk_eq cycle after the
+fall, with clk_eq running, so that F0 falls inside the pulse. Released sooner, the sequence starts from the later of the
+two E0s, the release's and the exit's. The same holds at power-up, where the revision's scan exit register starts in
+either state: ``rst_n`` must stay low for one running clk_eq cycle, as the integration notes (section Reset) ask of any
+reset pulse.
 
 Samples
 =======

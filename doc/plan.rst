@@ -391,6 +391,84 @@ with the SRAMs at 9 mW per 256x256, 5 mW per 64x256 and 2 mW for the 256x64.
 A project script in CI holds the placed design and the flow settings to this plan: utilization, keep-outs, pin sides,
 macro orientation, scan chains and routing layers.
 
+Spare cells
+===========
+
+From release 1.2 the base layers carry spare cells, so that a logic fix found after the base masks are made can be
+wired in metal alone. The fixes that a block like this one typically needs are small control changes: a missing
+qualifier or enable, a reset or clear on another condition, a changed compare, an added register stage. Each takes two
+to six gates and at most one or two flops, near the logic that it changes. So every spare group holds one such fix's
+worth of the common functions, and the groups are spread so that a fix finds one close by.
+
+=====================  =====  ==========================================================
+Cell                   Count  Typical use
+=====================  =====  ==========================================================
+INVx2                  2      inversion, a clock inversion for a falling-edge register
+BUFx4                  1      a repeater or a hold delay on a rerouted net
+NAND2x1                2      an added qualifier (with an inverter, an AND)
+NOR2x1                 2      an added condition (with an inverter, an OR)
+AOI22x1, OAI22x1       1 each a two-way select or a set/clear term in one cell
+XOR2x1                 1      a compare or a polarity fix
+DFFHQNx1               1      a register stage
+DFFASRHQNx1            1      a register with asynchronous set or reset, as in the reset and divider logic
+TIELOx1, TIEHIx1       1 each the group's input ties
+=====================  =====  ==========================================================
+
+A group is 14 cells and 6.6 um of row (1.8 um2). Every input is tied, the flops' clocks low, their D low and their
+asynchronous set and reset inactive, and every output is open. The groups stand on a regular grid of 30 um pitch over the
+core, skipping points within 3 um of a macro, so that no standard cell is further than about 21 um from a grid group
+unless a macro lies between. A spare input wired 21 um away adds a few fF, which a control path at this clock can take.
+More groups stand beside the clock root at the clk_eq pin, which is also where the dividers and the reset synchronizers
+sit, at the centre of the reset unit's cells, and at the centre of each unit's cells after global placement (capture,
+sample buffer, window, interpolator, equalizer, output, position model, packet and registers), because control fixes
+gather there. With the macros taking most of the south half, both grades have 29 grid groups and 11 placed by function,
+40 groups of 560 cells, of which 480 are spares and 80 their ties. That is about 1.2% of the placed cells and 0.13% of
+the core (72 um2), so the outline and its starting utilization of 53% stay as frozen.
+
+The groups are placed after global placement and before detailed placement, which makes them legal where they stand.
+The gates and tie cells are marked do-not-touch, so repair and the ECO stage leave them alone. The flops are left
+unmarked, because the tree builder stops on a do-not-touch flop, and with their clocks tied they are no sink of any tree.
+They are created after the scan chains are stitched, so no chain passes through them.
+
+Scan exit revision
+==================
+
+In releases 1.0 and 1.1 the clear of every reset synchronizer is ``rst_n & ~scan_mode``. When ``scan_mode`` falls with
+clk_eq high, the clk_eq bypass mux gives clk_eq_core a rising edge on the same event that releases the clear of the
+clk_eq synchronizer, so the synchronizer's first stage sees a clock edge and a clear release together. The RTL resolves
+it one edge early, and silicon may go either way or clock the stage with a partial pulse.
+
+The scan exit revision releases the synchronizers on a clk_eq event instead. A scan exit register, ``scan_exit_done``,
+is cleared while ``scan_mode`` is high and is clocked by the falling edge of the clk_eq pin, ahead of the bypass mux,
+with its D input high. It therefore rises on the first falling clk_eq edge after ``scan_mode`` falls. The clear of the
+three synchronizers becomes ``rst_n & scan_exit_done`` in place of ``rst_n & ~scan_mode``, which holds them through a
+scan session as before, because the register is low whenever ``scan_mode`` is high.
+
+* The release comes half a clk_eq period before the next rising edge, whichever level clk_eq had when the mux switched,
+  so no clear release meets a clk_eq_core edge. Counting from the first rising edge after that falling edge, the exit
+  runs the same sequence as an ``rst_n`` release, at both levels of clk_eq.
+* The register never sees scan_clk, so the level of scan_clk at the exit does not matter for the release.
+* The clk_h and clk_q synchronizers share the clear. Their clocks come from the dividers, which change only on rising
+  edges of the clk_eq pin. If clk_eq was stopped with a divider output high for a whole scan session, the mux switch
+  gives clk_h or clk_q an edge at the exit as well, and the held clear keeps their release away from it.
+* ``rst_n`` still clears every synchronizer at once through the same gate, and its release keeps its timed path, with no
+  cell added on it. In func mode ``scan_mode`` is held low, so the register only adds a recovery path of about half a
+  period from a falling clk_eq edge to the clears. In shift mode the clear is constant.
+* With ``rst_n`` low across the exit, the first row of the interface specification's table applies only when ``rst_n``
+  stays low for a clk_eq cycle after the fall, so that the register is set inside the pulse. The integration notes ask
+  for that, and for a running clk_eq in any reset pulse, which also covers power-up, where the register starts in
+  either state.
+
+In the RTL the register goes into the reset unit, which takes the clk_eq pin as a new input. In the layout the change
+is metal only and uses two spare cells from the group beside the clock root: a DFFASRHQNx1 for the register and an INVx2
+that clocks it from the clk_eq pin's net behind the port buffer. The register's reset input takes the inverted
+``scan_mode`` that the clk_eq bypass mux already has, and its D input moves to the group's tie-high net. In the base
+layout the clear gate is an AND2 of the buffered ``rst_n`` and an inverter of a buffer of ``scan_mode``. The ECO moves
+that buffer's input from ``scan_mode`` to the register's QN, so the inverter gives ``scan_exit_done`` to the gate, and the
+hold buffers after the gate stay as they are. The register holds ``scan_exit_done`` itself, as the RTL does, so the
+layout's registers match the RTL's one for one. The register stands beside the dividers and outside every tree's skew
+group, like them, because its only paths are the half-period recovery paths to the clears.
+
 Sign-off
 ========
 

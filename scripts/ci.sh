@@ -44,6 +44,11 @@ step config-1g25 signoff run signoff/rre-1g25.toml --only lock,design --out buil
 step place-1g25 make place GRADE=1g25
 step early-1g25 signoff run signoff/rre-1g25.toml --early build/rre-1g25/4_place.def --out build/ci/early-1g25 -j "$jobs"
 
+# the scan exit revision of both grades: its patched copy and design description, then its
+# configuration's lock and design checks
+step config-scan-exit bash -c 'make build/rre-scan-exit/design.json && signoff run signoff/rre-scan-exit.toml --only lock,design --out build/ci/config-scan-exit'
+step config-1g25-scan-exit bash -c 'make build/rre-1g25-scan-exit/design.json GRADE=1g25 && signoff run signoff/rre-1g25-scan-exit.toml --only lock,design --out build/ci/config-1g25-scan-exit'
+
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -24,6 +24,8 @@ INSERTION = re.compile(r"^section insertion (\S+) sinks (\d+) min (\S+) mean (\S
 CROSSING = re.compile(r"^section crossing (\S+) (\S+) endpoints (\d+) pairs (\d+) worst (\S+) between (\S+) (\S+)$")
 PORT = re.compile(r"^section port clk_eq driver and pin wire (\S+)$")
 ROOT = re.compile(r"^root (\S+) (\S+) (\S+)$")
+FALL = re.compile(r"^fall_sink (\S+) (\S+) (\S+)$")
+FALL_PATH = re.compile(r"^fall_path (\S+) (setup|hold) to (\S+) slack (\S+)$")
 
 
 def run(layout, wires, definition, corner, out):
@@ -38,7 +40,7 @@ def run(layout, wires, definition, corner, out):
 
 
 def parse(lines):
-    found = {"insertion": {}, "crossing": {}, "port": None, "end": False, "root": []}
+    found = {"insertion": {}, "crossing": {}, "port": None, "end": False, "root": [], "fall": [], "fall_path": []}
     for line in lines:
         if match := INSERTION.match(line):
             clock, sinks, least, mean, most, skew = match.groups()
@@ -50,6 +52,10 @@ def parse(lines):
             found["port"] = float(match.group(1))
         elif match := ROOT.match(line):
             found["root"].append(float(match.group(3)))
+        elif match := FALL.match(line):
+            found["fall"].append((match.group(2), float(match.group(3))))
+        elif match := FALL_PATH.match(line):
+            found["fall_path"].append((match.group(1), match.group(2), match.group(3), float(match.group(4))))
         elif line == "section end":
             found["end"] = True
     return found
@@ -112,6 +118,16 @@ def main():
                   f" {min(found['root']):6.1f} .. {max(found['root']):6.1f} ps, outside the trees")
         else:
             failures.append(f"{where}: no divider registers on the clk_eq input buffer")
+        # falling-edge registers stand apart from the trees' skew groups, within the insertion target
+        for name, insertion in found["fall"]:
+            print(f"{where:12s} clk_eq falling edge: {name} insertion {insertion:6.1f} ps")
+            if insertion > INSERTION_MAX_PS:
+                failures.append(f"{where}: {name} insertion {insertion:.1f} ps over {INSERTION_MAX_PS:.0f}")
+            paths = [path for path in found["fall_path"] if path[0] == name]
+            if len(paths) != 2:
+                failures.append(f"{where}: {name} has {len(paths)} of its setup and hold paths reported")
+            for _, kind, end, slack in paths:
+                print(f"{where:12s}   {kind} to {end}: slack {slack:6.1f} ps")
         for launch, capture in CROSSINGS:
             figures = found["crossing"].get((launch, capture))
             if figures is None:

@@ -76,6 +76,16 @@ foreach clock {clk_eq clk_h clk_q} {
   puts [format "section insertion %s sinks %d min %.1f mean %.1f max %.1f skew %.1f" $clock [llength $times] \
     [lindex $times 0] $mean [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
 }
+
+# Registers on the falling clk_eq edge (the scan exit register of the scan exit revision) belong to
+# no tree's skew group. Their insertion counts from the pin's falling edge.
+set fall_port [get_property $input_pin arrival_max_fall]
+foreach pin [all_registers -clock clk_eq -fall_clock clk_eq -clock_pins] {
+  set name [get_full_name $pin]
+  set time [expr {[get_property $pin arrival_max_rise] - $fall_port}]
+  puts [format "fall_sink clk_eq %s %.1f" $name $time]
+  puts $sinks [format "clk_eq_fall,%s,%s,%.1f" $::env(CORNER) $name $time]
+}
 close $sinks
 
 # every register pair of each crossing: the launch latency less the capture latency
@@ -121,5 +131,16 @@ foreach name [dict keys $root_registers] {
   set cell [get_cells -of_objects [get_pins $name]]
   set worst [find_timing_paths -through [get_pins -of_objects $cell -filter "direction == output"] -path_delay min -group_path_count 1]
   if {[llength $worst]} { puts [format "root_path %s hold slack %.1f" $name [get_property [lindex $worst 0] slack]] }
+}
+# falling-edge registers: their paths to the tree registers, which the skew target does not cover
+foreach pin [all_registers -clock clk_eq -fall_clock clk_eq -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  foreach {kind delay} {setup max hold min} {
+    set worst [find_timing_paths -through [get_pins -of_objects $cell -filter "direction == output"] -path_delay $delay -group_path_count 1]
+    if {[llength $worst]} {
+      puts [format "fall_path %s %s to %s slack %.1f" [get_full_name $pin] $kind [get_full_name [get_property [lindex $worst 0] endpoint]] \
+        [get_property [lindex $worst 0] slack]]
+    }
+  }
 }
 puts "section end"

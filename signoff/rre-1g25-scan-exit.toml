@@ -1,0 +1,60 @@
+# rre at the 1.25 GHz grade, scan exit revision (release 1.2): a metal-only ECO on the routed base of
+# signoff/rre-1g25.toml. The design is the patched copy of the RTL and bench; files.synth is that copy
+# synthesized. Its record rows are its own.
+include = ["signoff/rre.limits.toml", "signoff/rre.common.toml"]
+design = "$build/design.json"
+
+# -D build=FOLDER judges another build of the ECO, -D base=FOLDER another base
+[vars]
+build = "build/rre-1g25-scan-exit"
+base = "build/rre-1g25"
+
+[files]
+synth = "$build/synth/rre.v"
+def = "$build/8_final.def"
+gds = "$build/8_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rre_func.sdc"]
+vars = { CLK_EQ_PERIOD = "800" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rre_shift.sdc"]
+vars = { CLK_EQ_PERIOD = "800" }
+
+# Metal only: every cell, pin and fill cell of the base stays where it was.
+[frozen]
+start = "$base/8_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+except = ["spare_*"]
+reason = "the scan exit register is a spare flop that the ECO clocks from the clk_eq pin through a spare inverter, so the clock tree gains one sink and one cell, both spares"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The edit changes the pins of 5 nets (the clk_eq pin's net behind its buffer, the clk_eq mux's
+# inverted select, the scan_mode net that the clear gate's buffer leaves, and the spare group's tie-low
+# and tie-high nets) and makes 2 new ones (the register's clock and its output).
+[[goal]]
+figure = "nets_rerouted"
+max = 7
+
+# power and drop on the bench's workload run at the grade's period
+[power]
+workload = "test=workload +period_ns=0.8"
