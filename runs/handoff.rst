@@ -240,3 +240,48 @@ shift  all     52.0 (52.0)    28.5 (28.5)  444.8 (444.8)  9.3 (9.3)
 
 The gaps that remain are the arc choice (clk_eq SS setup, 5.5 ps) and the output reference (clk_eq FF
 setup, 10.4 ps, the closest to its allowance). The model parts passed at the grade as at 1.125 GHz.
+
+Release 1.2: the views of the scan exit revision
+------------------------------------------------
+
+From release 1.2 ``make handoff`` writes the views of the scan exit revision (build/rre-scan-exit/handoff, and
+build/rre-1g25-scan-exit/handoff with ``GRADE=1g25``), from the layouts of runs S3 and S4 (commit 972635e).
+``make handoff-check`` first failed on both grades in every timing part: the read-back's check of the constraints took
+the spare flops' tied clock pins as gaps. It now lets only spare flop clock pins be unclocked, as the flow's own stage
+check does. It then failed once more, on the 1.125 GHz clk_eq setup at FF, by 23.6 ps against the 12 ps allowance
+of the output case.
+
+The path report of both timers showed the cause, which release 1.1 had described only in part. The worst path ends
+at ``scan_out[7]``, whose output delay counts from the clock pin of ``u_equalizer.g_lane[0].product[4][0]``. For the
+required time OpenSTA takes that pin's late arrival (200.8 ps at FF) and credits nothing, and the layout tool takes
+its early arrival (174.5 ps) and credits the late less early arrival of the clock path that the pin shares with the
+launching register. Release 1.1's worst output path was launched from a clk_eq register, which shares most of the
+tree with the reference pin (16.8 ps of credit), so the gap was 9.8 ps. This one is launched from a clk_q register,
+which shares only the ``clk_eq`` input buffer (2.8 ps of credit), so the gap is 23.6 ps. (Release 1.1's text calls
+200.6 ps the pin's early arrival; it was its late one.)
+
+The part now counts such a path as the layout tool does: the view's slack, less the reference pin's late less early
+arrival, plus the late less early arrival at the last pin that the two clock paths share, found by walking both clock
+paths back to the ``clk_eq`` port (through a divider register where a generated clock starts at its mux). Every part is
+then held to the final stage within 8 ps. A copy of the final log with the clk_eq FF figure moved by 10 ps failed the
+part (-10.1 ps, within 8).
+
+Both grades passed all ten parts. Worst slack in ps, the view as the layout tool counts it (final stage in brackets):
+
+=====  ======  ========  =============  ===========  =============  ===========
+Grade  Group   Mode      SS setup       SS hold      FF setup       FF hold
+=====  ======  ========  =============  ===========  =============  ===========
+1g125  clk_eq  func      27.1 (25.1)    30.3 (30.3)  257.8 (257.9)  8.4 (8.4)
+1g125  clk_h   func      364.9 (365.1)  33.2 (33.2)  600.3 (601.4)  9.7 (9.7)
+1g125  clk_q   func      373.9 (374.3)  32.7 (32.7)  574.1 (574.1)  9.4 (9.4)
+1g125  all     shift     168.4 (168.0)  25.1 (25.5)  549.3 (549.1)  4.4 (4.5)
+1g25   clk_eq  func      36.8 (36.6)    26.4 (26.4)  200.0 (199.9)  8.2 (8.2)
+1g25   clk_h   func      195.0 (195.0)  30.5 (30.5)  426.6 (426.7)  9.4 (9.5)
+1g25   clk_q   func      338.5 (338.7)  29.4 (29.4)  509.6 (509.4)  9.6 (9.6)
+1g25   all     shift     52.0 (52.0)    22.7 (23.0)  436.5 (436.4)  2.9 (3.0)
+=====  ======  ========  =============  ===========  =============  ===========
+
+At 1.25 GHz the worst FF setup path ends at ``scan_out[2]`` (reference 28.9 ps late less early, 17.7 ps shared up to
+the first branch of the clk_eq tree), which is the 10.4 ps gap of release 1.1 accounted for. The largest gap left is
+2.0 ps. The model parts compared 750 (func) and 782 (shift) figures per corner, none unmatched or outside its
+allowance.

@@ -77,12 +77,22 @@ if {$mode eq "shift"} {
 }
 
 # In shift this timer's search for register clocks goes through the bypass muxes that scan_mode
-# holds, and lists clk_eq as a second clock. Such a pin passes if its arrivals carry one clock.
+# holds, and lists clk_eq as a second clock. Such a pin passes if its arrivals carry one clock. The
+# spare flops have their clocks tied, so they are the only registers that may be unclocked.
 with_output_to_variable gaps { check_setup -verbose }
 set sections [regexp -all -inline -line {^Warning: .*$} $gaps]
 set left {}
 foreach section $sections {
-  if {$mode eq "shift" && [regexp {register/latch pins with multiple clocks} $section]} {
+  if {[regexp {unclocked register/latch pins} $section]} {
+    set start [expr {[string first $section $gaps] + [string length $section]}]
+    set spares 0
+    foreach line [split [string range $gaps $start end] \n] {
+      if {[regexp {^  (\S+)$} $line -> name]} {
+        if {[string match spare_*/CLK $name]} { incr spares } else { lappend left "$name is unclocked" }
+      } elseif {[string trim $line] ne ""} break
+    }
+    puts "constraints: $spares spare flop clock pins tied"
+  } elseif {$mode eq "shift" && [regexp {register/latch pins with multiple clocks} $section]} {
     set start [expr {[string first $section $gaps] + [string length $section]}]
     set pins {}
     foreach line [split [string range $gaps $start end] \n] {
@@ -114,12 +124,14 @@ puts "constraints: $::env(SDC) read, check_setup clean"
 # starts at an input port, credit left out; that must match the final stage's within 8 ps. The worst
 # slack as sign-off counts it, credit included, must not be negative. Both are written down, with the
 # credit on the worst port path.
-# An output delay that counts from a register's clock pin is the other case. This timer takes the
-# pin's own early arrival and no credit; the layout tool sets the reference at an arrival of its own
-# model and credits part of the shared path (on the worst FF path of release 1.0, 174.0 ps and 16.8 ps
-# of credit against this timer's 200.6 ps, 9.8 ps worse; sign-off's timer read 295.8 ps against this
-# view's 292.5). Where the worst path ends at an output port, the two may differ by up to 12 ps.
-# The 8 ps elsewhere covers the choice among a cell's state-dependent arcs (Liberty 'when' groups),
+# An output delay that counts from a register's clock pin is the other case. For the required time
+# this timer takes the pin's late arrival and credits nothing, while the layout tool takes its early
+# arrival and credits the clock path that the pin shares with the launching register. So where the
+# worst path ends at an output port, its slack as the layout tool counts it is this timer's, less the
+# reference pin's late less early arrival, plus the late less early arrival at the last pin that the
+# two clock paths share. On the worst FF path of the 1.125 GHz scan exit revision (scan_out[7], from a
+# clk_q register) that is 281.5 - 26.4 + 2.8 ps, against the layout tool's 257.9.
+# The 8 ps covers the choice among a cell's state-dependent arcs (Liberty 'when' groups),
 # which the two timers make differently with the same SPEF, slew and load: on the worst clk_eq path of
 # the 1.25 GHz grade one AO33x2 arc read 68.7 ps in the layout tool and 63.4 ps here, 5.5 ps on the path.
 if {$::env(CHECK) eq "constraints"} {
@@ -133,6 +145,85 @@ if {$::env(CHECK) eq "constraints"} {
   }
   close $file
   set inputs [all_inputs -no_clocks]
+
+  # the reference pin of each output port's late output delay
+  set references {}
+  set file [open $::env(SDC)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_output_delay .* -max .*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]} $line -> pin port]} {
+      dict set references $port $pin
+    }
+  }
+  close $file
+
+  # clock network pins from a clock pin back to the clock port, along the inputs that carry a clock
+  proc clock_path {pin} {
+    set pins [list $pin]
+    set current [get_pins $pin]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set net [get_nets -of_objects $current]
+      set port [get_ports -quiet -of_objects $net]
+      if {[llength $port]} { return [lappend pins [get_full_name $port]] }
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} { return $pins }
+      lappend pins [get_full_name $driver]
+      set next ""
+      foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+        if {[llength [get_property $input clocks]]} {
+          set next $input
+          break
+        }
+      }
+      # A generated clock starts at its mux: go on from the clock pin of the divider register behind it.
+      if {$next eq ""} {
+        foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+          set behind $input
+          for {set step 0} {$step < 8 && $next eq ""} {incr step} {
+            set source [get_pins -quiet -of_objects [get_nets -of_objects $behind] -filter "direction == output"]
+            if {[llength $source] != 1} break
+            set cell_inputs [get_pins -of_objects [get_cells -of_objects $source] -filter "direction == input"]
+            foreach cell_input $cell_inputs {
+              if {[llength [get_property $cell_input clocks]]} { set next $cell_input }
+            }
+            if {[llength $cell_inputs] != 1} break
+            set behind [lindex $cell_inputs 0]
+          }
+          if {$next ne ""} break
+        }
+      }
+      if {$next eq ""} { return $pins }
+      lappend pins [get_full_name $next]
+      set current $next
+    }
+    return $pins
+  }
+
+  proc spread {name} {
+    set object [concat [get_pins -quiet $name] [get_ports -quiet $name]]
+    return [expr {[get_property $object arrival_max_rise] - [get_property $object arrival_min_rise]}]
+  }
+
+  # an output-ended path as the layout tool counts it: reference late less early, shared path credit
+  proc output_shift {start end} {
+    global references
+    if {![dict exists $references $end]} { fail "no reference pin for output $end in $::env(SDC)" }
+    set reference [dict get $references $end]
+    set clock_pin ""
+    foreach input [get_pins -of_objects [get_cells -of_objects [get_pins $start]] -filter "direction == input"] {
+      if {[llength [get_property $input clocks]]} { set clock_pin [get_full_name $input] }
+    }
+    if {$clock_pin eq ""} { fail "no clock pin on the register of $start" }
+    set launch [clock_path $clock_pin]
+    set common ""
+    foreach pin [clock_path $reference] {
+      if {$pin in $launch} {
+        set common $pin
+        break
+      }
+    }
+    if {$common eq ""} { fail "the clock paths of $start and $reference share no pin" }
+    return [list [spread $reference] $common [spread $common]]
+  }
   # worst slack, and the start and end of its path, of a group's paths from some startpoints
   proc worst_path {delay options from} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$options {*}$from]
@@ -174,11 +265,23 @@ if {$::env(CHECK) eq "constraints"} {
         }
         set layout_view [expr {$register_slack eq {} ? $bare_slack : min($bare_slack, $register_slack)}]
       }
+      set end_port [get_ports -quiet [lindex $worst 2]]
+      if {$check eq "setup" && [llength $end_port] && [get_property $end_port direction] eq "output"} {
+        lassign [output_shift [lindex $worst 1] [lindex $worst 2]] reference_spread common common_spread
+        set layout_view [expr {$slack - $reference_spread + $common_spread}]
+        foreach path [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack {*}$options] {
+          if {![llength [get_ports -quiet [get_full_name [get_property $path endpoint]]]]} {
+            set layout_view [expr {min($layout_view, [get_property $path slack])}]
+            break
+          }
+        }
+        puts [format "slack: %-6s %-5s ends at %s: reference late less early %.1f ps, shared to %s %.1f ps" \
+          $group $check [lindex $worst 2] $reference_spread $common $common_spread]
+      }
       if {![dict exists $final $group $check]} { fail "no $scene $group $check line in $::env(FINAL_LOG)" }
       set flow [dict get $final $group $check]
       set difference [expr {$layout_view - $flow}]
-      set end_port [get_ports -quiet [lindex $worst 2]]
-      set tolerance [expr {[llength $end_port] && [get_property $end_port direction] eq "output" ? 12.0 : 8.0}]
+      set tolerance 8.0
       if {abs($difference) > $tolerance || $slack < 0} { incr failed }
       puts $out [format "%s,%s,%s,%s,%.1f,%.1f,%.1f,%.1f,%+.1f,%.0f" $mode $corner $group $check $slack $credit $layout_view \
         $flow $difference $tolerance]
