@@ -241,7 +241,7 @@ E64 after an exit, even with random traffic through the session.
        recovery path that cannot be met.
      - Divider simulation of the revision: releases at several points of the ``rst_n`` window, one cycle after the
        fall and sooner, with clk_eq running and stopped.
-     - see runs (S3, S4)
+     - passes (S3, S4: every start of the revision's divider simulation at E4, E8, E64)
    * - 22
      - Counted from the first rising edge after the fall, as the base's table is, the revision gives E5, E9, E65 for
        an exit with clk_eq low and E4, E8, E64 with clk_eq high, so the plan's "same at both levels" holds only from
@@ -251,7 +251,7 @@ E64 after an exit, even with random traffic through the session.
        edge that follows the fall (E0 after F0), and keeps the one-edge uncertainty of a fall close to a falling edge.
        The integration notes follow it.
      - Divider simulation of the revision (exits low, high, stopped low and high, scan_clk high).
-     - see runs (S3, S4)
+     - passes (S3, S4)
    * - 23
      - The plan put a NAND2 and an inverter after the present clear gate. ``rst_n`` recovery into the clk_h
        synchronizer is the 1.25 GHz grade's worst setup path at +58.9 ps, and the two cells cost about 30 to 53 ps.
@@ -259,7 +259,7 @@ E64 after an exit, even with random traffic through the session.
      - The register's output takes the place of ``scan_mode`` on the scan side of the present clear gate, so
        ``rst_n`` passes no added cell. Only the register and its clock inverter are spares.
      - Sign-off timing of the revision at both grades.
-     - see runs (S3, S4)
+     - passes (S4: ``rst_n`` recovery +32.6 ps against the base's +34.0 ps, the cost of the longer clock root)
    * - 24
      - The register launches into the clk_h and clk_q synchronizers from a clock about 40 ps from the pin, against
        trees of about 300 ps, which the project's 80 ps crossing skew target does not allow for, and the clock report
@@ -268,7 +268,7 @@ E64 after an exit, even with random traffic through the session.
      - The plan names the register beside the divider registers, outside every skew group. The clock report lists
        its insertion and the slack of its paths.
      - Clock report of the revision (falling-edge rows); slack in both modes.
-     - see runs (S3, S4)
+     - passes (S3: 44.1 ps insertion, +305.9 ps recovery at SS)
    * - 25
      - The plan and the layout edit described different circuits (pins of the register, the AND gates, the spare
        group). Both computed the same logic, but the edit took spares far from the clock root, with a long branch on

@@ -2,8 +2,8 @@
 rre integration notes
 =======================
 
-The block ``rre`` runs from one chip clock, clk_eq at 1.125 GHz (release 1.0) or 1.25 GHz (the faster grade of
-release 1.1, section The 1.25 GHz grade), and makes its own clk_h (divided by 2) and clk_q
+The block ``rre`` runs from one chip clock, clk_eq at 1.125 GHz or 1.25 GHz (the faster grade, section The 1.25 GHz
+grade), and makes its own clk_h (divided by 2) and clk_q
 (divided by 4) on the block. Its neighbours on the west and east ports run on clk_h and the servo and control side on
 clk_q, so the chip must start every divider on these clocks on the same clk_eq edge. Everything else the chip provides
 is ordinary: a reset, a scan clock and static test controls, the port drivers and loads, and supply on M8 and M9.
@@ -22,34 +22,40 @@ insertion delays, which the chip clock owner uses to balance the chip tree, are 
 recorded in the runs record, with late arrivals and the 5% derate.
 
 ========  ======  ==============================================================================
-Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run R7
+Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run S3
 ========  ======  ==============================================================================
-clk_eq    SS      269.8, 314.9, 320.6 ps
-clk_h     SS      291.5, 301.7, 316.5 ps
-clk_q     SS      291.2, 319.6, 325.5 ps
-clk_eq    FF      161.6, 194.2, 200.7 ps
-clk_h     FF      172.4, 183.1, 192.5 ps
-clk_q     FF      171.8, 192.7, 197.1 ps
+clk_eq    SS      261.4, 306.8, 310.9 ps
+clk_h     SS      303.5, 313.2, 327.1 ps
+clk_q     SS      281.4, 319.6, 325.0 ps
+clk_eq    FF      159.1, 187.2, 191.4 ps
+clk_h     FF      174.5, 188.6, 199.5 ps
+clk_q     FF      166.2, 193.5, 195.9 ps
 ========  ======  ==============================================================================
 
-The four divider registers are clocked from the ``clk_eq`` input buffer ahead of every tree, at 26.9 ps (SS) and
-16.4 ps (FF) from the pin. They start the divided clocks and are not sinks of the clk_eq tree.
+These are the figures of the scan exit revision of release 1.2, whose clk_eq pin's net also carries the scan exit
+register's clock inverter, which puts every sink about 6 ps later than on the base layout (runs/eco_scan_exit.rst).
+The four divider registers are clocked from the ``clk_eq`` input buffer ahead of every tree, at 31.8 ps (SS) and
+18.8 ps (FF) from the pin. They start the divided clocks and are not sinks of the clk_eq tree. The scan exit register
+is clocked through an inverter from the same net, on the falling edge, at 44.1 ps (SS) and 24.6 ps (FF) from the pin's
+falling edge. It is no sink of any tree either, and its only paths are the half-period recovery paths into the reset
+synchronizers' clears.
 
 Crossing slack
 ==============
 
 Every crossing between clk_eq and a divided clock is a register-to-register path timed in one clk_eq period with
-propagated clocks. The table gives the worst setup and hold slack of each crossing in func mode, on the routed layout
-of run R7 with the parasitics that the sign-off command extracted, at SS and FF with the 5% derate. ``make
+propagated clocks, apart from the scan exit register's paths into the clk_h and clk_q synchronizers, which start on a
+falling edge and are the recovery checks of their clears. The table gives the worst setup and hold slack of each
+crossing in func mode, on the routed layout of run S3 with the parasitics that the sign-off command extracted, at SS and FF with the 5% derate. ``make
 crossing-table`` writes it, with the full path reports, from the routed database.
 
 ===============  =========  ========  =======  ========  =======
 Crossing         Endpoints  SS setup  SS hold  FF setup  FF hold
 ===============  =========  ========  =======  ========  =======
-clk_eq -> clk_h  52         459.2     27.8     643.5     21.8
-clk_h -> clk_eq  1,768      155.4     62.1     445.9     25.8
-clk_eq -> clk_q  97         370.0     54.6     567.9     24.0
-clk_q -> clk_eq  668        206.9     86.5     536.5     19.3
+clk_eq -> clk_h  54         350.9     64.4     390.6     32.9
+clk_h -> clk_eq  1,768      128.7     65.9     418.5     10.5
+clk_eq -> clk_q  99         308.6     61.2     350.1     21.4
+clk_q -> clk_eq  668        194.1     82.3     526.2     26.5
 ===============  =========  ========  =======  ========  =======
 
 The worst path of each figure runs between these registers (slack in ps):
@@ -57,22 +63,22 @@ The worst path of each figure runs between these registers (slack in ps):
 ===============  ======  =====  =====  ========================================  ========================================
 Crossing         Corner  Check  Slack  Start register                            End register
 ===============  ======  =====  =====  ========================================  ========================================
-clk_eq -> clk_h  SS      setup  459.2  ``u_regs.sec_length[14]``                 ``u_capture.beats_left[12]``
-clk_eq -> clk_h  SS      hold   27.8   ``u_resets.release_h``                    ``u_resets.u_sync_h.stage1_reg``
-clk_eq -> clk_h  FF      setup  643.5  ``u_regs.sec_length[14]``                 ``u_capture.beats_left[12]``
-clk_eq -> clk_h  FF      hold   21.8   ``u_resets.release_h``                    ``u_resets.u_sync_h.stage1_reg``
-clk_h -> clk_eq  SS      setup  155.4  ``u_capture.word_slots[181]``             ``u_sample_buffer.g_bank[6]`` SRAM
-clk_h -> clk_eq  SS      hold   62.1   ``u_capture.word_slots[179]``             ``u_sample_buffer.g_bank[1]`` SRAM
-clk_h -> clk_eq  FF      setup  445.9  ``u_capture.word_slots[150]``             ``u_sample_buffer.g_bank[6]`` SRAM
-clk_h -> clk_eq  FF      hold   25.8   ``u_capture.word_slots[44]``              ``u_sample_buffer.g_bank[0]`` SRAM
-clk_eq -> clk_q  SS      setup  370.0  ``u_packet.end_present``                  ``u_packet.end_was_tag[3]``
-clk_eq -> clk_q  SS      hold   54.6   ``u_regs.sec_start_angle[4]``             ``u_position_model.angle[4]``
-clk_eq -> clk_q  FF      setup  567.9  ``u_packet.end_present``                  ``u_packet.end_was_tag[3]``
-clk_eq -> clk_q  FF      hold   24.0   ``u_regs.sec_start_angle[4]``             ``u_position_model.angle[4]``
-clk_q -> clk_eq  SS      setup  206.9  ``u_position_model.return_even``          ``u_position_model.busy_eq``
-clk_q -> clk_eq  SS      hold   86.5   ``u_packet.header_field[7]``              ``u_regs.sector_tag[7]``
-clk_q -> clk_eq  FF      setup  536.5  ``u_position_model.return_even``          ``u_position_model.busy_eq``
-clk_q -> clk_eq  FF      hold   19.3   ``u_packet.shift_rest[143]``              ``u_tap_interp.u_even`` SRAM
+clk_eq -> clk_h  SS      setup  350.9  scan exit register                        ``u_resets.u_sync_h.stage1_reg``
+clk_eq -> clk_h  SS      hold   64.4   ``u_resets.release_h``                    ``u_resets.u_sync_h.stage1_reg``
+clk_eq -> clk_h  FF      setup  390.6  scan exit register                        ``u_resets.u_sync_h.stage1_reg``
+clk_eq -> clk_h  FF      hold   32.9   ``u_output.stage_data[24]``               ``u_output.in_data[24]``
+clk_h -> clk_eq  SS      setup  128.7  ``u_capture.word_slots[116]``             ``u_sample_buffer.g_bank[6]`` SRAM
+clk_h -> clk_eq  SS      hold   65.9   ``u_capture.word_slots[184]``             ``u_sample_buffer.g_bank[1]`` SRAM
+clk_h -> clk_eq  FF      setup  418.5  ``u_capture.word_slots[183]``             ``u_sample_buffer.g_bank[6]`` SRAM
+clk_h -> clk_eq  FF      hold   10.5   ``u_capture.word_slots[147]``             ``u_sample_buffer.g_bank[0]`` SRAM
+clk_eq -> clk_q  SS      setup  308.6  scan exit register                        ``u_resets.u_sync_q.stage1_reg``
+clk_eq -> clk_q  SS      hold   61.2   ``u_resets.release_q``                    ``u_resets.u_sync_q.stage1_reg``
+clk_eq -> clk_q  FF      setup  350.1  scan exit register                        ``u_resets.u_sync_q.stage2_reg``
+clk_eq -> clk_q  FF      hold   21.4   ``u_position_model.pop_return[2]``        ``u_position_model.credits_returned[2]``
+clk_q -> clk_eq  SS      setup  194.1  ``u_position_model.return_even``          ``u_position_model.busy_eq``
+clk_q -> clk_eq  SS      hold   82.3   ``u_packet.shift_rest[173]``              ``u_regs.sec_start_angle[13]``
+clk_q -> clk_eq  FF      setup  526.2  ``u_position_model.return_even``          ``u_position_model.busy_eq``
+clk_q -> clk_eq  FF      hold   26.5   ``u_packet.shift_top[18]``                ``u_tap_interp.u_odd`` SRAM
 ===============  ======  =====  =====  ========================================  ========================================
 
 Paths that end at an SRAM rest on its typical-only view with a 10% derate, so those figures are estimates.
@@ -81,54 +87,56 @@ The 1.25 GHz grade
 ==================
 
 The faster grade is the same RTL, die, macro places and pins, built with clk_eq at 0.800 ns (``make GRADE=1g25``,
-build folder build/rre-1g25) and signed off by signoff/rre-1g25.toml. The port budgets of the interface
+build folder build/rre-1g25) and signed off by signoff/rre-1g25.toml, and its scan exit revision by
+signoff/rre-1g25-scan-exit.toml (build/rre-1g25-scan-exit). The port budgets of the interface
 specification stay the same in ps, and so do the setup uncertainties (3.3% of the faster periods). Its views come from
 ``make handoff GRADE=1g25``, and its layout is not the 1.125 GHz one: a top takes the views of the grade that it builds
-with. The figures below are from the grade's final sign-off run G4 (runs/grade_1g25.rst), routed layout, late
+with. The figures below are from the grade's scan exit revision, run S4 (runs/eco_scan_exit.rst), routed layout, late
 arrivals with the 5% derate, as above.
 
 ========  ======  ==============================================================================
-Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run G4
+Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run S4
 ========  ======  ==============================================================================
-clk_eq    SS      273.4, 315.3, 320.6 ps
-clk_h     SS      299.0, 312.4, 333.1 ps
-clk_q     SS      268.0, 303.5, 314.7 ps
-clk_eq    FF      162.2, 192.6, 197.2 ps
-clk_h     FF      176.7, 187.9, 203.9 ps
-clk_q     FF      158.7, 184.5, 195.0 ps
+clk_eq    SS      280.5, 320.5, 325.3 ps
+clk_h     SS      305.4, 315.4, 329.5 ps
+clk_q     SS      278.7, 312.5, 331.6 ps
+clk_eq    FF      166.1, 196.2, 201.1 ps
+clk_h     FF      176.1, 189.2, 203.6 ps
+clk_q     FF      165.0, 188.8, 201.7 ps
 ========  ======  ==============================================================================
 
-The divider registers are at 27.3 ps (SS) and 16.5 ps (FF) from the pin. Crossing slack at the grade, on the
+The divider registers are at 31.4 ps (SS) and 18.7 ps (FF) from the pin, and the scan exit register at 42.7 ps
+(SS) and 23.9 ps (FF) from its falling edge. Crossing slack at the grade, on the
 parasitics that the sign-off command extracted (``make crossing-table GRADE=1g25``):
 
 ===============  =========  ========  =======  ========  =======
 Crossing         Endpoints  SS setup  SS hold  FF setup  FF hold
 ===============  =========  ========  =======  ========  =======
-clk_eq -> clk_h  52         407.5     73.7     565.4     37.8
-clk_h -> clk_eq  1,768      138.4     71.8     354.1     14.3
-clk_eq -> clk_q  97         331.3     53.8     510.3     21.2
-clk_q -> clk_eq  668        286.9     82.3     510.6     23.1
+clk_eq -> clk_h  54         281.4     54.4     330.3     26.7
+clk_h -> clk_eq  1,768      123.3     77.9     363.9     19.8
+clk_eq -> clk_q  99         325.8     43.6     336.3     22.1
+clk_q -> clk_eq  668        293.3     85.9     512.2     27.9
 ===============  =========  ========  =======  ========  =======
 
 ===============  ======  =====  =====  ========================================  ========================================
 Crossing         Corner  Check  Slack  Start register                            End register
 ===============  ======  =====  =====  ========================================  ========================================
-clk_eq -> clk_h  SS      setup  407.5  ``u_regs.sec_length[12]``                 ``u_capture.beats_left[10]``
-clk_eq -> clk_h  SS      hold   73.7   ``u_regs.cap_arm``                        ``u_capture.arm_h``
-clk_eq -> clk_h  FF      setup  565.4  ``u_regs.sec_length[12]``                 ``u_capture.beats_left[10]``
-clk_eq -> clk_h  FF      hold   37.8   ``u_output.stage_data[20]``               ``u_output.in_data[20]``
-clk_h -> clk_eq  SS      setup  138.4  ``u_capture.word_slots[213]``             ``u_sample_buffer.g_bank[6]`` SRAM
-clk_h -> clk_eq  SS      hold   71.8   ``u_capture.word_slots[45]``              ``u_sample_buffer.g_bank[2]`` SRAM
-clk_h -> clk_eq  FF      setup  354.1  ``u_capture.word_slots[172]``             ``u_sample_buffer.g_bank[6]`` SRAM
-clk_h -> clk_eq  FF      hold   14.3   ``u_capture.word_slots[45]``              ``u_sample_buffer.g_bank[2]`` SRAM
-clk_eq -> clk_q  SS      setup  331.3  ``u_regs.sec_length[12]``                 ``u_position_model.blocks_left[7]``
-clk_eq -> clk_q  SS      hold   53.8   ``u_regs.learn_shift[2]``                 ``u_position_model.learn_shift_q[2]``
-clk_eq -> clk_q  FF      setup  510.3  ``u_regs.sec_length[12]``                 ``u_position_model.blocks_left[7]``
-clk_eq -> clk_q  FF      hold   21.2   ``u_regs.learn_shift[2]``                 ``u_position_model.learn_shift_q[2]``
-clk_q -> clk_eq  SS      setup  286.9  ``u_packet.header_field[0]``              ``u_tap_interp.u_odd`` SRAM
-clk_q -> clk_eq  SS      hold   82.3   ``u_packet.shift_rest[166]``              ``u_regs.sec_start_angle[6]``
-clk_q -> clk_eq  FF      setup  510.6  ``u_packet.header_field[0]``              ``u_tap_interp.u_even`` SRAM
-clk_q -> clk_eq  FF      hold   23.1   ``u_packet.shift_rest[212]``              ``u_tap_interp.u_even`` SRAM
+clk_eq -> clk_h  SS      setup  281.4  scan exit register                        ``u_resets.u_sync_h.stage2_reg``
+clk_eq -> clk_h  SS      hold   54.4   ``u_output.stage_data[11]``               ``u_output.in_data[11]``
+clk_eq -> clk_h  FF      setup  330.3  scan exit register                        ``u_resets.u_sync_h.stage2_reg``
+clk_eq -> clk_h  FF      hold   26.7   ``u_output.stage_data[12]``               ``u_output.in_data[12]``
+clk_h -> clk_eq  SS      setup  123.3  ``u_capture.word_slots[191]``             ``u_sample_buffer.g_bank[6]`` SRAM
+clk_h -> clk_eq  SS      hold   77.9   ``u_capture.word_slots[37]``              ``u_sample_buffer.g_bank[2]`` SRAM
+clk_h -> clk_eq  FF      setup  363.9  ``u_capture.word_slots[211]``             ``u_sample_buffer.g_bank[6]`` SRAM
+clk_h -> clk_eq  FF      hold   19.8   ``u_capture.word_slots[37]``              ``u_sample_buffer.g_bank[2]`` SRAM
+clk_eq -> clk_q  SS      setup  325.8  scan exit register                        ``u_resets.u_sync_q.stage2_reg``
+clk_eq -> clk_q  SS      hold   43.6   ``u_resets.release_q``                    ``u_resets.u_sync_q.stage1_reg``
+clk_eq -> clk_q  FF      setup  336.3  scan exit register                        ``u_resets.u_sync_q.stage2_reg``
+clk_eq -> clk_q  FF      hold   22.1   ``u_packet.grid_present``                 ``u_packet.grid_done_arrived``
+clk_q -> clk_eq  SS      setup  293.3  ``u_packet.shift_rest[143]``              ``u_tap_interp.u_even`` SRAM
+clk_q -> clk_eq  SS      hold   85.9   ``u_packet.shift_rest[173]``              ``u_regs.sec_start_angle[13]``
+clk_q -> clk_eq  FF      setup  512.2  ``u_packet.shift_rest[143]``              ``u_tap_interp.u_even`` SRAM
+clk_q -> clk_eq  FF      hold   27.9   ``u_packet.shift_rest[160]``              ``u_tap_interp.u_odd`` SRAM
 ===============  ======  =====  =====  ========================================  ========================================
 
 Reset
@@ -232,7 +240,8 @@ Hand-off
 ========
 
 The block is handed over as its routed database, GDS, LEF, Liberty, netlist, SPEF and constraints for both modes (func
-and shift). ``make handoff`` writes them from the routed layout into build/rre/handoff, and ``make handoff-check`` reads
+and shift). From release 1.2 they are the views of the scan exit revision: ``make handoff`` writes them from its routed
+layout into build/rre-scan-exit/handoff (build/rre-1g25-scan-exit/handoff with ``GRADE=1g25``), and ``make handoff-check`` reads
 each one back with a tool other than its writer (the hand-off record in runs/ gives what was compared). With them come
 the measured pin insertion delays and the crossing table above. The SRAM timing in these views rests on the kit's typical
 view with a 10% derate, so figures that depend on it are estimates.

@@ -49,6 +49,19 @@ G3     c60c0ba     1g25       sign-off     +52.6        0      +9.1      2      
                               power, ir)
 R8     8807060     1g125      sign-off     +78.7        0      +8.3      1         0      6,687     grade_1g25.rst
 G4     8807060     1g25       sign-off     +52.6        0      +9.1      2         0      6,724     grade_1g25.rst
+T1     (working    both,      global       +36/+389/    0      n/a       1         n/a    n/a       spares.rst
+       tree)       spares     route        +410
+                   at 40 um   (1g125)
+S1     972635e     1g125,     sign-off     +34.2        0      +3.2      1         0      6,763     spares.rst
+                   spares
+S2     972635e     1g25,      sign-off     +34.0        0      +4.0      2         0      6,788     spares.rst
+                   spares
+S3     972635e     1g125,     sign-off     +34.2        0      +3.2      1         0      6,763     eco_scan_exit.rst
+                   scan exit
+                   ECO
+S4     972635e     1g25,      sign-off     +32.6        0      +3.7      2         0      6,788     eco_scan_exit.rst
+                   scan exit
+                   ECO
 =====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
 
 R3 was also run again on this machine from commit f675f7f for the floorplan comparison, with the same figures at
@@ -59,3 +72,10 @@ G1 to G4 are the 1.25 GHz grade (clk_eq at 0.800 ns) on the frozen outline; thei
 sign-off is at 0.800 ns. G3 failed only power and IR, because the workload then ran at 0.889 ns; the grade's
 configuration gained the workload's period and G4 repeated the run. R8 is the 1.125 GHz grade again on the release
 1.1 commit, from an empty build folder, with R7's figures.
+
+S1 to S4 are release 1.2: the bases of both grades with spare cells (S1, S2) and the scan exit ECO on each (S3, S4),
+all four from two ``make signoff`` calls on commit 972635e with empty build folders. T1 was the first spare trial at a
+40 um grid, judged at global route (1.125 GHz row; the 1.25 GHz trial gave +44/+204/+334 with overflow 1); its
+sign-off run at 1.25 GHz is not counted because its build folder was rebuilt while the run read it
+(runs/spares.rst).
+
