@@ -28,7 +28,7 @@ vars = { CLK_EQ_PERIOD = "800" }
 [frozen]
 start = "$base/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 except = ["spare_*"]
 reason = "the scan exit register is a spare flop that the ECO clocks from the clk_eq pin through a spare inverter, so the clock tree gains one sink and one cell, both spares"
 
