@@ -9,14 +9,25 @@ CLK_EQ_PERIOD := $(shell tclsh flow/grades.tcl period $(GRADE))
 ifeq ($(CLK_EQ_PERIOD),)
 $(error unknown grade '$(GRADE)')
 endif
-ifeq ($(GRADE),1g125)
+# Derivative: release 1.2's function (the scan exit revision's patched RTL) laid out in full on
+# another outline, in a folder and with a sign-off configuration of its own. flow/derivatives.tcl
+# holds its settings; it names its grade, which GRADE must give.
+DERIVATIVE ?=
+ifneq ($(DERIVATIVE),)
+DERIVATIVE_GRADE := $(shell tclsh flow/derivatives.tcl grade $(DERIVATIVE))
+ifneq ($(DERIVATIVE_GRADE),$(GRADE))
+$(error derivative '$(DERIVATIVE)' is of grade '$(DERIVATIVE_GRADE)', not '$(GRADE)')
+endif
+BUILD ?= build/rre-$(DERIVATIVE)
+SIGNOFF_CONFIG ?= signoff/rre-$(DERIVATIVE).toml
+else ifeq ($(GRADE),1g125)
 BUILD ?= build/rre
 SIGNOFF_CONFIG ?= signoff/rre.toml
 else
 BUILD ?= build/rre-$(GRADE)
 SIGNOFF_CONFIG ?= signoff/rre-$(GRADE).toml
 endif
-export GRADE CLK_EQ_PERIOD
+export GRADE CLK_EQ_PERIOD DERIVATIVE
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -25,6 +36,11 @@ export PLATFORM_DIR THREADS
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(filter-out %_model.sv,$(wildcard rtl/*.sv))
+endif
+# a derivative synthesizes the patched copy that derivative.mk makes in its folder
+BASE_RTL_FILES := $(RTL_FILES)
+ifneq ($(DERIVATIVE),)
+RTL_FILES := $(addprefix $(BUILD)/src/,$(BASE_RTL_FILES))
 endif
 SDC_FUNC = constraints/rre_func.sdc
 SDC_SHIFT = constraints/rre_shift.sdc
@@ -59,13 +75,26 @@ $(BUILD)/$(1).inputs: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# the grade's own entry of flow/grades.tcl, rewritten only when it differs
+# the grade's own entry of flow/grades.tcl and a derivative's of flow/derivatives.tcl, rewritten
+# only when it differs
 $(GRADE_ENTRY): FORCE
 	@mkdir -p $(BUILD)
 	@tclsh flow/grades.tcl show $(GRADE) > $@.new
+	@$(if $(DERIVATIVE),tclsh flow/derivatives.tcl show $(DERIVATIVE) >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call inputs,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(GRADE_ENTRY)))
+# Synthesis reads the grade alone, so a derivative's netlist follows only its grade's entry.
+ifneq ($(DERIVATIVE),)
+SYNTH_ENTRY = $(BUILD)/grade_synth.txt
+$(SYNTH_ENTRY): FORCE
+	@mkdir -p $(BUILD)
+	@tclsh flow/grades.tcl show $(GRADE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+else
+SYNTH_ENTRY = $(GRADE_ENTRY)
+endif
+
+$(eval $(call inputs,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYNTH_ENTRY)))
 $(eval $(call inputs,1_floorplan,$(SYNTH_DIR)/rre.v $(SDC_FUNC) flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)))
 $(eval $(call inputs,2_scan,$(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)))
 $(eval $(call inputs,3_global_place,$(BUILD)/2_scan.odb $(SDC_FUNC) flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON)))
@@ -146,7 +175,11 @@ clean:
 
 include sim.mk
 include reports.mk
+ifeq ($(DERIVATIVE),)
 include eco.mk
+else
+include derivative.mk
+endif
 include handoff.mk
 
 # every EDA tool that the checks call must be on the path
@@ -159,9 +192,17 @@ ci:
 
 # every stage from RTL to GDS, then the sign-off command and the project's own checks, for the
 # base and then for its scan exit revision. Sign-off writes the parasitics that the crossing table reads.
+# A derivative has no revision on top; its divider simulations are the revision's, on its own netlist.
 SIGNOFF_JOBS ?= 8
+ifeq ($(DERIVATIVE),)
+SIGNOFF_CHECKS = reset-sim divider-sim handoff-sim crossing-table vt-share utilization
+SIGNOFF_THEN = eco-signoff $(ECO_CHECKS)
+else
+SIGNOFF_CHECKS = reset-sim $(ECO_CHECKS) handoff-sim crossing-table vt-share utilization
+SIGNOFF_THEN =
+endif
 signoff: gds picture clock_report check scan-sim
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) reset-sim divider-sim handoff-sim crossing-table vt-share utilization || status=1; \
-	  $(MAKE) eco-signoff $(ECO_CHECKS) || status=1; \
+	  $(MAKE) $(SIGNOFF_CHECKS) || status=1; \
+	  $(if $(SIGNOFF_THEN),$(MAKE) $(SIGNOFF_THEN) || status=1;) \
 	  exit $${status:-0}

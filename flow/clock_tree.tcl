@@ -40,6 +40,15 @@ foreach inst $mux_cells {
   foreach term [pins_of $inst in] { lappend root_cells [driver_of [$term getNet]] }
 }
 foreach term [[[lindex [pins_of $clock_input out] 0] getNet] getITerms] { lappend root_cells [$term getInst] }
+
+# A register on the falling edge of the clk_eq pin (the scan exit register) stands with the root
+# cells behind its inverter, so that its clock wire stays short.
+foreach inst $root_cells {
+  if {$inst eq "" || ![string match INV* [[$inst getMaster] getName]]} continue
+  foreach term [[[lindex [pins_of $inst out] 0] getNet] getITerms] {
+    if {[is_register [$term getInst]]} { lappend root_cells [$term getInst] }
+  }
+}
 set root_cells [lsort -unique [lsearch -all -inline -not $root_cells ""]]
 
 # The divider outputs also feed logic across the die. That logic goes behind a buffer, so that

@@ -27,6 +27,15 @@ set clock_gap 24.0
 set tap_channel 24.0
 set runout_gap 20.0
 
+# A derivative's floorplan (flow/derivatives.tcl) places each macro by a table in place of the row
+# above: instance, orientation and its lower left corner in um from the core's, y "north" for flush
+# with the north core edge. Every pin edge then faces at least the least channel, and each side's
+# pins lie in a region along the edge in um from the core's corner. The die is at most this area.
+set macro_places {}
+set macro_channel_min 0.0
+set pin_regions {}
+set die_area_max 57500
+
 # pins
 set pin_hor_layer M4
 set pin_ver_layer M5
@@ -45,7 +54,8 @@ set clock_layers M4-M7
 
 # scan
 set scan_chains 8
-set scan_skip {u_clocks.div_* u_resets.u_sync_*}
+# The scan exit register of the revision stays off the chains: scan_mode clears it throughout shift.
+set scan_skip {u_clocks.div_* u_resets.u_sync_* u_resets.scan_exit_done*}
 
 # placement
 set place_density 0.65
@@ -54,6 +64,11 @@ set place_density 0.65
 # the clock root at this offset east of the clk_eq pin
 set spare_pitch 30.0
 set spare_root_offset 2.0
+# "pitch" puts the grid groups on the pitch above over the whole core; "logic" puts this many grid
+# groups at the centres of equal shares of the placed logic cells, so that they cover only the
+# region where the logic is.
+set spare_grid pitch
+set spare_grid_groups 29
 
 # Clock tree. The buffers may be SLVT, the slew limit at the clock pins applies at SS, and the
 # clk_eq tree's mean arrival may lead the divided trees' mean by the balance at most.
@@ -121,6 +136,21 @@ set ::env(CLK_EQ_PERIOD) $clk_eq_period
 dict for {name value} [dict get $grades $grade settings] {
   if {![info exists $name]} { error "grade $grade names an unknown setting '$name'" }
   set $name $value
+}
+
+# Derivative, from DERIVATIVE in the environment: a layout of its own on another outline, whose
+# settings flow/derivatives.tcl gives. It names its grade, which must be the one in force.
+set derivative [expr {[info exists ::env(DERIVATIVE)] ? $::env(DERIVATIVE) : ""}]
+if {$derivative ne ""} {
+  source flow/derivatives.tcl
+  if {![dict exists $derivatives $derivative]} { error "unknown derivative '$derivative': [dict keys $derivatives]" }
+  if {[dict get $derivatives $derivative grade] ne $grade} {
+    error "derivative $derivative is of grade [dict get $derivatives $derivative grade], not $grade"
+  }
+  foreach {name value} [dict get $derivatives $derivative settings] {
+    if {![info exists $name]} { error "derivative $derivative names an unknown setting '$name'" }
+    set $name $value
+  }
 }
 
 # A trial run may hold back the earlier repairs by margins in the environment, to leave the ECO

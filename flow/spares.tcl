@@ -105,19 +105,69 @@ proc in_keep_out {x y} {
   return 0
 }
 
+# Equal shares of a list of points {x y}, by cuts across the longer side of each share's bounding box
+proc split_shares {points count} {
+  if {$count == 1} { return [list $points] }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $points]
+  set first [expr {$count / 2}]
+  set cut [expr {round(double([llength $sorted]) * $first / $count)}]
+  concat [split_shares [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_shares [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
 set spare_groups {}
 
-# regular grid
-set pitch [expr {round($spare_pitch * $dbu)}]
-set columns [expr {int(([$core dx] - $pitch / 2) / $pitch) + 1}]
-set rows [expr {int(([$core dy] - $pitch / 2) / $pitch) + 1}]
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set x [expr {[$core xMin] + $pitch / 2 + $column * $pitch}]
-    set y [expr {[$core yMin] + $pitch / 2 + $row * $pitch}]
-    if {[in_keep_out $x $y]} continue
-    spare_group grid_r${row}_c${column} $x $y
+if {$spare_grid eq "pitch"} {
+  # regular grid
+  set pitch [expr {round($spare_pitch * $dbu)}]
+  set columns [expr {int(([$core dx] - $pitch / 2) / $pitch) + 1}]
+  set rows [expr {int(([$core dy] - $pitch / 2) / $pitch) + 1}]
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set x [expr {[$core xMin] + $pitch / 2 + $column * $pitch}]
+      set y [expr {[$core yMin] + $pitch / 2 + $row * $pitch}]
+      if {[in_keep_out $x $y]} continue
+      spare_group grid_r${row}_c${column} $x $y
+    }
   }
+} elseif {$spare_grid eq "logic"} {
+  # One group at the centre of each equal share of the placed logic cells. A centre that falls in
+  # a keep-out, between the cells of a share that a macro divides, moves to the share's nearest cell.
+  set points {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend points [list $x $y]
+  }
+  set index 0
+  foreach share [split_shares $points $spare_grid_groups] {
+    set sum_x 0
+    set sum_y 0
+    foreach point $share {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    set x [expr {$sum_x / [llength $share]}]
+    set y [expr {$sum_y / [llength $share]}]
+    if {[in_keep_out $x $y]} {
+      set best {}
+      foreach point $share {
+        lassign $point px py
+        if {[in_keep_out $px $py]} continue
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+      }
+      lassign $best -> x y
+    }
+    spare_group grid_s$index $x $y
+    incr index
+  }
+} else {
+  error "spares: unknown grid '$spare_grid'"
 }
 
 # beside the clock root, which stands at the clk_eq pin in the south clock gap

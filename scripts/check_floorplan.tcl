@@ -103,6 +103,16 @@ check outline {
     [format "die %.2f x %.2f um, frozen outline %.2f x %.2f um (%d sites, %d rows)" $width $height $frozen_width $frozen_height $core_sites $core_rows]
 }
 
+# The die is a rectangle between 1:1 and 2:1 wide, of at most the plan's area.
+check die_area {
+  set die [$block getDieArea]
+  set width [um [expr {[$die xMax] - [$die xMin]}]]
+  set height [um [expr {[$die yMax] - [$die yMin]}]]
+  set ratio [expr {$width / $height}]
+  verdict die_area [expr {$width * $height <= $die_area_max && $ratio >= 1.0 - 1e-6 && $ratio <= 2.0 + 0.6 / $height}] \
+    [format "die %.2f x %.2f um, %.0f um2 of at most %.0f, aspect %.3f:1" $width $height [expr {$width * $height}] $die_area_max $ratio]
+}
+
 # placed design
 if {[catch {
   odb::dbChip_destroy [[ord::get_db] getChip]
@@ -120,90 +130,173 @@ check macro_count {
   verdict macro_count [expr {$counts eq {7 2 1}}] "[join [lmap master $macro_masters count $counts { format "%d %s" $count $master }] {, }]"
 }
 
-check sample_row {
-  set bad {}
-  foreach inst [macros_of fakeram7_256x256] {
-    lassign [box $inst] lx ly ux uy
-    lassign [pin_side $inst] edge data
-    if {abs($ly - $core_ly) > 0.3} { lappend bad "[$inst getName] stands [format %.2f [expr {$ly - $core_ly}]] um off the south edge" }
-    if {[$inst getOrient] ni {MX R180}} { lappend bad "[$inst getName] is [$inst getOrient]" }
-    if {$data ne "top"} { lappend bad "[$inst getName] has its read data at the $data" }
-  }
-  verdict sample_row [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad {; }] : "seven macros flush with the south edge, MX or R180, read data at the top"}]
+# a macro of the table, whose name a DEF may carry with escaped brackets
+proc table_macro {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]] }
+  return $inst
 }
 
-# every pin edge of the row faces a channel: the core edge, the clock gap or the pin edge of its pair
-check sample_channels {
-  set row [lsort -real -index 1 [lmap inst [macros_of fakeram7_256x256] { list $inst [lindex [box $inst] 0] }]]
-  set bad {}
-  set gaps {}
-  set previous_ux $core_lx
-  set previous_edge ""
-  foreach item $row {
-    set inst [lindex $item 0]
-    lassign [box $inst] lx ly ux uy
-    set edge [lindex [pin_side $inst] 0]
-    set gap [expr {$lx - $previous_ux}]
-    lappend gaps [format %.1f $gap]
-    if {$edge eq "west" && $gap < $sample_channel - 0.5} { lappend bad "[$inst getName] faces a gap of [format %.1f $gap] um" }
-    if {$previous_edge eq "east" && $gap < $sample_channel - 0.5} { lappend bad "the macro west of [$inst getName] faces a gap of [format %.1f $gap] um" }
-    if {$edge eq "west" && $previous_edge eq "west" && $gap > 0.5} { lappend bad "[$inst getName] faces the back of its neighbour" }
-    set previous_ux $ux
-    set previous_edge $edge
-  }
-  set gap [expr {$core_ux - $previous_ux}]
-  lappend gaps [format %.1f $gap]
-  if {$previous_edge eq "east" && $gap < $sample_channel - 0.5} { lappend bad "the east macro faces a gap of [format %.1f $gap] um" }
-  verdict sample_channels [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad {; }] : "pin edges face channels; gaps west to east [join $gaps { }] um"}]
-}
+# a derivative's macros stand at the places of its table
+proc table_checks {} {
+  global block macro_places macro_channel_min pin_regions core_lx core_ly core_ux core_uy
+  set pitch [um [[[[ord::get_db] getTech] findLayer M4] getPitch]]
 
-check clock_gap {
-  set row [lsort -real -index 0 [lmap inst [macros_of fakeram7_256x256] { box $inst }]]
-  set widest 0
-  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
-    set gap [expr {[lindex $east 0] - [lindex $west 2]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set gap_lx [lindex $west 2]
-      set gap_ux [lindex $east 0]
+  check macro_places {
+    set bad {}
+    foreach {name orientation x y} $macro_places {
+      set inst [table_macro $name]
+      if {$inst eq "NULL"} { lappend bad "no $name"; continue }
+      lassign [box $inst] lx ly ux uy
+      if {$y eq "north"} { set y [expr {$core_uy - $core_ly - ($uy - $ly)}] }
+      if {[$inst getOrient] ne [dict get {R0 R0 MX MX MY MY R180 R180} $orientation]} { lappend bad "$name is [$inst getOrient], not $orientation" }
+      if {abs($lx - $core_lx - $x) > 0.01 || abs($ly - $core_ly - $y) > $pitch + 0.01} {
+        lappend bad [format "%s at %.2f %.2f, not %.2f %.2f" $name [expr {$lx - $core_lx}] [expr {$ly - $core_ly}] $x $y]
+      }
     }
+    verdict macro_places [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad {; }] : "[expr {[llength $macro_places] / 4}] macros at the places and orientations of the plan"}]
   }
-  set off [expr {abs(($gap_lx + $gap_ux) / 2 - ($core_lx + $core_ux) / 2) / $core_width}]
-  set outside {}
-  foreach term [$block getBTerms] {
-    if {![string match {scan_*} [$term getName]] && [$term getName] ni {clk_eq rst_n div_phase[0] div_phase[1]}} continue
-    set shape [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
-    set x [um [expr {([$shape xMin] + [$shape xMax]) / 2}]]
-    if {$x < $gap_lx || $x > $gap_ux} { lappend outside [$term getName] }
+
+  # Every pin edge faces free core of at least the least channel, and every sample and tap macro
+  # turns its read data toward the band: up in the south row, down in the north row.
+  check macro_channels {
+    set macros [lmap {name orientation x y} $macro_places { table_macro $name }]
+    set boxes [lmap inst $macros { box $inst }]
+    set bad {}
+    set least 1e9
+    foreach inst $macros mbox $boxes {
+      lassign $mbox lx ly ux uy
+      lassign [pin_side $inst] edge data
+      # free width in front of the pin edge, up to the core edge or the nearest macro
+      set free [expr {$edge eq "east" ? $core_ux - $ux : $lx - $core_lx}]
+      foreach other $boxes {
+        if {$other eq $mbox} continue
+        lassign $other ox0 oy0 ox1 oy1
+        if {$oy1 <= $ly + 0.01 || $oy0 >= $uy - 0.01} continue
+        if {$edge eq "east" && $ox0 >= $ux - 0.01} { set free [expr {min($free, $ox0 - $ux)}] }
+        if {$edge eq "west" && $ox1 <= $lx + 0.01} { set free [expr {min($free, $lx - $ox1)}] }
+      }
+      set least [expr {min($least, $free)}]
+      if {$free < $macro_channel_min - 0.01} { lappend bad [format "%s faces %.2f um" [$inst getName] $free] }
+      if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+        set south [expr {abs($ly - $core_ly) < 0.3}]
+        if {($south && $data ne "top") || (!$south && $data ne "bottom")} { lappend bad "[$inst getName] has its read data at the $data" }
+      }
+    }
+    verdict macro_channels [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad {; }] : [format "pin edges face at least %.2f um (plan %.2f), read data toward the band" $least $macro_channel_min]}]
   }
-  verdict clock_gap [expr {$widest >= $clock_gap - 0.5 && $off <= 0.1 && ![llength $outside]}] \
-    [format "gap of %.1f um between sample macros, %.1f%% of the width off the middle, %d south pins outside it" $widest [expr {100 * $off}] [llength $outside]]
+
+  check clock_gap {
+    lassign [dict get $pin_regions bottom] from to
+    set gap_lx [expr {$core_lx + $from}]
+    set gap_ux [expr {$core_lx + $to}]
+    set blocked {}
+    foreach {name orientation x y} $macro_places {
+      lassign [box [table_macro $name]] lx ly ux uy
+      if {$ly < $core_ly + 1.0 && $lx < $gap_ux - 0.01 && $ux > $gap_lx + 0.01} { lappend blocked $name }
+    }
+    set outside {}
+    foreach term [$block getBTerms] {
+      if {![string match {scan_*} [$term getName]] && [$term getName] ni {clk_eq rst_n div_phase[0] div_phase[1]}} continue
+      set shape [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+      set x [um [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+      if {$x < $gap_lx || $x > $gap_ux} { lappend outside [$term getName] }
+    }
+    verdict clock_gap [expr {![llength $blocked] && ![llength $outside]}] \
+      [format "gap %.1f to %.1f um clear of macros (%d in it), %.1f%% of the width off the middle, %d south pins outside it" \
+        [expr {$from}] [expr {$to}] [llength $blocked] [expr {100 * abs(($gap_lx + $gap_ux) / 2 - ($core_lx + $core_ux) / 2) / ($core_ux - $core_lx)}] [llength $outside]]
+  }
 }
 
-check tap_banks {
-  lassign [macros_of fakeram7_64x256] first second
-  set bad {}
-  set edges {}
-  foreach inst [list $first $second] {
+if {[llength $macro_places]} {
+  table_checks
+} else {
+  check sample_row {
+    set bad {}
+    foreach inst [macros_of fakeram7_256x256] {
+      lassign [box $inst] lx ly ux uy
+      lassign [pin_side $inst] edge data
+      if {abs($ly - $core_ly) > 0.3} { lappend bad "[$inst getName] stands [format %.2f [expr {$ly - $core_ly}]] um off the south edge" }
+      if {[$inst getOrient] ni {MX R180}} { lappend bad "[$inst getName] is [$inst getOrient]" }
+      if {$data ne "top"} { lappend bad "[$inst getName] has its read data at the $data" }
+    }
+    verdict sample_row [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad {; }] : "seven macros flush with the south edge, MX or R180, read data at the top"}]
+  }
+
+  # every pin edge of the row faces a channel: the core edge, the clock gap or the pin edge of its pair
+  check sample_channels {
+    set row [lsort -real -index 1 [lmap inst [macros_of fakeram7_256x256] { list $inst [lindex [box $inst] 0] }]]
+    set bad {}
+    set gaps {}
+    set previous_ux $core_lx
+    set previous_edge ""
+    foreach item $row {
+      set inst [lindex $item 0]
+      lassign [box $inst] lx ly ux uy
+      set edge [lindex [pin_side $inst] 0]
+      set gap [expr {$lx - $previous_ux}]
+      lappend gaps [format %.1f $gap]
+      if {$edge eq "west" && $gap < $sample_channel - 0.5} { lappend bad "[$inst getName] faces a gap of [format %.1f $gap] um" }
+      if {$previous_edge eq "east" && $gap < $sample_channel - 0.5} { lappend bad "the macro west of [$inst getName] faces a gap of [format %.1f $gap] um" }
+      if {$edge eq "west" && $previous_edge eq "west" && $gap > 0.5} { lappend bad "[$inst getName] faces the back of its neighbour" }
+      set previous_ux $ux
+      set previous_edge $edge
+    }
+    set gap [expr {$core_ux - $previous_ux}]
+    lappend gaps [format %.1f $gap]
+    if {$previous_edge eq "east" && $gap < $sample_channel - 0.5} { lappend bad "the east macro faces a gap of [format %.1f $gap] um" }
+    verdict sample_channels [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad {; }] : "pin edges face channels; gaps west to east [join $gaps { }] um"}]
+  }
+
+  check clock_gap {
+    set row [lsort -real -index 0 [lmap inst [macros_of fakeram7_256x256] { box $inst }]]
+    set widest 0
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+      set gap [expr {[lindex $east 0] - [lindex $west 2]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set gap_lx [lindex $west 2]
+        set gap_ux [lindex $east 0]
+      }
+    }
+    set off [expr {abs(($gap_lx + $gap_ux) / 2 - ($core_lx + $core_ux) / 2) / $core_width}]
+    set outside {}
+    foreach term [$block getBTerms] {
+      if {![string match {scan_*} [$term getName]] && [$term getName] ni {clk_eq rst_n div_phase[0] div_phase[1]}} continue
+      set shape [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+      set x [um [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+      if {$x < $gap_lx || $x > $gap_ux} { lappend outside [$term getName] }
+    }
+    verdict clock_gap [expr {$widest >= $clock_gap - 0.5 && $off <= 0.1 && ![llength $outside]}] \
+      [format "gap of %.1f um between sample macros, %.1f%% of the width off the middle, %d south pins outside it" $widest [expr {100 * $off}] [llength $outside]]
+  }
+
+  check tap_banks {
+    lassign [macros_of fakeram7_64x256] first second
+    set bad {}
+    set edges {}
+    foreach inst [list $first $second] {
+      lassign [box $inst] lx ly ux uy
+      lassign [pin_side $inst] edge data
+      if {abs($uy - $core_uy) > 0.3} { lappend bad "[$inst getName] is not flush with the north edge" }
+      if {$data ne "bottom"} { lappend bad "[$inst getName] has its read data at the $data" }
+      lappend edges [list [expr {($lx + $ux) / 2}] $edge]
+    }
+    lassign [lsort -real -index 0 $edges] west east
+    if {[lindex $west 1] ne "east" || [lindex $east 1] ne "west"} { lappend bad "the banks do not face each other" }
+    set middle [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
+    if {abs($middle - ($core_lx + $core_ux) / 2) > 0.1 * $core_width} { lappend bad "the pair is off the north center" }
+    verdict tap_banks [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad {; }] : "north center, facing each other, read data at the bottom"}]
+  }
+
+  check runout {
+    set inst [lindex [macros_of fakeram_256x64] 0]
     lassign [box $inst] lx ly ux uy
-    lassign [pin_side $inst] edge data
-    if {abs($uy - $core_uy) > 0.3} { lappend bad "[$inst getName] is not flush with the north edge" }
-    if {$data ne "bottom"} { lappend bad "[$inst getName] has its read data at the $data" }
-    lappend edges [list [expr {($lx + $ux) / 2}] $edge]
+    set east [tcl::mathfunc::max {*}[lmap bank [macros_of fakeram7_64x256] { lindex [box $bank] 2 }]]
+    verdict runout [expr {$lx > $east && $ux < $core_ux - 0.1 * $core_width}] \
+      [format "runout macro from x %.1f to %.1f um, east of the tap banks (%.1f) and clear of the north-east corner" $lx $ux $east]
   }
-  lassign [lsort -real -index 0 $edges] west east
-  if {[lindex $west 1] ne "east" || [lindex $east 1] ne "west"} { lappend bad "the banks do not face each other" }
-  set middle [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
-  if {abs($middle - ($core_lx + $core_ux) / 2) > 0.1 * $core_width} { lappend bad "the pair is off the north center" }
-  verdict tap_banks [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad {; }] : "north center, facing each other, read data at the bottom"}]
-}
 
-check runout {
-  set inst [lindex [macros_of fakeram_256x64] 0]
-  lassign [box $inst] lx ly ux uy
-  set east [tcl::mathfunc::max {*}[lmap bank [macros_of fakeram7_64x256] { lindex [box $bank] 2 }]]
-  verdict runout [expr {$lx > $east && $ux < $core_ux - 0.1 * $core_width}] \
-    [format "runout macro from x %.1f to %.1f um, east of the tap banks (%.1f) and clear of the north-east corner" $lx $ux $east]
 }
 
 check halos {

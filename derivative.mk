@@ -1,0 +1,37 @@
+# A derivative (DERIVATIVE=NAME): release 1.2's function laid out in full on another outline. Its
+# RTL and bench are the scan exit revision's, a patched copy in its own folder, which it synthesizes
+# and lays out as the base does. The revision's divider simulations run on its RTL and its netlist.
+
+ECO_PATCH_DIR = eco/scan_exit
+ECO_BUILD = $(BUILD)
+ECO_SRC = $(BUILD)/src
+ECO_RTL = $(RTL_FILES)
+NETLIST = $(BUILD)/8_final.v
+ECO_PATCHES = $(ECO_PATCH_DIR)/rtl.patch $(ECO_PATCH_DIR)/tb.patch
+
+# patched copy of the RTL and the bench; a patch that needs fuzz, leaves a hunk out or looks
+# applied already fails, since patch in batch mode would otherwise reverse it
+$(eval $(call inputs,src,$(BASE_RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(ECO_PATCHES)))
+$(ECO_SRC)/patched: $(BUILD)/src.inputs
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  log=$(BUILD)/$$(basename $$patch .patch)_patch.log; \
+	  patch -d $(ECO_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch > $$log 2>&1 \
+	    || { cat $$log; echo "derivative: $$patch does not apply"; exit 1; }; \
+	done
+	@cp $< $@
+	@echo "derivative: patched copy in $(ECO_SRC)"
+$(RTL_FILES): $(ECO_SRC)/patched ;
+$(BUILD)/synth.inputs: $(ECO_SRC)/patched
+
+# the derivative's design description: the base's, with its RTL and bench from the patched copy
+$(BUILD)/design.json: $(ECO_SRC)/patched design.json
+	@python3 -c 'import json, sys; design = json.load(open("design.json")); prefix = sys.argv[1] + "/"; \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+
+include $(ECO_PATCH_DIR)/eco.mk
+
+ECO_CHECKS = eco-divider-sim eco-divider-sim-netlist eco-divider-sim-base-netlist

@@ -1,0 +1,100 @@
+# Derivatives of rre: layouts of release 1.2's function on another outline. Each names its speed
+# grade and the flow settings (of flow/settings.tcl) that it sets otherwise; the grade's own settings
+# apply first. doc/plan.rst (Compact derivative) derives every figure below.
+#
+#   tclsh flow/derivatives.tcl show NAME     prints the derivative's entry (a stage input of its build)
+#   tclsh flow/derivatives.tcl grade NAME    prints its speed grade
+#
+# compact is the kept floorplan; compact-a and compact-b are the floorplans that were compared at
+# placement and global routing (runs/compact.rst), buildable as derivatives of their own.
+#
+# Macro places are in um from the core's lower left corner; y "north" puts a macro flush with the
+# core's north edge. The orientation names the pin edge and the read data's end: a 256x256 sample
+# macro in MX has its pins west and its read data at the top, in R180 east and top, in R0 west and
+# bottom, in MY east and bottom. Pin regions are in um along their edge from the core's corner.
+
+# Both compact floorplans: logic region, spares, and repair that aims past zero so that the result
+# does not rest on the tree's draw (doc/plan.rst, Compact derivative)
+set compact_common {
+  spare_grid logic
+  spare_grid_groups 29
+  setup_margin 25.0
+  die_area_max 45200
+}
+
+# A: one sample row on the south edge, 2:1, 300.24 x 150.12 um die
+set compact_a {
+  core_rows 540
+  core_sites 5480
+  die_aspect 2.0
+  core_utilization 0.659
+  macro_places {
+    u_sample_buffer.g_bank\[0\].u_sram.u_macro MX 12.0 0
+    u_sample_buffer.g_bank\[1\].u_sram.u_macro R180 45.25 0
+    u_sample_buffer.g_bank\[2\].u_sram.u_macro MX 91.5 0
+    u_sample_buffer.g_bank\[3\].u_sram.u_macro R180 124.75 0
+    u_sample_buffer.g_bank\[4\].u_sram.u_macro MX 180.0 0
+    u_sample_buffer.g_bank\[5\].u_sram.u_macro R180 213.25 0
+    u_sample_buffer.g_bank\[6\].u_sram.u_macro MX 259.0 0
+    u_tap_interp.u_even.u_macro MY 102.71 north
+    u_tap_interp.u_odd.u_macro R0 159.96 north
+    u_position_model.u_sram.u_macro MX 213.21 north
+  }
+  macro_channel_min 12.0
+  pin_regions {
+    left {84.0 145.8}
+    right {84.0 145.8}
+    top {159.96 249.93}
+    bottom {158.0 180.0}
+  }
+}
+
+# B: two rows facing a middle band, 1:1, 212.49 x 212.49 um die
+set compact_b {
+  core_rows 771
+  core_sites 3855
+  die_aspect 1.0
+  core_utilization 0.656
+  macro_places {
+    u_sample_buffer.g_bank\[0\].u_sram.u_macro R180 0.0 0
+    u_sample_buffer.g_bank\[1\].u_sram.u_macro MX 47.25 0
+    u_sample_buffer.g_bank\[2\].u_sram.u_macro R180 104.5 0
+    u_sample_buffer.g_bank\[3\].u_sram.u_macro MX 151.75 0
+    u_position_model.u_sram.u_macro R180 185.0 0
+    u_tap_interp.u_even.u_macro MY 0.0 north
+    u_tap_interp.u_odd.u_macro R0 51.25 north
+    u_sample_buffer.g_bank\[4\].u_sram.u_macro MY 84.5 north
+    u_sample_buffer.g_bank\[5\].u_sram.u_macro R0 129.75 north
+    u_sample_buffer.g_bank\[6\].u_sram.u_macro MY 163.0 north
+  }
+  macro_channel_min 6.4
+  pin_regions {
+    left {84.0 161.3}
+    right {84.0 200.0}
+    top {84.5 208.1}
+    bottom {80.5 104.5}
+  }
+}
+
+set derivatives [dict create \
+  compact-a [dict create grade 1g125 settings [concat $compact_common $compact_a]] \
+  compact-b [dict create grade 1g125 settings [concat $compact_common $compact_b]] \
+]
+dict set derivatives compact [dict get $derivatives compact-a]
+
+if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
+  lassign $argv what name
+  if {![dict exists $derivatives $name]} {
+    puts stderr "unknown derivative '$name': [dict keys $derivatives]"
+    exit 1
+  }
+  switch -- $what {
+    grade { puts [dict get $derivatives $name grade] }
+    show {
+      puts "derivative $name"
+      puts "grade [dict get $derivatives $name grade]"
+      foreach {key value} [dict get $derivatives $name settings] { puts "$key {$value}" }
+    }
+    default { puts stderr "usage: tclsh flow/derivatives.tcl show|grade NAME"; exit 1 }
+  }
+}
