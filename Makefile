@@ -192,16 +192,18 @@ ci:
 
 # every stage from RTL to GDS, then the sign-off command and the project's own checks, for the
 # base and then for its scan exit revision. Sign-off writes the parasitics that the crossing table reads.
-# A derivative has no revision on top; its divider simulations are the revision's, on its own netlist.
+# A derivative has no revision on top. Its divider simulations are the revision's, on its own netlist,
+# and its reset simulation runs on its netlist too: on the patched RTL a synchronizer whose clear starts
+# low sees no falling edge of it and keeps its start contents, which the kit's cells do not.
 SIGNOFF_JOBS ?= 8
 ifeq ($(DERIVATIVE),)
 SIGNOFF_CHECKS = reset-sim divider-sim handoff-sim crossing-table vt-share utilization
 SIGNOFF_THEN = eco-signoff $(ECO_CHECKS)
 else
-SIGNOFF_CHECKS = reset-sim $(ECO_CHECKS) handoff-sim crossing-table vt-share utilization
+SIGNOFF_CHECKS = reset-sim-netlist $(ECO_CHECKS) handoff-sim crossing-table vt-share utilization
 SIGNOFF_THEN =
 endif
-signoff: gds picture clock_report check scan-sim
+signoff: gds picture clock_report check scan-sim $(if $(DERIVATIVE),$(BUILD)/design.json)
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) $(SIGNOFF_CHECKS) || status=1; \
 	  $(if $(SIGNOFF_THEN),$(MAKE) $(SIGNOFF_THEN) || status=1;) \

@@ -2,7 +2,7 @@
 
 include tools/sim_tools.mk
 
-.PHONY: reset-sim divider-sim scan-sim handoff-sim
+.PHONY: reset-sim reset-sim-netlist divider-sim scan-sim handoff-sim
 
 SIM_DIR = $(BUILD)/sim
 SIM_CELL_DIR = $(PLATFORM_DIR)/verilog/stdcell
@@ -30,6 +30,28 @@ reset-sim:
 	    $(SIM_RTL) tb/rre_reset_tb.sv $(SIM_ARGS) +seed=$$seed +start=unknown,^(PASS|FAIL) ); \
 	  $(call sim_run,reset-sim,rre_reset_tb,$$seed,$(SIM_DIR)/reset/random-$$seed.log,\
 	    $(call SIM_RANDOM_START,$$seed,rre_reset_tb.dut) $(SIM_RTL) tb/rre_reset_tb.sv $(SIM_ARGS) +seed=$$seed +start=random,^(PASS|FAIL) ); \
+	done; \
+	exit $$failed
+
+# The reset bench on a routed netlist, with the kit's cell models and sim/rre.sv as its top. It has a
+# netlist name of its own, since a NETLIST ?= here would come before eco.mk's and replace its default.
+RESET_NETLIST ?= $(BUILD)/8_final.v
+RESET_NETLIST_DIR = $(SIM_DIR)/reset-netlist
+RESET_NETLIST_FILES = $(call SIM_LIBRARY,$(SIM_CELLS)) $(RESET_NETLIST_DIR)/cells.v $(SIM_MODELS) \
+  $(RESET_NETLIST_DIR)/rre_netlist.v sim/rre.sv sim/rre_packet_probe.sv
+
+reset-sim-netlist:
+	@test -f $(RESET_NETLIST) || { echo "$@: no netlist $(RESET_NETLIST)"; exit 1; }
+	@mkdir -p $(RESET_NETLIST_DIR)
+	@python3 scripts/sim_cells.py --netlist $(RESET_NETLIST) --models $(SIM_CELLS) --out $(RESET_NETLIST_DIR)/cells.v
+	@python3 sim/netlist_top.py --netlist $(RESET_NETLIST) --out $(RESET_NETLIST_DIR)/rre_netlist.v
+	@failed=0; \
+	for seed in $(RESET_SEEDS); do \
+	  $(call sim_run,reset-sim-netlist,rre_reset_tb,$$seed,$(RESET_NETLIST_DIR)/unknown-$$seed.log,\
+	    $(RESET_NETLIST_FILES) tb/rre_reset_tb.sv $(SIM_ARGS) +seed=$$seed +start=unknown,^(PASS|FAIL) ); \
+	  $(call sim_run,reset-sim-netlist,rre_reset_tb,$$seed,$(RESET_NETLIST_DIR)/random-$$seed.log,\
+	    $(call SIM_RANDOM_START,$$seed,rre_reset_tb.dut) $(RESET_NETLIST_FILES) tb/rre_reset_tb.sv $(SIM_ARGS) \
+	    +seed=$$seed +start=random,^(PASS|FAIL) ); \
 	done; \
 	exit $$failed
 

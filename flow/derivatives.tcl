@@ -27,7 +27,7 @@ set compact_a {
   core_rows 540
   core_sites 5480
   die_aspect 2.0
-  core_utilization 0.659
+  core_utilization 0.667
   macro_places {
     u_sample_buffer.g_bank\[0\].u_sram.u_macro MX 12.0 0
     u_sample_buffer.g_bank\[1\].u_sram.u_macro R180 45.25 0
@@ -54,7 +54,7 @@ set compact_b {
   core_rows 771
   core_sites 3855
   die_aspect 1.0
-  core_utilization 0.656
+  core_utilization 0.664
   macro_places {
     u_sample_buffer.g_bank\[0\].u_sram.u_macro R180 0.0 0
     u_sample_buffer.g_bank\[1\].u_sram.u_macro MX 47.25 0
