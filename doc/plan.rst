@@ -165,7 +165,7 @@ Equalizer pipeline
 
 Each output position takes 2 x ``TAPS`` products of a 6-bit sample and a 10-bit tap, an adder tree, a multiply by the
 12-bit gain, then rounding and saturation to 8 bits. Two such lanes run side by side. The taps in use sit in registers
-local to each lane and load from the next-taps register on the block boundary, so the 200-bit tap bus never lies on a
+local to each lane and load from the next-taps register on the block boundary, so the 240-bit tap bus never lies on a
 multiply path.
 
 Every stage is budgeted at SS with scan flops. In the kit's SS tables the scan flop (SDFHx1, LVT) has about 75 ps
@@ -400,19 +400,19 @@ qualifier or enable, a reset or clear on another condition, a changed compare, a
 to six gates and at most one or two flops, near the logic that it changes. So every spare group holds one such fix's
 worth of the common functions, and the groups are spread so that a fix finds one close by.
 
-=====================  =====  ==========================================================
-Cell                   Count  Typical use
-=====================  =====  ==========================================================
-INVx2                  2      inversion, a clock inversion for a falling-edge register
-BUFx4                  1      a repeater or a hold delay on a rerouted net
-NAND2x1                2      an added qualifier (with an inverter, an AND)
-NOR2x1                 2      an added condition (with an inverter, an OR)
-AOI22x1, OAI22x1       1 each a two-way select or a set/clear term in one cell
-XOR2x1                 1      a compare or a polarity fix
-DFFHQNx1               1      a register stage
-DFFASRHQNx1            1      a register with asynchronous set or reset, as in the reset and divider logic
-TIELOx1, TIEHIx1       1 each the group's input ties
-=====================  =====  ==========================================================
+=====================  ======  ==========================================================
+Cell                   Count   Typical use
+=====================  ======  ==========================================================
+INVx2                  2       inversion, a clock inversion for a falling-edge register
+BUFx4                  1       a repeater or a hold delay on a rerouted net
+NAND2x1                2       an added qualifier (with an inverter, an AND)
+NOR2x1                 2       an added condition (with an inverter, an OR)
+AOI22x1, OAI22x1       1 each  a two-way select or a set/clear term in one cell
+XOR2x1                 1       a compare or a polarity fix
+DFFHQNx1               1       a register stage
+DFFASRHQNx1            1       a register with asynchronous set or reset, as in the reset and divider logic
+TIELOx1, TIEHIx1       1 each  the group's input ties
+=====================  ======  ==========================================================
 
 A group is 14 cells and 6.6 um of row (1.8 um2). Every input is tied, the flops' clocks low, their D low and their
 asynchronous set and reset inactive, and every output is open. The groups stand on a regular grid of 30 um pitch over the
@@ -468,6 +468,336 @@ that buffer's input from ``scan_mode`` to the register's QN, so the inverter giv
 hold buffers after the gate stay as they are. The register holds ``scan_exit_done`` itself, as the RTL does, so the
 layout's registers match the RTL's one for one. The register stands beside the dividers and outside every tree's skew
 group, like them, because its only paths are the half-period recovery paths to the clears.
+
+Compact derivative
+==================
+
+The compact derivative is the function of release 1.2 on a smaller die. It takes the patched RTL of the scan exit
+revision through synthesis and a full layout as a new mask set, at 1.125 GHz. The scan exit register is therefore an
+ordinary register of the netlist rather than a wired spare. It is clocked by the falling edge of the clk_eq pin ahead of
+the bypass mux, as in the revision, and is placed with the clock root cells so that its clock wire stays short.
+
+The die is at most 45,200 um2, just under 80% of the 56,589 um2 of release 1.2, and its aspect lies between 1:1 and 2:1
+wide. All other targets of the specification stay as they are, and so do the pin sides: samples on the west, equalized
+output on the east, PES, wedge index and packets on the north, and the clock and scan pins at the south centre. The
+1.25 GHz grade is not built on this outline. Two floorplans are derived for it below, A and B (derivatives ``compact-a``
+and ``compact-b``). Their figures come from the floorplans, the macro abstracts, the timing tables of the kit and the
+runs of release 1.2, and none of them is measured on the derivative.
+
+Sizes
+-----
+
+Synthesis of the patched RTL gives 37,113 cells of 5,428 um2, a little less than the 5,476 um2 from which release 1.2
+started. The ten macros take 23,365 um2 by their outlines, so the starting utilization is
+
+    utilization = (cells + macros) / core = (5,428 + 23,365) / core
+
+which is 66.7% on the core of A and 66.4% on that of B, against 53% in release 1.2. The floorplan check holds each
+floorplan within one point of its figure.
+
+Layout adds cells for repair, the clock trees, hold buffers and the spares. In release 1.2 the cell area grew by 23.5%,
+from 5,476 um2 at synthesis to 6,763 um2 routed (run S1). We plan with 25%, which gives about 6,790 um2 of placed cells.
+
+Floorplan A
+-----------
+
+A keeps the arrangement of release 1.2 (section Floorplan) and closes it up. The die is 300.24 x 150.12 um, 2:1 and
+45,072 um2, around a core of 295.92 x 145.80 um, which is 5,480 sites of 0.054 um and 540 rows of 0.27 um inside the
+2.16 um margin. In the tables below a place is the macro's lower left corner in um from the core's, and bank n is
+``u_sample_buffer.g_bank[n]``.
+
+==========  ===========  ======  =====  ==================================================================
+Macro       Orientation  x       y      Pin edge faces
+==========  ===========  ======  =====  ==================================================================
+bank 0      MX           12.0    0      the west channel, 12.0 um wide, open to the core edge
+bank 1      R180         45.25   0      a channel of 13.0 um, shared with bank 2
+bank 2      MX           91.5    0      the same channel
+bank 3      R180         124.75  0      the clock gap of 22.0 um (x 158.0 to 180.0), shared with bank 4
+bank 4      MX           180.0   0      the same gap
+bank 5      R180         213.25  0      a channel of 12.5 um, shared with bank 6
+bank 6      MX           259.0   0      the same channel
+tap, even   MY           102.71  99.0   the interpolator channel of 24.0 um, shared with the odd bank
+tap, odd    R0           159.96  99.0   the same channel
+runout      MX           213.21  103.8  20.0 um of logic up to the back of the odd bank
+==========  ===========  ======  =====  ==================================================================
+
+The sample macros stand flush with the south core edge with their read data at the top. Banks 0 and 1, 2 and 3, and 4
+and 5 stand back to back, and a strip of 3.67 um is left behind the back of bank 6. The tap banks stand flush with the
+north edge with their read data at the bottom, and the runout macro beside them is turned, as in release 1.2, to bring
+its clock pin to its south corner. The logic band above the row is 61.8 um tall, and 15.0 um under the tap banks.
+
+=====  ===============================================  ================  ====
+Side   Ports                                            Region (um)       Pins
+=====  ===============================================  ================  ====
+west   ``smp_data``, ``smp_valid``                      84.0 to 145.8     49
+east   ``out_data``, ``out_valid``, ``out_ready``       84.0 to 145.8     34
+north  ``pes_*``, ``cmd_*``, ``sts_*``                  159.96 to 249.93  94
+south  clock, reset, ``div_phase`` and scan pins        158.0 to 180.0    23
+=====  ===============================================  ================  ====
+
+Regions are measured along the edge from the core's corner. The south region is the clock gap, and the north region runs
+from the odd tap bank over the runout macro to 20 um east of it.
+
+Capture sits by the west pins at the west end of the band and in the west channel beside bank 0. Word i goes to bank i
+mod 7, and the 256-bit write bus with its addresses and enables runs east along the row and drops into all four pin
+channels, where the write data pins lie 7.5 to 44.3 um above the south edge. The read data of each sample macro lie at
+its top (47.2 to 84.0 um), and the window sits in the strip under the tap banks, above the middle of the row, where the
+seven words meet. The tap banks face each other across the interpolator. The 240-bit tap bus and the 12-bit gain come down into
+the strip and spread east and west along the band to the equalizer's lanes. The runout macro stands under the north
+pins, with the position model and the packet logic beside it. Output sits by the east pins at the east end of the band.
+
+Floorplan B
+-----------
+
+B folds the row in two. The die is 212.49 x 212.49 um, 1:1 and 45,152 um2, around a core of 208.17 x 208.17 um (3,855
+sites and 771 rows).
+
+==========  ===========  ======  ======  ================================================================
+Macro       Orientation  x       y       Pin edge faces
+==========  ===========  ======  ======  ================================================================
+bank 0      R180         0.0     0       a channel of 14.0 um, shared with bank 1
+bank 1      MX           47.25   0       the same channel
+bank 2      R180         104.5   0       a channel of 14.0 um, shared with bank 3
+bank 3      MX           151.75  0       the same channel
+runout      R180         185.0   0       the east strip of 6.45 um, open to the core edge
+tap, even   MY           0.0     161.37  the interpolator channel of 18.0 um, shared with the odd bank
+tap, odd    R0           51.25   161.37  the same channel
+bank 4      MY           84.5    124.17  a channel of 12.0 um, shared with bank 5
+bank 5      R0           129.75  124.17  the same channel
+bank 6      MY           163.0   124.17  the east channel of 11.92 um, open to the core edge
+==========  ===========  ======  ======  ================================================================
+
+The south row stands flush with the south core edge with its read data at the top, and the north row flush with the
+north edge with its read data at the bottom. Both rows thus turn their words toward the middle band. The band is 40.17
+um tall (y 84.0 to 124.17) and widens to 77.4 um under the tap banks. The clock gap of 24.0 um (x 80.5 to 104.5) lies
+between the backs of banks 1 and 2. Bank 3 and the runout macro, the odd tap bank and bank 4, and banks 5 and 6 stand
+back to back.
+
+=====  ===============================================  ================  ====
+Side   Ports                                            Region (um)       Pins
+=====  ===============================================  ================  ====
+west   ``smp_data``, ``smp_valid``                      84.0 to 161.3     49
+east   ``out_data``, ``out_valid``, ``out_ready``       84.0 to 200.0     34
+north  ``pes_*``, ``cmd_*``, ``sts_*``                  84.5 to 208.1     94
+south  clock, reset, ``div_phase`` and scan pins        80.5 to 104.5     23
+=====  ===============================================  ================  ====
+
+The north region lies above banks 4 to 6. The PES and packet wires cross the north row on M5 and M7, about 84 um, which
+the 1.5 to 2 ns that the clk_q ports leave inside the block pay for.
+
+Capture sits by the west pins under the even tap bank. Its write bus reaches four pin channels: banks 0 and 1 and banks
+2 and 3 in the south, banks 4 and 5 in the north, and bank 6 in the east channel. The write data pins lie 7.5 to 44.3 um
+above the south edge in the south row and at 163.9 to 200.7 um in the north row. The read data lie at 47.2 to 84.0 um in
+the south row and at 124.2 to 161.0 um in the north row, both at the edges of the band, and the window sits in the
+middle of the band near x 115, where the words meet. The tap banks stand in the north-west corner and face each other
+across the interpolator. Their read data (161.4 to 173.7 um) drop into the interpolator and the equalizer in the zone
+under them, which opens onto the band as the region under the tap banks does in release 1.2. The runout macro stands in
+the south-east corner with its pins east, and the position model sits in its strip and in the 919 um2 between the macro
+and the band. The packet and register logic sit in the east part of the band, under the north pins, and reach them
+across the north row. Output sits by the east pins in the east channel and at the east end of the band.
+
+Hold buffers at the pin edges
+-----------------------------
+
+The SRAM inputs of the kit need about 50 ps of hold, which takes about five buffers of the smallest allowed size (BUFx2,
+0.073 um2) at the fast corner. From the macro abstracts a 256x256 macro has 266 inputs (256 write data, 8 address, chip
+enable and write enable), a 64x256 macro 264 and the 256x64 macro 74. Five buffers on each input then take 97 um2 beside
+a 256x256 macro. That is a bound. Release 1.2 shares the write data buffers ahead of the fan-out and leads the SRAM
+clocks by 30 ps (section Units), and its routed layout held 3,125 hold buffers in all (run R7). The free area of a
+channel below is its width less the halos over the height of its macros, and the last column adds the read registers of
+the bank wrappers, which are scan flops of 0.36 um2 a bit.
+
+=========  ==============================  ======  =======  ==========  ======  ==============
+Floorplan  Channel                         Inputs  Buffers  Free area   Share   With registers
+=========  ==============================  ======  =======  ==========  ======  ==============
+A          west, 12.0 um (bank 0)          266     97 um2   917 um2     11%     21%
+A          13.0 um (banks 1, 2)            532     194      911         21%     41%
+A          clock gap, 22.0 um (3, 4)       532     194      1,667       12%     23%
+A          12.5 um (banks 5, 6)            532     194      869         22%     43%
+A          interpolator, 24.0 um           528     192      1,022       19%     37%
+A          runout, 20.0 um                 74      27       749         4%      6%
+B          14.0 um (banks 0, 1)            532     194      995         19%     38%
+B          14.0 um (banks 2, 3)            532     194      995         19%     38%
+B          runout strip, 6.45 um           74      27       226         12%     22%
+B          interpolator, 18.0 um           528     192      741         26%     51%
+B          12.0 um (banks 4, 5)            532     194      827         23%     46%
+B          east, 11.92 um (bank 6)         266     97       911         11%     21%
+=========  ==============================  ======  =======  ==========  ======  ==============
+
+Even at the bound each channel stays below the placement density of 65%, and none is too narrow for its hold buffers.
+The fullest is the interpolator channel of B.
+
+Density of the logic region
+---------------------------
+
+Each macro keeps a halo of 1.08 x 0.54 um. The cells fill the core outside the macros and their halos.
+
+===============================================  ===========  ===========  ====================
+Figure                                           A            B            Release 1.2
+===============================================  ===========  ===========  ====================
+Core                                             43,145 um2   43,335 um2   54,428 um2
+Macros and halos inside the core                 24,563       24,592       24,563
+Free for cells                                   18,582       18,743       29,865
+Placed cell area                                 6,790        6,790        6,763 (run S1)
+Local density                                    36.5%        36.2%        22.6%
+Free area under and between the tap banks        2,335        3,808        3,942
+===============================================  ===========  ===========  ====================
+
+Both floorplans leave the cells plenty of room against the placement density of 65%. They differ in where the room lies.
+In A it is the band above the row (14,002 um2) and the channels of the row (4,581 um2), and under the tap banks, where
+the tap bus lands, only a strip of 15 um. In B it is the band with the zone under the tap banks (11,297 um2) and the
+channels and strips between the macros (7,446 um2). The window, the interpolator and the equalizer hold about 63% of the
+cells (23k of 36.6k in section Units), which is about 4,300 um2 placed and 6,600 um2 at the placement density. B holds
+more than half of that in the zone under and between its tap banks, as release 1.2 does. A holds about a third of it
+there, and the lanes of the equalizer spread along the band on both sides of the strip, over about 160 um.
+
+Word routes and the long paths
+------------------------------
+
+A sample word leaves its macro 240 ps after the clock (the typical view with the derate), is registered in its bank
+wrapper and is then selected into the window. The read stage leaves
+
+    (889 - 26.7 - 30 - 1.05 x 240) / 1.05 = 553 ps
+
+for wire and buffers, and the select stage has the 718 ps of any stage (section Equalizer pipeline) less about 100 ps
+for the one-hot select. A buffered route on M4 and M5 costs about 0.75 ps per um at SS, read from the kit's tables for a
+BUFx4 every 100 um. The longest route runs from the far end of the read data of an outer macro to the window.
+
+===============================  ===========================  ===========================  ===========================
+Figure                           A                            B                            Release 1.2
+===============================  ===========================  ===========================  ===========================
+Window (core um)                 about (135, 92), strip       about (115, 104), band       (127, 103), run S1 placed
+                                 under the tap banks          middle
+Longest word route               168 um (bank 0 or bank 6)    138 um (bank 0 or bank 6)    194 um (bank 6)
+Its wire delay                   about 125 ps                 about 105 ps                 about 145 ps
+Offset path to the interpolator  about 80 um                  about 230 um                 about 100 um
+===============================  ===========================  ===========================  ===========================
+
+The longest word route fits in either stage with more than 400 ps to spare in both floorplans. Release 1.2 has a 194 um
+route (run S1), and on the same floorplan run R5 measured +510.7 ps from the read to its register and +213.1 ps from the
+bank register to the window at placement. The word routes do not limit either floorplan.
+
+The limits stay the two known long paths. The window feeds the products of both equalizer lanes and must lie close to
+both. In B the lanes sit under the interpolator and along the band beside the window. In A they sit on both sides of the
+strip, up to about 100 um from the window, and the tap bus fans out over the same length. The offset into new taps has
+12 clk_eq cycles, of which the schedule uses 8 (section Block schedule), and its first step is the crossing from clk_q
+with 641 ps of logic and wire (section Crossings). In B that crossing spans about 230 um from the runout macro in the
+south-east to the interpolator in the north-west, about 175 ps of wire, where release 1.2 measured +302.7 ps on a route
+of about 100 um (run R5). A keeps the route near 80 um.
+
+Routing tracks
+--------------
+
+The macro abstracts block M1 to M4 over the whole macro, so M5 to M7 cross the macros freely and M2 to M4 run only
+between them. The track pitches are 0.036 um on M2 and M3, 0.048 um on M4 and M5 and 0.064 um on M6 and M7. Less the
+power grid's share and the 10% that global routing holds back, that gives about 25 tracks per um on M3, 19 on M4, 17 on
+M5, 12 on M6 and 13 on M7, and we count half of the 21 on M2, since the cells use the rest. The demand is 7 x 256 read
+bits, 256 write bits and 252 tap and gain bits (2,300 signals), with about 10 address and control bits per sample
+macro. We count
+it at two cuts: the edge of a macro row, crossed by M3 between the macros and by M5 and M7, and the band at its
+narrowest, crossed by M2 and M4 between the macros and by M6.
+
+=======================  ===============================  ===============================  ==========================
+Cut                      A                                B                                Release 1.2
+=======================  ===============================  ===============================  ==========================
+Row edge into the band   10,580 tracks for about 2,120    south 8,210 for about 1,320      12,580 for about 2,120
+                         signals (5.0 times)              (6.2 times), north 9,040 for     (5.9 times)
+                                                          about 1,050 (8.6 times)
+Band at its narrowest    under the even tap bank, 2,180   between banks 2 and 4, 3,670     under the even tap bank,
+                         (1,750 on M6) for about 1,460    (2,490 on M6) for about 1,540    2,930 for about 1,460
+                         (1.5 times)                      (2.4 times)                      (2.0 times)
+=======================  ===============================  ===============================  ==========================
+
+At the band the demand is the words from the macros on the far side of the window, the write bus and, in A, the tap bus
+and the window's copy for the lane beyond the cut (13 positions of two 6-bit samples, 156 bits).
+Each cut has more tracks than signals, and global routing in release 1.2 ended with 1 track of overflow (run S1). The
+narrowest point is the strip under the tap banks of A, where M2 and M4 give only about 430 tracks and most of the
+traffic must climb to M6 over the macros.
+
+Power grid
+----------
+
+The power grid is that of release 1.2 without change. Its M5 and M6 mesh runs at 5.4 um pitch over the whole core, so a
+macro strikes the mesh with its M4 stripes wherever it stands and whichever way it is turned (six VDD and six VSS
+strikes across a 256x256 macro). The M7 to M9 straps keep their 21.6 um pitch, about 14 by 7 of them over A and 10 by 10
+over B, against 16 by 8 in release 1.2.
+
+The supply enters at the M9 straps over the whole die, and the drop follows the current drawn per unit area. The SRAMs
+draw the specification's 9, 5 and 2 mW at the same sizes under the same mesh, and the drop across their stripes does not
+change. The cells draw the rest of the 122.1 mW of run S1 at 1.6 times the local density of release 1.2. Release 1.2
+measured 1.39% on VDD and 1.06% on VSS at 56,589 um2 (run S1). If its worst drop scaled with the mean power per area, it
+would grow by 56,589 / 45,072 = 1.26 to about 1.75% on VDD and 1.33% on VSS, and if it scaled with the local density of
+the cells it would reach about 2.2%. Both estimates stay below the specification's 3%. The worst drop of release 1.2 sat
+at the south-west corner of the core beside bank 0 (run S1), where the mesh is fed from fewer sides. B puts bank 0 and
+the even tap bank into core corners and bank 6 and the runout macro within 12 um of the east edge, so its worst spot is
+expected to lie higher than that of A. In A, bank 6 stands 3.67 um from the east core edge, in the south-east corner,
+which is where we expect A's worst drop.
+
+Clock reach
+-----------
+
+The clock root stands in the clock gap at the south centre, at x 169.0 in A (21 um east of the middle of the core) and
+at x 92.5 in B (12 um west of it). A cannot centre its gap: four macros with the west channel and a pair channel stand
+west of it (158 um), and three with their channels east of it, so the gap and the south pins sit 7% of the core's width
+east of the middle. The floorplan check allows 10%. Release 1.2 reached sinks up to 277 um (Manhattan) from the clock pins with at most
+359 ps of insertion at SS when the tree was built (runs R5 and S1), because a buffered tree on M5 and M6 changes little
+with distance at this size. Beyond that reach we allow about 0.4 ps per um of trunk, read from the timing tables for
+SLVT clock buffers (BUFx12f) every 100 um on M5.
+
+=========================================  ====================  ====================  ====================
+Figure                                     A                     B                     Release 1.2
+=========================================  ====================  ====================  ====================
+Root, x in the core                        169.0                 92.5                  about 179
+Farthest corner of the logic region        315 um (north-west,   324 um (north-east,   343 um
+                                           capture)              output)
+Farthest SRAM clock pin                    179 um (even tap)     312 um (bank 6)       189 um
+Farthest sink                              up to 315 um          about 320 um          277 um (run R5)
+Insertion at SS when the tree is built     about 375 ps          about 380 ps          359 ps (run S1)
+=========================================  ====================  ====================  ====================
+
+A stays about 40 ps inside the 420 ps limit. In B the clock pins of the five north macros lie at the north edge, 233
+to 312 um from the root, because their read data face the band and the clock pin sits at the other end of the pin edge.
+These SRAM clock pins must still lead their registers by 30 ps. Bank 6 is then reached at about 373 ps at the earliest
+and its registers at about 403 ps, 17 ps inside the limit, or its 266 inputs need about 30 ps more hold delay each. In A
+no SRAM clock pin lies further than 179 um from the root.
+
+Settings of both floorplans
+---------------------------
+
+Repair after the clock tree and after global routing aims at 25 ps of setup slack rather than zero (``setup_margin``
+25), so that the result does not rest on the draw of one tree. In release 1.2 the 1.125 GHz base lost 44.5 ps when the
+spares moved cells and the tree was built anew around them, because repair stopped as soon as the worst path passed (run
+S1).
+
+The spare set of section Spare cells is kept with its count: 40 groups of 14 cells, which are 480 spares and 80 ties.
+The 11 groups by function stand as before. The 29 grid groups no longer stand on a 30 um grid over the core, much of
+which is macro on this die. The logic cells after global placement are divided into 29 shares of equal count, by cuts
+across the longer side of each share's extent, and a group stands at the centre of each share. The groups thus lie only
+where the logic is. A centre that falls in the keep-out of a macro (the macro and 3 um around it) moves to the nearest
+cell of its share outside it. With about 6,790 um2 of cells in 18,600 um2 of free core, a share covers about 640 um2,
+roughly 25 um square, so a cell in the band lies within about 18 um of a grid group. A share that runs along a narrow
+channel is longer, and a cell at its end lies further away (about 42 um in the 13 um channel of A).
+
+The floorplan check holds each floorplan to the outline of its rows and sites, a die of at most 45,200 um2 between 1:1
+and 2:1 wide, the starting utilization above, the macro places and orientations of its table, pin edges that face at
+least the least channel of the floorplan (12.0 um in A, 6.4 um in B) with the read data toward the band, a clock gap
+clear of macros with the south pins in it, the halos, the pin sides, the scan chains and the routing layers.
+
+Choosing the floorplan
+----------------------
+
+Both floorplans are laid out from the same netlist and compared at placement and global route, on clk_eq slack before
+and after repair, wire length, overflow and the insertion of the tree. The run record of the derivative gives the
+comparison and the choice.
+
+We expect B to give the better clk_eq timing. Its window, interpolator and equalizer share one region of about 3,800 um2
+under and beside the tap banks, as in release 1.2, its longest word route is 138 um against 168 um, and at its narrowest
+its band has 2.4 times as many tracks as signals, against 1.5 in A. A is expected to do better on the clock, with no
+SRAM clock pin beyond 179 um of the root, on the offset path and on the drop at the die's corners, and it stays closest
+to the arrangement that release 1.2 signed off.
+
+If the target outline does not close after three different, well-founded floorplans, each is recorded with its cause,
+the smallest outline that closes is signed off, and the 45,200 um2 target stays open.
 
 Sign-off
 ========
