@@ -105,6 +105,19 @@ proc in_keep_out {x y} {
   return 0
 }
 
+# the point of a list that lies nearest to (x, y) outside every keep-out
+proc nearest_clear {x y points} {
+  set best {}
+  foreach point $points {
+    lassign $point px py
+    if {[in_keep_out $px $py]} continue
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+  }
+  if {$best eq ""} { error "spares: no cell outside the keep-outs near $x $y" }
+  lrange $best 1 2
+}
+
 # Equal shares of a list of points {x y}, by cuts across the longer side of each share's bounding box
 proc split_shares {points count} {
   if {$count == 1} { return [list $points] }
@@ -153,16 +166,7 @@ if {$spare_grid eq "pitch"} {
     }
     set x [expr {$sum_x / [llength $share]}]
     set y [expr {$sum_y / [llength $share]}]
-    if {[in_keep_out $x $y]} {
-      set best {}
-      foreach point $share {
-        lassign $point px py
-        if {[in_keep_out $px $py]} continue
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
-      }
-      lassign $best -> x y
-    }
+    if {[in_keep_out $x $y]} { lassign [nearest_clear $x $y $share] x y }
     spare_group grid_s$index $x $y
     incr index
   }
@@ -175,11 +179,17 @@ set pin [lindex [[lindex [[$block findBTerm clk_eq] getBPins] 0] getBoxes] 0]
 set root_x [expr {([$pin xMin] + [$pin xMax]) / 2 + round($spare_root_offset * $dbu)}]
 spare_group clock_root $root_x [expr {[$core yMin] + round(2 * $row_height * $dbu)}]
 
-# beside the divider and reset logic, and in each unit's region
-lassign [cell_centre u_resets.] x y
-spare_group resets $x $y
-foreach {name prefix} $spare_units {
+# Beside the divider and reset logic, and in each unit's region. Where the groups follow the logic,
+# a unit's centre that falls in a keep-out moves to the unit's nearest cell outside it.
+foreach {name prefix} [concat {resets u_resets.} $spare_units] {
   lassign [cell_centre $prefix] x y
+  if {$spare_grid eq "logic" && [in_keep_out $x $y]} {
+    set points {}
+    foreach inst [$block getInsts] {
+      if {[string match $prefix* [$inst getName]]} { lappend points [$inst getLocation] }
+    }
+    lassign [nearest_clear $x $y $points] x y
+  }
   spare_group $name $x $y
 }
 
