@@ -277,3 +277,98 @@ E64 after an exit, even with random traffic through the session.
      - Plan and edit describe one circuit, built from the group beside the clock root.
      - None (text), and the edit's log of the spares that it takes.
      - done
+
+Review of the compact derivative
+================================
+
+The plan of the compact derivative (plan, section Compact derivative) was reviewed against the specification before
+either floorplan was compared. The review recomputed the outlines, the starting utilization, the channel loads, the
+word routes, the track supply at the narrowest cuts, the tree's reach, the drop and the spare reach of both floorplans,
+and checked the pin counts against their regions. It found the cases below and found the rest correct: both dies lie
+under 45,200 um2 with exact aspects (one more row or site would exceed it), every pin region holds its pins, the word
+routes leave over 400 ps, every channel holds five hold buffers an input under the 65% placement density, and the scan
+exit register stays off the chains with hundreds of ps on its recovery and removal paths.
+
+.. list-table:: Findings of the compact derivative review
+   :header-rows: 1
+   :widths: 3 30 7 30 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 26
+     - The settings aimed the starting utilization at 65.9% and 65.6%, from the macros' timing-model areas, while the
+       plan and the floorplan check measure by the macro outlines (66.7%, 66.4%). The check passed by 0.16 points of
+       its 1-point tolerance, and about 480 more cells at synthesis would have failed it.
+     - moderate
+     - The settings take the plan's figures, 0.667 and 0.664.
+     - Floorplan check, utilization item.
+     - passes (C3: 66.7%, aim 67%)
+   * - 27
+     - In B the five north macros have their clock pins at the north edge, 233 to 312 um from the root. Leading their
+       registers by 30 ps puts bank 6's registers at about 403 ps, 17 ps inside the insertion limit, or its inputs need
+       about 30 ps more hold delay.
+     - moderate
+     - None in the plan. The comparison at global route decides.
+     - Clock tree of B (run C2): SRAM clock arrivals against their targets.
+     - shown (C2: the five north macros 40 to 88 ps after their targets, clk_eq tree at 384 ps); B not kept
+   * - 28
+     - A's narrowest cut, under the even tap bank, carries the 240-bit tap bus with the 12-bit gain, not 200 bits, and
+       the window's copy for the lane beyond the cut (156 bits): about 1,460 signals for 2,180 tracks, 1.5 times rather
+       than 1.8.
+     - moderate
+     - Counts corrected in the plan.
+     - Global route of A: overflow and its hot spot.
+     - passes (C1 and C3: 2 tracks of overflow after repair, at the top of bank 3 beside the strip)
+   * - 29
+     - The plan counted four north macros in B. There are five (banks 4 to 6 and both tap banks).
+     - minor
+     - Plan corrected.
+     - None (text).
+     - done
+   * - 30
+     - The channel loads counted the bank wrappers' read registers at 0.29 um2 a bit, the plain flop. After scan
+       insertion they are scan flops of 0.36 um2, so B's interpolator channel is at 51% and A's 12.5 um channel at 43%,
+       not 46% and 39%. The runout rows left out its 64 read registers.
+     - minor
+     - Table recomputed. Every channel stays under 65%.
+     - Detailed placement (no cell in a halo, legal placement).
+     - passes (C3: halos and placement clean)
+   * - 31
+     - A's south pin region (x 158 to 180) does not contain the middle of the south edge (x 148). Its pins sit 7.1% of
+       the width east of the middle, where release 1.2's gap held the middle.
+     - minor
+     - The plan states the offset and its cause (four macros with their channels must stand west of the gap). The
+       floorplan check allows 10%, and the integration notes give the pin positions.
+     - Floorplan check, clock gap item; integration notes.
+     - passes (C3: 7.1%), stated
+   * - 32
+     - The plan expected A to do better on the drop at the die's corners, but A's bank 6 stands 3.67 um from the east
+       edge, in the south-east corner, closer to a corner than release 1.2's worst spot.
+     - minor
+     - Plan names the corner as A's expected worst spot.
+     - Static IR drop at sign-off.
+     - passes (C3: 1.28% on VDD at bank 1's clock pin, 0.94% on VSS; the corner is not the worst spot)
+   * - 33
+     - The claim that no cell lies more than about 18 um from a grid group holds for square shares only. A share along
+       a narrow channel is about 84 um long, and a cell at its end lies about 42 um away.
+     - minor
+     - Plan states the reach along channels. The run record gives the measured distances.
+     - Distances of the placed logic cells to the nearest grid group (run record).
+     - measured (C3: median 11.4 um, 99% within 34.6 um, farthest 111.5 um, Manhattan)
+   * - 34
+     - The read-stage budget left the 5% late derate off the SRAM's 240 ps arc: 553 ps, not 564.
+     - minor
+     - Formula corrected. The margin stays over 400 ps.
+     - Sign-off timing (sample SRAM read paths).
+     - done
+   * - 35
+     - B placed the position model but not the packet and register logic, although the packet ports are on the north
+       edge.
+     - minor
+     - Plan places them in the band's east part under the north pins.
+     - Run C2 (clk_q port paths at placement: cmd and sts +1,301 ps or more).
+     - done

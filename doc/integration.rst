@@ -139,6 +139,78 @@ clk_q -> clk_eq  FF      setup  512.2  ``u_packet.shift_rest[143]``             
 clk_q -> clk_eq  FF      hold   27.9   ``u_packet.shift_rest[160]``              ``u_tap_interp.u_odd`` SRAM
 ===============  ======  =====  =====  ========================================  ========================================
 
+The compact derivative
+======================
+
+The compact derivative (release 1.3) is release 1.2's function, the scan exit revision, laid out in full on a smaller
+die at 1.125 GHz (``make DERIVATIVE=compact``, build folder build/rre-compact, signed off by signoff/rre-compact.toml).
+Its ports, budgets, clocks, reset, scan sessions and power are those of the scan exit revision, and everything in this
+document holds for it, except the outline, the pin positions, the insertion delays and the crossing slack below. Its
+layout is not release 1.2's: a top takes the views of the layout that it builds with, from ``make handoff
+DERIVATIVE=compact`` (build/rre-compact/handoff).
+
+The die is 300.24 x 150.12 um (45,072 um2), 2:1, with the core 2.16 um inside every edge. The pins stay on the edges
+of the port table, within these spans of the die (um, measured from its lower left corner):
+
+=====  ===============================================  =====  ==========================================
+Edge   Ports                                            Layer  Pin centres
+=====  ===============================================  =====  ==========================================
+west   ``smp_data``, ``smp_valid``                      M4     y 86.22 to 91.02 (region 86.16 to 147.96)
+east   ``out_data``, ``out_valid``, ``out_ready``       M4     y 90.73 to 101.77 (region 86.16 to 147.96)
+north  ``pes_*``, ``cmd_*``, ``sts_*``                  M5     x 199.88 to 243.28 (region 162.12 to 252.09)
+south  clock, reset, ``div_phase`` and scan pins        M5     x 160.24 to 182.12 (region 160.16 to 182.16)
+=====  ===============================================  =====  ==========================================
+
+``clk_eq`` is at x 178.48 on the south edge, 28 um east of the middle of the die, beside ``scan_clk`` (179.72),
+``rst_n`` (179.53) and ``scan_mode`` (179.63). The LEF abstract of the hand-off gives every pin's shape.
+
+Insertion from the ``clk_eq`` pin on the routed layout of run C3 (runs/compact.rst), late arrivals with the 5% derate:
+
+========  ======  ==============================================================================
+Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run C3
+========  ======  ==============================================================================
+clk_eq    SS      255.7, 309.3, 316.0 ps
+clk_h     SS      284.0, 291.3, 302.7 ps
+clk_q     SS      276.7, 305.7, 314.8 ps
+clk_eq    FF      152.8, 193.8, 200.9 ps
+clk_h     FF      167.6, 175.5, 185.9 ps
+clk_q     FF      162.0, 186.9, 193.1 ps
+========  ======  ==============================================================================
+
+The divider registers are at 28.5 ps (SS) and 17.3 ps (FF) from the pin, and the scan exit register, here an ordinary
+register of the netlist placed with the root cells, at 42.1 ps (SS) and 23.4 ps (FF) from the pin's falling edge.
+Crossing slack on the parasitics that the sign-off command extracted (``make crossing-table DERIVATIVE=compact``):
+
+===============  =========  ========  =======  ========  =======
+Crossing         Endpoints  SS setup  SS hold  FF setup  FF hold
+===============  =========  ========  =======  ========  =======
+clk_eq -> clk_h  54         445.1     31.4     439.8     24.7
+clk_h -> clk_eq  1,768      111.7     79.1     450.0     13.3
+clk_eq -> clk_q  99         439.2     52.5     420.7     19.1
+clk_q -> clk_eq  668        383.2     80.5     598.8     17.1
+===============  =========  ========  =======  ========  =======
+
+===============  ======  =====  =====  ========================================  ========================================
+Crossing         Corner  Check  Slack  Start register                            End register
+===============  ======  =====  =====  ========================================  ========================================
+clk_eq -> clk_h  SS      setup  445.1  ``u_regs.cap_arm``                        ``u_capture.arm_h``
+clk_eq -> clk_h  SS      hold   31.4   ``u_resets.release_h``                    ``u_resets.u_sync_h.stage1_reg``
+clk_eq -> clk_h  FF      setup  439.8  scan exit register                        ``u_resets.u_sync_h.stage2_reg``
+clk_eq -> clk_h  FF      hold   24.7   ``u_resets.release_h``                    ``u_resets.u_sync_h.stage1_reg``
+clk_h -> clk_eq  SS      setup  111.7  ``u_capture.word_slots[135]``             ``u_sample_buffer.g_bank[6]`` SRAM
+clk_h -> clk_eq  SS      hold   79.1   ``u_capture.word_slots[190]``             ``u_sample_buffer.g_bank[4]`` SRAM
+clk_h -> clk_eq  FF      setup  450.0  ``u_capture.word_slots[150]``             ``u_sample_buffer.g_bank[6]`` SRAM
+clk_h -> clk_eq  FF      hold   13.3   ``u_capture.word_slots[193]``             ``u_sample_buffer.g_bank[2]`` SRAM
+clk_eq -> clk_q  SS      setup  439.2  scan exit register                        ``u_resets.u_sync_q.stage2_reg``
+clk_eq -> clk_q  SS      hold   52.5   ``u_position_model.start_present``        ``u_position_model.start_seen``
+clk_eq -> clk_q  FF      setup  420.7  scan exit register                        ``u_resets.u_sync_q.stage2_reg``
+clk_eq -> clk_q  FF      hold   19.1   ``u_resets.release_q``                    ``u_resets.u_sync_q.stage1_reg``
+clk_q -> clk_eq  SS      setup  383.2  ``u_position_model.return_even``          ``u_position_model.busy_eq``
+clk_q -> clk_eq  SS      hold   80.5   ``u_packet.shift_rest[160]``              ``u_tap_interp.u_odd`` SRAM
+clk_q -> clk_eq  FF      setup  598.8  ``u_packet.shift_top[31]``                ``u_tap_interp.u_even`` SRAM
+clk_q -> clk_eq  FF      hold   17.1   ``u_packet.shift_rest[160]``              ``u_tap_interp.u_odd`` SRAM
+===============  ======  =====  =====  ========================================  ========================================
+
 Reset
 =====
 

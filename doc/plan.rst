@@ -774,7 +774,8 @@ The 11 groups by function stand as before. The 29 grid groups no longer stand on
 which is macro on this die. The logic cells after global placement are divided into 29 shares of equal count, by cuts
 across the longer side of each share's extent, and a group stands at the centre of each share. The groups thus lie only
 where the logic is. A centre that falls in the keep-out of a macro (the macro and 3 um around it) moves to the nearest
-cell of its share outside it. With about 6,790 um2 of cells in 18,600 um2 of free core, a share covers about 640 um2,
+cell of its share outside it, and a group by function whose unit's centre falls there moves to the unit's nearest cell
+in the same way. With about 6,790 um2 of cells in 18,600 um2 of free core, a share covers about 640 um2,
 roughly 25 um square, so a cell in the band lies within about 18 um of a grid group. A share that runs along a narrow
 channel is longer, and a cell at its end lies further away (about 42 um in the 13 um channel of A).
 
@@ -788,7 +789,8 @@ Choosing the floorplan
 
 Both floorplans are laid out from the same netlist and compared at placement and global route, on clk_eq slack before
 and after repair, wire length, overflow and the insertion of the tree. The run record of the derivative gives the
-comparison and the choice.
+comparison and the choice. Floorplan A was kept, because B's north SRAM clocks came out 40 to 88 ps after their targets
+and its global route started from negative slack, while A's tree met every SRAM target. ``compact`` is A.
 
 We expect B to give the better clk_eq timing. Its window, interpolator and equalizer share one region of about 3,800 um2
 under and beside the tap banks, as in release 1.2, its longest word route is 138 um against 168 um, and at its narrowest

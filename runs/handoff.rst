@@ -285,3 +285,23 @@ At 1.25 GHz the worst FF setup path ends at ``scan_out[2]`` (reference 28.9 ps l
 the first branch of the clk_eq tree), which is the 10.4 ps gap of release 1.1 accounted for. The largest gap left is
 2.0 ps. The model parts compared 750 (func) and 782 (shift) figures per corner, none unmatched or outside its
 allowance.
+
+Release 1.3: the compact derivative
+-----------------------------------
+
+``make handoff DERIVATIVE=compact`` writes the compact derivative's views from the layout of run C3 (commit 17937f1)
+into build/rre-compact/handoff, and ``make handoff-check DERIVATIVE=compact`` passed all ten parts on them::
+
+    handoff-check: PASS, 10 parts, logs in build/rre-compact/handoff_work/check
+
+The slack parts matched the final stage within 0.2 ps in every group, mode and corner (worst shift hold at FF 7.6 ps
+in both). The model parts compared 750 figures of each func model and 782 of each shift model. The largest errors were
+all on the safe side, up to 15.7 ps (the hold of a falling ``cmd_valid`` in the func SS model).
+
+The same check on the views of the first sign-off layout (C3a, commit 4fc5e00) failed two model parts, on one figure
+each. The setup of a falling ``out_ready`` came out 5.5 ps optimistic in the func SS model (93.4 ps against 98.9 ps
+routed) and 5.2 ps in the shift SS model, past the 5 ps allowance. Both timers, on the routed netlist and its SPEF, put
+the worst path of that edge at 98.8 to 99.0 ps, through the same cells and arcs (three full adders to
+``u_output.count[2]``), so the model writer took a shorter path for the falling edge than either timer. The rising
+edge's figure agreed within 0.3 ps. We did not find why, and the allowance was left at 5 ps. On C3's layout the figure
+is within it, so the cause may come back on another layout (README, open items).
