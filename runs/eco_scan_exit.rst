@@ -71,8 +71,8 @@ scan_mode_buffered181      7            2.5 um              14     M2, M3
 
 The router left no DRC marker (0 in its own report and 0 in a whole-design check), no antenna violation and no open
 pin on a changed net, in about 7 s at each grade. The layers that changed are M1 (vias landing on cell pins) to M4 and
-V1 to V3. M5 to M9 and V4 to V8 are unchanged, which the frozen check holds (V4 is not in its list, but no changed
-net has a via there).
+V1 to V3. M5 to M9 and V4 to V8 are unchanged, which the frozen check holds. V4 joined its list in release 1.3
+(section V4 in the frozen list below).
 
 Frozen check and goals
 ----------------------
@@ -155,3 +155,23 @@ What was not checked
 * M1 to M4 are not in the frozen check's list, because the change is made there. The routing and DRC checks of
   sign-off cover those layers.
 * Antenna rules: the kit has none.
+
+V4 in the frozen list
+---------------------
+
+In release 1.2 the frozen tables listed M5 to M9 and V5 to V8, while this record stated that V4 was unchanged too.
+Release 1.3 adds V4 to the ``layers`` list of signoff/rre-scan-exit.toml and signoff/rre-1g25-scan-exit.toml. The
+frozen check was then run on its own on both ECO layouts of release 1.2 (runs S3 and S4, rebuilt from commit 972635e),
+each into a folder of its own::
+
+    signoff run signoff/rre-scan-exit.toml --only frozen --out build/frozen-v4-1g125 -v
+    signoff run signoff/rre-1g25-scan-exit.toml --only frozen --out build/frozen-v4-1g25 -v
+
+Both passed all 18 items, V4 among them, with 0 changes on every listed layer (1.125 GHz shown, 1.25 GHz the same)::
+
+    PASS  frozen       18 of 18 items passed, 135 s
+            pass layer/V4: 0 changes
+            note: clock_tree: frozen.except allows 2 changes
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=7
+
+The whole sign-off of both ECO configurations with V4 in the list passed again in runs S7 and S8 (runs.rst).

@@ -1,6 +1,50 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds the compact derivative (runs/compact.rst). From commit 17937f1 and an empty build folder, ``make
+signoff DERIVATIVE=compact SIGNOFF_ARGS=--record`` ended in SIGNOFF PASS for rre-compact with every project check
+passing (run C3, 27 minutes). Its record rows were committed in 0049436, and the release bars then passed on its
+configuration in 19 minutes::
+
+    signoff run signoff/rre-compact.toml --release --out build/release-compact -j 6
+
+    PASS  lock         2 of 2 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS rre-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... die_area_um2=45072 core_area_um2=43145 cell_area_um2=6699 wire_length_um=5.1656e+05 power_mw=121.98
+             period_ns=0.889 setup_slack_ns=0.042891 hold_slack_ns=0.003973
+
+The goals are the sector's cycles and the two die area goals, the specification's 57,500 um2 and the derivative's own
+45,200 um2.
+
+The derivative changed files that release 1.2's flow reads (flow/settings.tcl, floorplan.tcl, spares.tcl and
+clock_tree.tcl, scripts/check_floorplan.tcl, the Makefile and sim.mk), each in a way that leaves the base's stages as
+they were. Both grades were therefore signed off again from commit 17937f1 with empty build folders, ``make signoff
+SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record`` and the same with ``GRADE=1g25``, side by side with run C3. All four
+configurations ended in SIGNOFF PASS with every project check passing (runs S5 to S8), and every figure that
+runs/signoff.csv records came out equal to runs S1 to S4, so the file did not change::
+
+    SIGNOFF PASS rre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.034218 hold_slack_ns=0.003152
+    SIGNOFF PASS rre-1g25: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.034039 hold_slack_ns=0.004043
+    PASS  frozen       18 of 18 items passed
+    SIGNOFF PASS rre-scan-exit: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.034218 hold_slack_ns=0.00322
+    PASS  frozen       18 of 18 items passed
+    SIGNOFF PASS rre-1g25-scan-exit: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.032578 hold_slack_ns=0.003692
+
+The two base runs took about 100 minutes each at 3 sign-off jobs, beside run C3, the derivative's release bars, its hand-off
+and a CI run. The frozen check of both ECO configurations now holds V4 as well (runs/eco_scan_exit.rst).
+
 Release 1.2
 -----------
 

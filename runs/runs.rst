@@ -62,6 +62,24 @@ S3     972635e     1g125,     sign-off     +34.2        0      +3.2      1      
 S4     972635e     1g25,      sign-off     +32.6        0      +3.7      2         0      6,788     eco_scan_exit.rst
                    scan exit
                    ECO
+C1     d9240d8     compact    global       +46/+425/    0      +10.0     2         n/a    6,724     compact.rst
+                   A, 2:1     route        +460
+C2     d9240d8     compact    global       +38/+401/    0      +10.0     3         n/a    6,694     compact.rst
+                   B, 1:1     route        +413
+C3a    4fc5e00     compact A  sign-off     +56.1        0      +8.0      2         0      6,724     compact.rst
+                              (not
+                              counted)
+C3     17937f1     compact A  sign-off     +42.9        0      +4.0      2         0      6,699     compact.rst
+S5     17937f1     1g125,     sign-off     +34.2        0      +3.2      1         0      6,763     release.rst
+                   spares
+S6     17937f1     1g25,      sign-off     +34.0        0      +4.0      2         0      6,788     release.rst
+                   spares
+S7     17937f1     1g125,     sign-off     +34.2        0      +3.2      1         0      6,763     release.rst
+                   scan exit
+                   ECO
+S8     17937f1     1g25,      sign-off     +32.6        0      +3.7      2         0      6,788     release.rst
+                   scan exit
+                   ECO
 =====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
 
 R3 was also run again on this machine from commit f675f7f for the floorplan comparison, with the same figures at
@@ -79,3 +97,9 @@ all four from two ``make signoff`` calls on commit 972635e with empty build fold
 sign-off run at 1.25 GHz is not counted because its build folder was rebuilt while the run read it
 (runs/spares.rst).
 
+C1 to C3 are the compact derivative of release 1.3 (runs/compact.rst): floorplans A and B taken to global route from
+one netlist (C1, C2), and A signed off from an empty build folder (C3). C3a was A's first sign-off; it passed, but its
+reset unit's spare group was split around a macro, and after the fix of commit 17937f1 it was run again as C3. S5 to S8
+are both grades of release 1.2 built and signed off again from commit 17937f1 with empty build folders, because the
+derivative changed files that their flow reads; every figure equals S1 to S4. An earlier such pair from commit
+d9240d8, with the same figures, is not counted, because the makefiles and the spare stage changed after it.
