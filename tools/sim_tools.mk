@@ -5,7 +5,7 @@ SIM_THREADS ?= 1
 
 # compile and run at once, in four states: top module, seed
 SIM_RUN = $(SIM_TOOL) sim --top $(1) --seed $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
-  --timescale 1ns/1ps -nospecify
+  --timescale 1ns/1ps -nospecify $(addprefix -D,$(RTL_DEFINES))
 
 # cell libraries, whose modules are never tops
 SIM_LIBRARY = $(foreach file,$(1),-v $(file))

@@ -27,7 +27,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-read_rtl -top $::env(TOP) -ignore_assertions {*}$::env(RTL_FILES)
+# RTL_DEFINES: NAME=VALUE words, such as a derivative's power gates
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $::env(TOP) -ignore_assertions {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # cells placed by hand in the RTL (clock gates, clock muxes, buffers) stay as written

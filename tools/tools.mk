@@ -6,7 +6,7 @@ EQUIV_TOOL ?= eqcheck
 TOOLS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) poppy openroad klayout signoff verilator
 
 # synthesis of $(RTL_FILES) against $(SDC_FUNC) into $(SYNTH_DIR)
-SYNTHESIZE = env TOP=rre RTL_FILES="$(abspath $(RTL_FILES))" SDC=$(SDC_FUNC) SYNTH_OUT=$(SYNTH_DIR) \
+SYNTHESIZE = env TOP=rre RTL_FILES="$(abspath $(RTL_FILES))" RTL_DEFINES="$(RTL_DEFINES)" SDC=$(SDC_FUNC) SYNTH_OUT=$(SYNTH_DIR) \
   MACROS="$(MACROS)" DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
   $(SYNTH_TOOL) tools/synth.tcl
 
