@@ -20,6 +20,10 @@ $(error derivative '$(DERIVATIVE)' is of grade '$(DERIVATIVE_GRADE)', not '$(GRA
 endif
 BUILD ?= build/rre-$(DERIVATIVE)
 SIGNOFF_CONFIG ?= signoff/rre-$(DERIVATIVE).toml
+# its power gates (the top's POWER_GATES, doc/plan.rst, Power) come in by a define, in synthesis,
+# in the design description that sign-off reads and in the project simulations
+POWER_GATES := $(shell tclsh flow/derivatives.tcl power $(DERIVATIVE))
+RTL_DEFINES = RRE_POWER_GATES=$(POWER_GATES)
 else ifeq ($(GRADE),1g125)
 BUILD ?= build/rre
 SIGNOFF_CONFIG ?= signoff/rre.toml
@@ -27,6 +31,7 @@ else
 BUILD ?= build/rre-$(GRADE)
 SIGNOFF_CONFIG ?= signoff/rre-$(GRADE).toml
 endif
+RTL_DEFINES ?=
 export GRADE CLK_EQ_PERIOD DERIVATIVE
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -83,12 +88,13 @@ $(GRADE_ENTRY): FORCE
 	@$(if $(DERIVATIVE),tclsh flow/derivatives.tcl show $(DERIVATIVE) >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Synthesis reads the grade alone, so a derivative's netlist follows only its grade's entry.
+# Synthesis reads the grade and the RTL's defines alone, so a derivative's netlist follows only these.
 ifneq ($(DERIVATIVE),)
 SYNTH_ENTRY = $(BUILD)/grade_synth.txt
 $(SYNTH_ENTRY): FORCE
 	@mkdir -p $(BUILD)
 	@tclsh flow/grades.tcl show $(GRADE) > $@.new
+	@echo "defines $(RTL_DEFINES)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 else
 SYNTH_ENTRY = $(GRADE_ENTRY)

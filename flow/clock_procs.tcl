@@ -49,12 +49,14 @@ proc swap_flavor {inst flavor} {
   $inst swapMaster [[ord::get_db] findMaster $name]
 }
 
-# every net of the tree below a root net, in order from the root
-proc tree_nets {root} {
+# every net of the tree below a root net, in order from the root; without gates, the nets that
+# no clock gate stands ahead of
+proc tree_nets {root {through_gates 1}} {
   set nets [list $root]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach term [[lindex $nets $index] getITerms] {
       if {![$term isInputSignal] || ![is_tree_cell [$term getInst]]} continue
+      if {!$through_gates && [string match ICG* [[[$term getInst] getMaster] getName]]} continue
       foreach out [pins_of [$term getInst] out] {
         if {[$out getNet] ne "NULL"} { lappend nets [$out getNet] }
       }
@@ -79,17 +81,20 @@ proc center {object} {
 # that the long wire loads no trunk, and one beside the pin. The feed is tried from the tree nets
 # nearest the pin whose own arrival leads the target by the stated range, and the one that comes
 # nearest without being late is kept. Delay buffers ahead of the pin's buffer make up the rest.
-proc hang_on_tree {sram root target masters} {
+# Where a clock gate drives the SRAM's pin, the branch ends on the gate's clock pin, and the
+# arrival at the SRAM's pin, through the gate, is held to the target.
+proc hang_on_tree {sram root target masters {gate ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pin [$sram findITerm clk]
   set sta_pin [get_pins [$sram getName]/clk]
+  set hang [expr {$gate eq "" ? $pin : [$gate findITerm CLK]}]
   lassign [beside $sram $pin] x y
   set ranked {}
-  foreach net [tree_nets $root] {
+  foreach net [tree_nets $root 0] {
     set driver [driver_of $net]
     if {$driver eq "" || $net in $::sram_branches} continue
-    set lead [expr {$target - [get_property [sta_output $driver] arrival_max_rise]}]
+    set lead [expr {$target - [get_property [sta_output $driver] arrival_max_rise] - ($gate eq "" ? 0 : $::sram_gate_delay)}]
     if {$lead < $::sram_feed_lead_min || $lead > $::sram_feed_lead_max} continue
     lassign [center $driver] driver_x driver_y
     lappend ranked [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
@@ -106,7 +111,7 @@ proc hang_on_tree {sram root target masters} {
   set near [odb::dbInst_create $block [[ord::get_db] findMaster $pin_master] ${name}_pin]
   [lindex [pins_of $near in] 0] connect $branch
   [lindex [pins_of $near out] 0] connect $net
-  $pin connect $net
+  $hang connect $net
   $near setLocation $x $y
   $near setPlacementStatus PLACED
   set far [odb::dbInst_create $block [[ord::get_db] findMaster $feed_master] ${name}_feed]

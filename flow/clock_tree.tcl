@@ -22,14 +22,23 @@ foreach port {clk_eq scan_clk} {
 set clock_input [[lindex [[[$block findBTerm clk_eq] getNet] getITerms] 0] getInst]
 
 # Root cells: port buffers, dividers, bypass muxes and the cells that drive the muxes. The clock
-# gates on the mux outputs join them, so that their gated branches start at the root and reach
-# their registers no later than the free branches do.
+# gates of registers on the mux outputs join them, so that their gated branches start at the root
+# and reach their registers no later than the free branches do. A gate that clocks an SRAM
+# (power gates, doc/plan.rst) stands beside the SRAM's clock pin instead, and hangs on the register
+# tree with it below.
 set mux_cells [lmap name $clock_muxes { $block findInst $name }]
 set root_cells $mux_cells
 set gates {}
+set sram_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set driver [driver_of [[$inst findITerm clk] getNet]]
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} { dict set sram_gates [$inst getName] $driver }
+}
 foreach inst $mux_cells {
   foreach term [[[$inst findITerm Y] getNet] getITerms] {
-    if {[string match ICG* [[[$term getInst] getMaster] getName]]} { lappend gates [$term getInst] }
+    set cell [$term getInst]
+    if {[string match ICG* [[$cell getMaster] getName]] && $cell ni [dict values $sram_gates]} { lappend gates $cell }
   }
 }
 lappend root_cells {*}$gates
@@ -78,7 +87,7 @@ foreach inst $root_cells {
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { swap_flavor $inst $clock_flavor }
 }
-foreach inst $gates {
+foreach inst [concat $gates [dict values $sram_gates]] {
   $inst swapMaster [[ord::get_db] findMaster [regsub {^ICGx\d+} [[$inst getMaster] getName] $clock_gate_size]]
 }
 set root_cells [lsort -unique $root_cells]
@@ -97,13 +106,28 @@ detailed_placement
 foreach inst $root_cells { $inst setPlacementStatus FIRM }
 puts "clock: [llength $root_cells] root cells placed at the clk_eq pin"
 
-# SRAM clock pins leave the tree while it is built and hang on the register trees after it.
+# SRAM clock pins leave the tree while it is built and hang on the register trees after it. Where
+# a gate clocks the SRAM, the gate's clock pin leaves instead, and the gate stands beside the
+# SRAM's clock pin, where it drives a short wire.
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set term [$inst findITerm clk]
-  lappend srams [list $inst [$term getNet]]
+  if {[dict exists $sram_gates [$inst getName]]} {
+    set gate [dict get $sram_gates [$inst getName]]
+    set term [$gate findITerm CLK]
+    lassign [beside $inst [$inst findITerm clk]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  } else {
+    set gate ""
+    set term [$inst findITerm clk]
+  }
+  lappend srams [list $inst [$term getNet] $gate]
   $term disconnect
+}
+if {[dict size $sram_gates]} {
+  detailed_placement
+  puts "clock: [dict size $sram_gates] SRAM clock gates placed beside their SRAMs' clock pins"
 }
 
 # Trees in two passes. The first builds the trees behind the clock gates too, the second rebuilds
@@ -136,8 +160,24 @@ estimate_parasitics -placement
 foreach root $roots { dict set targets $root [expr {[lindex [tree_arrivals $root] 0] - $sram_lead}] }
 set sram_branches {}
 foreach item $srams {
-  lassign $item sram root
-  hang_on_tree $sram $root [dict get $targets $root] $sram_clock_buffers
+  lassign $item sram root gate
+  hang_on_tree $sram $root [dict get $targets $root] $sram_clock_buffers $gate
+}
+
+# An SRAM's clock must come from its root through no clock gate but its own.
+foreach item $srams {
+  lassign $item sram root gate
+  set net [[$sram findITerm clk] getNet]
+  while {[$net getName] ne [$root getName]} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_tree_cell $driver]} { error "clock: [$sram getName] is not clocked from [$root getName]" }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      if {$driver ne $gate} { error "clock: [$sram getName] is clocked through the gate [$driver getName]" }
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[lindex [pins_of $driver in] 0] getNet]
+    }
+  }
 }
 detailed_placement
 estimate_parasitics -placement

@@ -4,9 +4,15 @@
 #
 #   tclsh flow/derivatives.tcl show NAME     prints the derivative's entry (a stage input of its build)
 #   tclsh flow/derivatives.tcl grade NAME    prints its speed grade
+#   tclsh flow/derivatives.tcl power NAME    prints its power gate level
 #
-# compact is the kept floorplan; compact-a and compact-b are the floorplans that were compared at
-# placement and global routing (runs/compact.rst), buildable as derivatives of their own.
+# compact-a and compact-b are the floorplans that were compared at placement and global routing
+# (runs/compact.rst), buildable as derivatives of their own; compact-a is release 1.3's compact
+# derivative. compact is floorplan A with the power gates of release 1.4 (doc/plan.rst, Power), and
+# compact-sram is floorplan A with only the SRAM clock gates, the first measure of that plan.
+#
+# power_gates selects the RTL's power gates (the top's POWER_GATES): 0 none, as release 1.2;
+# 1 a clock gate before each SRAM clock pin; 2 also gates on registers that hold for many cycles.
 #
 # Macro places are in um from the core's lower left corner; y "north" puts a macro flush with the
 # core's north edge. The orientation names the pin edge and the read data's end: a 256x256 sample
@@ -77,10 +83,14 @@ set compact_b {
 }
 
 set derivatives [dict create \
-  compact-a [dict create grade 1g125 settings [concat $compact_common $compact_a]] \
-  compact-b [dict create grade 1g125 settings [concat $compact_common $compact_b]] \
+  compact-a [dict create grade 1g125 power_gates 0 settings [concat $compact_common $compact_a]] \
+  compact-b [dict create grade 1g125 power_gates 0 settings [concat $compact_common $compact_b]] \
 ]
-dict set derivatives compact [dict get $derivatives compact-a]
+dict set derivatives compact-sram [dict replace [dict get $derivatives compact-a] power_gates 1]
+# The register gates take the hold multiplexers out of some 3,500 registers, so that the same core
+# starts at 65.5% (doc/plan.rst, Power).
+dict set derivatives compact [dict replace [dict get $derivatives compact-a] power_gates 2 \
+  settings [dict replace [dict get $derivatives compact-a settings] core_utilization 0.655]]
 
 if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
   lassign $argv what name
@@ -90,11 +100,13 @@ if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
   }
   switch -- $what {
     grade { puts [dict get $derivatives $name grade] }
+    power { puts [dict get $derivatives $name power_gates] }
     show {
       puts "derivative $name"
       puts "grade [dict get $derivatives $name grade]"
+      puts "power_gates [dict get $derivatives $name power_gates]"
       foreach {key value} [dict get $derivatives $name settings] { puts "$key {$value}" }
     }
-    default { puts stderr "usage: tclsh flow/derivatives.tcl show|grade NAME"; exit 1 }
+    default { puts stderr "usage: tclsh flow/derivatives.tcl show|grade|power NAME"; exit 1 }
   }
 }

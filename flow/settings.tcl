@@ -97,6 +97,9 @@ set sram_feed_lead_max 160.0
 set sram_feed_tries 12
 set sram_tolerance 8.0
 set sram_delays_max 8
+# A clock gate before an SRAM's pin (power gates) delays its branch by about this much at SS, so
+# its feed is tried from tree nets that lead the target by that much more.
+set sram_gate_delay 35.0
 
 # Timing repair after the tree and after global routing. Slews are repaired with a margin, since
 # extracted wires load some nets more than the routed estimates. The make include may name
