@@ -790,7 +790,8 @@ Choosing the floorplan
 Both floorplans are laid out from the same netlist and compared at placement and global route, on clk_eq slack before
 and after repair, wire length, overflow and the insertion of the tree. The run record of the derivative gives the
 comparison and the choice. Floorplan A was kept, because B's north SRAM clocks came out 40 to 88 ps after their targets
-and its global route started from negative slack, while A's tree met every SRAM target. ``compact`` is A.
+and its global route started from negative slack, while A's tree met every SRAM target. ``compact-a`` is A as signed
+off in release 1.3, and ``compact`` is A with the clock gates of section Power.
 
 We expect B to give the better clk_eq timing. Its window, interpolator and equalizer share one region of about 3,800 um2
 under and beside the tap banks, as in release 1.2, its longest word route is 138 um against 168 um, and at its narrowest
@@ -800,6 +801,122 @@ to the arrangement that release 1.2 signed off.
 
 If the target outline does not close after three different, well-founded floorplans, each is recorded with its cause,
 the smallest outline that closes is signed off, and the 45,200 um2 target stays open.
+
+Power
+=====
+
+Release 1.4 cuts the power of the compact derivative to at most 100 mW on the bench's workload at TT, against 122.0 mW
+in release 1.3 (run C3). The function, the outline and every other target stay. The table below is C3's power by kind,
+summed from the sign-off command's instance report by ``scripts/power_table.py``. An SRAM's clock pin is charged with
+the energy of its Liberty view's clock pin on each toggle of the workload's activity, and the rest of its row counts as
+data pins.
+
+=========================================================  =======
+Kind (run C3)                                              mW
+=========================================================  =======
+SRAM figure of the specification (macro_mw, ten SRAMs)     75.00
+SRAM clock pins                                            27.99
+registers                                                  9.95
+clock tree buffers, bypass muxes                           4.02
+combinational cells                                        2.65
+SRAM data pins and leakage                                 1.37
+repair and port buffers                                    0.82
+hold buffers                                               0.17
+total                                                      121.98
+=========================================================  =======
+
+The 75 mW is the per-instance figure that the specification gives for the drop analysis, and no design change moves it.
+Everything we can recover lies in the other 47 mW, and more than half of that is the SRAMs' clock pins. The kit's views
+charge 1.345 pJ on every edge whether ``ce_in`` is high or not, which is 3.03 mW per macro on clk_eq and 0.76 mW for the
+runout macro on clk_q. Leakage is 1.35 mW, of which the macros' views give 1.29 mW, so the SLVT share is not a power
+lever at TT and stays a timing choice. By unit, the sample buffer takes 25.9 mW, the interpolator 9.1, the equalizer
+6.8 and every other unit less than 1.4.
+
+We take three measures, in this order, and measure each on a routed layout with the sign-off command's power check.
+They are selected by the top's parameter ``POWER_GATES``, whose default comes from the define ``RRE_POWER_GATES``.
+Without the define it is 0 and the RTL is release 1.2's, so the configurations of release 1.2 build the same netlists.
+The derivative ``compact-sram`` sets 1 and ``compact`` sets 2.
+
+SRAM clock gates
+----------------
+
+At level 1 a clock gate (``rre_clock_gate``, the kit's latch-based cell) stands before each SRAM's clock pin, and its
+enable is the macro's ``ce``. The macro then sees a clock edge only in the cycles that access it. A sample bank is
+written or read about once in 37 clk_eq cycles during a sector (a word each way every 10.5 cycles, round robin over
+seven banks), and the sector is 18,432 of the workload's 32,101 cycles. A tap bank is read once per block of 32
+cycles, and the runout macro works only on offsets and PES. We therefore expect under 0.1 mW per macro, or about 0.5 mW
+for the ten, a saving of about 27.5 mW. The gate's own clock pin costs about 1 uW, so the derivative should reach
+about 94.5 mW with this measure alone.
+
+The gate is placed beside the macro's clock pin, where it drives a short wire, and it hangs on the register tree in the
+macro's place. The clock tree stage takes the gate's clock pin off the tree while the tree is built, and then feeds it
+from a tree net as it fed the macro's pin before. The target at the macro's pin stays 30 ps ahead of the mean
+register arrival of its tree, now measured through the gate, so the SRAM inputs need no more hold buffers than before.
+The ICGx3 in SLVT adds about 35 ps at SS with the pin's 25 fF, so the feed is taken from tree nets that lead the target
+by 35 ps more.
+
+The enable closes on the gate's clock pin, which comes about 35 ps before the macro's pin. The ``ce`` paths were timed
+to the macro's pin already, and the gate's setup is a few ps, so they lose about 35 ps. In release 1.3 the worst
+``ce_in`` path had 256 ps of setup slack at SS (run C3). Hold at the gate is the latch's, and needs no buffer.
+
+In shift mode the gate's test enable is ``scan_en``, as for the block's other gates, so the macros see every shift edge
+as in release 1.3, and their pins keep the shift timing that was signed off. Their contents are not kept through a scan
+session, also as before.
+
+Register clock gates
+--------------------
+
+A register with an enable takes a multiplexer before its D pin and a clock edge in every cycle. In C3 a held SDFHx1 on
+clk_eq costs 1.42 uW, almost all of it clock pin power (the bits of ``u_regs.sectors``), and a gated one that loads
+rarely costs about 0.05 uW. An ICGx3 in SLVT costs about 1 uW on clk_eq. A gate therefore pays for itself from two
+held bits, but the gated bank needs a tree of its own behind the gate, at least one leaf buffer of its own, and an
+enable that meets the gate's setup at the root. We gate only banks of at least 12 bits that load in fewer than one
+cycle in two.
+
+===========================================  =====  ===================  =========================================
+Bank                                         Bits   Enable               Loads
+===========================================  =====  ===================  =========================================
+SRAM read registers, nine banks              2,268  ``read_done``        once per read of the bank
+equalizer lane taps, two lanes               480    ``lane_load``        once per block
+equalizer lane gains, two lanes              24     ``gain_delay[3]``    once per block
+next-taps register                           252    ``stage[6]``         once per block
+window's current word                        252    ``consume``          once per word, every 10.5 cycles
+window                                       156    sector start, advance  every other cycle while running
+sector fields                                92     ``desc_accept``      once per sector
+===========================================  =====  ===================  =========================================
+
+These are 3,524 bits. Held at 1.42 uW they cost about 5.0 mW, and the leaf buffers that clock them another 1.0 mW or
+so. The window loads in about half the cycles of a sector, so we count half of it. We expect about 5 mW from this
+measure, and the multiplexers that leave take about 900 um2 out of synthesis.
+
+The gates stand with the root cells in the clock gap, as the block's other register gates do, so that a gated branch
+starts at the root and is built and balanced like a free one. The gated branch then needs no tree of its own until the
+root, and its trunk is idle with it. The enable has the period less the root's arrival and the launching register's
+insertion, about 889 - 350 + 60 = 600 ps, less the clock-to-output and the wire from the unit to the gap. Each
+enable above is one register or a small function of a few, so it fits.
+
+Registers that load in most cycles keep their clock: the equalizer's pipeline (about 1,300 bits, 2.3 mW), which runs
+free by design, the interpolator's difference and step registers, which load every cycle, and the capture unit's
+registers, gated already. Gating the equalizer pipeline by its valid bits would save about 1.2 mW more. It is left for
+a later release, because its enables must follow the pipeline's stages exactly.
+
+The clock tree
+--------------
+
+The tree took 4.02 mW in C3, mostly the switching of the clk_eq leaf nets and the internal power of the 261 leaf
+buffers, which the tree builder sized BUFx12f and BUFx16f. Gating takes about 3,500 sinks out of the free clk_eq tree,
+so its leaf buffers fall in number and the gated branches are idle most of the time. We expect about 1 mW of the tree
+to go with the register gates. Hold buffers take 0.17 mW and leakage is 1.35 mW, so neither repays a change. A tree of
+smaller buffers would save a little more of its switching, but costs insertion and skew, which are 344 ps and 60 ps
+against 420 and 80. It is tried only if the first two measures miss the goal.
+
+With the gates, the layout must still meet insertion of at most 420 ps and skew of at most 80 ps to every flop and SRAM
+pin, now through the gates, and repair keeps its aim of 25 ps past zero. The gates add 30 cells to the netlist, and the
+floorplan check's starting utilization of ``compact`` is 65.5% (``core_utilization`` 0.655), since the register gates
+take the multiplexers out of the netlist.
+
+Every register stays on a scan chain, the gated ones included. The chains are stitched by clock domain, and a gated
+register shifts because every gate opens with ``scan_en``.
 
 Sign-off
 ========

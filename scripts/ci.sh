@@ -49,9 +49,9 @@ step early-1g25 signoff run signoff/rre-1g25.toml --early build/rre-1g25/4_place
 step config-scan-exit bash -c 'make build/rre-scan-exit/design.json && signoff run signoff/rre-scan-exit.toml --only lock,design --out build/ci/config-scan-exit'
 step config-1g25-scan-exit bash -c 'make build/rre-1g25-scan-exit/design.json GRADE=1g25 && signoff run signoff/rre-1g25-scan-exit.toml --only lock,design --out build/ci/config-1g25-scan-exit'
 
-# the compact derivative: its patched copy and configuration checks, its flow through placement, its
-# floorplan held to the plan and the early checks
-step config-compact bash -c 'make build/rre-compact/design.json DERIVATIVE=compact && signoff run signoff/rre-compact.toml --only lock,design --out build/ci/config-compact'
+# the compact derivative with its power gates: its patched copy, its configuration's checks and the
+# bench on its RTL, its flow through placement, its floorplan held to the plan and the early checks
+step config-compact bash -c 'make build/rre-compact/design.json DERIVATIVE=compact && signoff run signoff/rre-compact.toml --only lock,design,bench --out build/ci/config-compact'
 step place-compact make place DERIVATIVE=compact
 step floorplan-compact make check DERIVATIVE=compact
 step early-compact signoff run signoff/rre-compact.toml --early build/rre-compact/4_place.def --out build/ci/early-compact -j "$jobs"
