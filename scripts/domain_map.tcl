@@ -96,6 +96,8 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set class spare_used }
     }
+  } elseif {[string match ICG* [$master getName]]} {
+    set class gate
   } elseif {[dict exists $domain_of [$inst getName]]} {
     set class [dict get $domain_of [$inst getName]]
   } else {

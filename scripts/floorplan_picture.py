@@ -19,9 +19,11 @@ STYLE = {
     "legend": (10, 0x000000, 0x000000, True),
     "spare": (11, 0xC000C0, 0xC000C0, True),
     "spare_used": (12, 0x000000, 0x000000, True),
+    "gate": (13, 0xFFD000, 0x000000, True),
 }
 LEGEND = [("clk_eq", "clk_eq logic"), ("clk_h", "clk_h logic"), ("clk_q", "clk_q logic"),
-          ("other", "ports, resets"), ("macro", "SRAM"), ("root", "clock root"), ("spare", "spare cells")]
+          ("other", "ports, resets"), ("macro", "SRAM"), ("root", "clock root"), ("gate", "clock gate"),
+          ("spare", "spare cells")]
 
 
 def main():
@@ -54,21 +56,23 @@ def main():
                 box = box.enlarged(1.2, 1.2)
             elif name in ("spare", "spare_used"):
                 box = box.enlarged(1.0, 1.0)
+            elif name == "gate":
+                box = box.enlarged(1.6, 1.6)
             top.shapes(layers[name]).insert(box)
             counts[name] = counts.get(name, 0) + 1
     if die is None or not counts.get("macro"):
         raise SystemExit("floorplan_picture: no die or no macros in the map")
 
-    # legend under the die
+    # legend under the die, in rows of four
     size = die.height() * 0.05
-    x = die.left
-    y = die.bottom - 2.0 * size
-    for name, label in LEGEND:
+    rows = (len(LEGEND) + 3) // 4
+    for index, (name, label) in enumerate(LEGEND):
+        x = die.left + (index % 4) * die.width() / 4
+        y = die.bottom - 2.0 * size * (1 + index // 4)
         top.shapes(layers[name]).insert(db.DBox(x, y, x + size, y + size))
         text = db.DText(label, db.DTrans(db.DVector(x + 1.4 * size, y + 0.2 * size)))
         text.size = size * 0.6
         top.shapes(layers["legend"]).insert(text)
-        x += die.width() / len(LEGEND)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -79,7 +83,7 @@ def main():
     view.show_layout(layout, False)
     view.clear_layers()
     # the first layer listed is drawn on top
-    for name in ("legend", "spare_used", "spare", "root", "clock_pin", "pin", "die", "clk_q", "clk_h", "clk_eq", "other", "macro"):
+    for name in ("legend", "gate", "spare_used", "spare", "root", "clock_pin", "pin", "die", "clk_q", "clk_h", "clk_eq", "other", "macro"):
         number, fill, frame, solid = STYLE[name]
         node = lay.LayerPropertiesNode()
         node.source = f"{number}/0@1"
@@ -89,8 +93,8 @@ def main():
         node.width = 1
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
-    view.zoom_box(db.DBox(die.left - 4, die.bottom - 3.0 * size, die.right + 4, die.top + 4))
-    height = int(width * (die.height() + 3.0 * size + 8) / (die.width() + 8))
+    view.zoom_box(db.DBox(die.left - 4, die.bottom - (1.0 + 2.0 * rows) * size, die.right + 4, die.top + 4))
+    height = int(width * (die.height() + (1.0 + 2.0 * rows) * size + 8) / (die.width() + 8))
     view.save_image(png, width, height)
     print("floorplan_picture: " + ", ".join(f"{counts[name]} {name}" for name in sorted(counts)))
 
