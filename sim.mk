@@ -95,3 +95,40 @@ handoff-sim:
 	  echo "handoff-sim $$test $$verdict in $$(( $$(date +%s) - start )) s, log $$log"; \
 	done; \
 	exit $$failed
+
+# Mutants of the power clock gates' enables, each run through the bench's seven tests after the
+# unmutated RTL has passed them. A closed, partial, late or early gate must be caught by some run, an
+# open one is expected to cost power only and is noted where a run catches it. GATE_MUTANT_LIST may
+# name a list of its own.
+GATE_MUTANT_DIR = $(BUILD)/gate-mutants
+GATE_MUTANT_LIST ?= $(GATE_MUTANT_DIR)/mutants.tsv
+GATE_MUTANT_TESTS ?= workload replay stalls packets resets lengths angles
+GATE_MUTANT_PERIOD = $(shell awk 'BEGIN { print $(CLK_EQ_PERIOD) / 1000 }')
+GATE_MUTANT_JOBS ?= 8
+GATE_MUTANT_TIMEOUT ?= 900
+GATE_MUTANT_NAMES ?= control
+GATE_MUTANT_RUNS = $(foreach name,$(GATE_MUTANT_NAMES),$(foreach test,$(GATE_MUTANT_TESTS),$(GATE_MUTANT_DIR)/runs/$(name)/$(test).status))
+GATE_MUTANT_JUDGE = python3 scripts/gate_mutants.py judge --list $(GATE_MUTANT_LIST) --mutants $(GATE_MUTANT_DIR)/rtl \
+  --runs $(GATE_MUTANT_DIR)/runs --tests "$(GATE_MUTANT_TESTS)"
+
+.PHONY: gate-mutants gate-mutant-runs
+gate-mutants: $(RTL_FILES)
+	@rm -rf $(GATE_MUTANT_DIR)/rtl $(GATE_MUTANT_DIR)/runs
+	@python3 scripts/gate_mutants.py make --level "$(POWER_GATES)" --out $(GATE_MUTANT_DIR)/rtl \
+	  --list $(GATE_MUTANT_DIR)/mutants.tsv $(RTL_FILES)
+	@names=$$(python3 scripts/gate_mutants.py names --list $(GATE_MUTANT_LIST) --mutants $(GATE_MUTANT_DIR)/rtl) || exit 1; \
+	$(MAKE) --no-print-directory -j$(GATE_MUTANT_JOBS) gate-mutant-runs GATE_MUTANT_NAMES=control; \
+	$(GATE_MUTANT_JUDGE) --control-only || exit 1; \
+	$(MAKE) --no-print-directory -j$(GATE_MUTANT_JOBS) gate-mutant-runs GATE_MUTANT_NAMES="$$names"; \
+	$(GATE_MUTANT_JUDGE) --table $(GATE_MUTANT_DIR)/verdicts.tsv
+
+gate-mutant-runs: $(GATE_MUTANT_RUNS)
+
+# one run: its exit status and milliseconds go beside the log, and the judge reads both
+$(GATE_MUTANT_DIR)/runs/%.status:
+	@mkdir -p $(@D)
+	@start=$$(date +%s%3N); \
+	timeout $(GATE_MUTANT_TIMEOUT) $(call SIM_RUN,rre_tb,1) $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_MODELS) \
+	  $$(cat $(GATE_MUTANT_DIR)/rtl/$(*D)/files) tb/rre_tb_pkg.sv tb/rre_tb.sv \
+	  +test=$(*F) +period_ns=$(GATE_MUTANT_PERIOD) > $(GATE_MUTANT_DIR)/runs/$*.log 2>&1; \
+	echo "$$? $$(( $$(date +%s%3N) - start ))" > $@

@@ -52,6 +52,7 @@ step config-1g25-scan-exit bash -c 'make build/rre-1g25-scan-exit/design.json GR
 # the compact derivative with its power gates: its patched copy, its configuration's checks and the
 # bench on its RTL, its flow through placement, its floorplan held to the plan and the early checks
 step config-compact bash -c 'make build/rre-compact/design.json DERIVATIVE=compact && signoff run signoff/rre-compact.toml --only lock,design,bench --out build/ci/config-compact'
+step gate-mutants-compact make gate-mutants DERIVATIVE=compact
 step place-compact make place DERIVATIVE=compact
 step floorplan-compact make check DERIVATIVE=compact
 step early-compact signoff run signoff/rre-compact.toml --early build/rre-compact/4_place.def --out build/ci/early-compact -j "$jobs"
