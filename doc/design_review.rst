@@ -372,3 +372,104 @@ exit register stays off the chains with hundreds of ps on its recovery and remov
      - Plan places them in the band's east part under the north pins.
      - Run C2 (clk_q port paths at placement: cmd and sts +1,301 ps or more).
      - done
+
+Review of the power plan
+========================
+
+The plan of release 1.4's power recovery (plan, section Power) was reviewed against the specification by a reader who
+had no part in it, after the first layouts of ``compact-sram`` and ``compact`` and before the sign-off run. The review
+read the RTL and flow changes and both modes' constraints, checked the figures against the kit's views, and timed a
+copy of the first routed ``compact`` with a separate timer at SS and FF, read only. It found the register gates to load
+exactly as their multiplexers did, every test enable on ``scan_en``, no enable launched on its own gated clock, every
+gate's enable check met in both modes (worst 194 ps of setup at SS and 107 ps of hold at FF in func), insertion within
+420 ps and skew within 80 ps through the gates, every flop still on a chain of its own domain, and the power arithmetic
+of both measures right. It found the cases below. The separate timer is more pessimistic than sign-off on hold
+between clocks, and none of its hold figures was used.
+
+.. list-table:: Findings of the power plan's review
+   :header-rows: 1
+   :widths: 3 30 7 30 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 36
+     - The SRAM gates alone meet the goal (94.83 mW on ``compact-sram``), yet the plan adds the register gates without
+       a condition. On the first ``compact`` layout they brought 2,394 more hold buffers, 236 more tree buffers and a
+       clk_eq tree 29 ps later at the tree stage, and every register gate's enable now carries function.
+     - major
+     - The plan keeps them only if they save their expected 5 mW with every target met, and the run record compares
+       both layouts from one flow on power, buffers, insertion and slack.
+     - Power check on both layouts (runs P1, P2), sign-off (P4).
+     - RESULT36
+   * - 37
+     - The SRAM gate's delay was taken as 35 ps. The kit's view gives 46 to 54 ps into 23 fF, and the routed layout 52.2
+       to 53.7 ps at SS, so the runout and even tap macros landed 17 to 45 ps after their targets, the gate's setup
+       (36 ps) is not a few ps, and the SRAM inputs took more hold buffers (3,109 to 3,612 with the SRAM gates alone).
+     - major
+     - ``sram_gate_delay`` is 53 ps and the budget text is corrected. The runout macro cannot lead by 30 ps through a
+       gate even from the clk_q root net, so it takes the earliest feed and a smaller lead, which the plan states.
+     - Clock tree stage log, the clock report, hold at the SRAM pins in sign-off.
+     - RESULT37
+   * - 38
+     - Hold buffers rose from 3,109 (C3) to 5,503 on the first ``compact``, mostly on scan inputs, because chains
+       stitched by location join flops on different gated branches that share only the root.
+     - minor
+     - The flops behind one gate follow each other on their chain (``scan_gate_groups``, for ``compact`` only).
+     - Hold buffer count and shift hold at FF (P4).
+     - RESULT38
+   * - 39
+     - On the first ``compact`` layout the gates of banks 3 and 4 were fed from the lane taps' gated branch, and the
+       workload failed on the routed netlist. RTL mutants cannot see a layout connection, and the CI proof runs before
+       the tree is built.
+     - minor
+     - The clock tree stage feeds SRAMs only from the free tree and stops if an SRAM is clocked through another gate
+       (seen to stop on the old flow). The plan names the bench on the routed netlist as the test of the gate wiring.
+     - Clock tree stage, sign-off's netlist runs and power workload (P4).
+     - done
+   * - 40
+     - A stuck-open enable costs only power at the SRAM gates, but the register gates have no hold multiplexer, so an
+       open enable there is a fault of function. Late mutants exist only for some gates, and none touches a test enable.
+     - minor
+     - The plan says which gates carry function. The gate mutant run expects caught or power only as the case is, and
+       the run record gives each survivor's reason. Late mutants for the other gates and test enable mutants were not
+       added. The scan shift simulation on ``compact`` shows that the gated flops shift.
+     - ``make gate-mutants DERIVATIVE=compact``, scan shift simulation (P4).
+     - RESULT40
+   * - 41
+     - The tap banks' gate enables come through logic from the grid write of the packet unit on clk_q, a crossing that
+       the plan's rule (at most a select mux between registers) does not cover. It meets timing (345 ps of setup at SS,
+       132 ps of hold at FF), but the launch clock arrives 82 to 84 ps after the gate's clock pin at SS, and the clock
+       report's crossing pairs do not include gates.
+     - minor
+     - The same signals reached the macros' ``ce_in`` and ``we_in`` in release 1.3. They stay as they are, timed by
+       sign-off as clock-gating checks, and the plan and the run record list them. Registering the bank select on
+       clk_eq is left for a later release.
+     - Sign-off timing at SS and FF (P4).
+     - open (listed)
+   * - 42
+     - The plan did not say how the timer checks the latch-based gates in each mode.
+     - minor
+     - The plan describes the clock-gating checks in func and the open gates in shift, and the run record gives the
+       shift checks behind gates.
+     - Sign-off timing in both modes (P4).
+     - done
+   * - 43
+     - The window's gate opens in every cycle of a running sector, not every other cycle, so it saves only between
+       sectors and breaks the plan's own rule.
+     - minor
+     - The plan states why the window is gated anyway. Measured, its registers drew 0.40 mW on ``compact-sram`` and
+       0.29 mW on ``compact``.
+     - Power check (P1, P2).
+     - measured
+   * - 44
+     - Several figures were off: 27 gates are new (30 with release 1.2's three), synthesis loses about 510 um2
+       (28,409 to 27,898 um2 with the macros) rather than about 900, a tap bank's block is 16 cycles (all ten gated SRAM clocks about 0.7 mW, measured 0.75), and a register
+       gate's clock arrives at 183 to 212 ps at SS, which leaves about 740 ps for an enable rather than 600.
+     - minor
+     - Figures corrected in the plan.
+     - None (text).
+     - done

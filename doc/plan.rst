@@ -843,21 +843,33 @@ SRAM clock gates
 At level 1 a clock gate (``rre_clock_gate``, the kit's latch-based cell) stands before each SRAM's clock pin, and its
 enable is the macro's ``ce``. The macro then sees a clock edge only in the cycles that access it. A sample bank is
 written or read about once in 37 clk_eq cycles during a sector (a word each way every 10.5 cycles, round robin over
-seven banks), and the sector is 18,432 of the workload's 32,101 cycles. A tap bank is read once per block of 32
-cycles, and the runout macro works only on offsets and PES. We therefore expect under 0.1 mW per macro, or about 0.5 mW
-for the ten, a saving of about 27.5 mW. The gate's own clock pin costs about 1 uW, so the derivative should reach
-about 94.5 mW with this measure alone.
+seven banks), and the sector is 18,432 of the workload's 32,101 cycles, which leaves about 0.05 mW per sample bank. A
+tap bank is read once per block of 16 cycles, about 0.11 mW, and the runout macro works only on offsets and PES. We
+therefore expect about 0.7 mW for the ten, a saving of about 27.3 mW. The gate's own clock pin costs about 1 uW, so the
+derivative should reach about 94.7 mW with this measure alone.
 
 The gate is placed beside the macro's clock pin, where it drives a short wire, and it hangs on the register tree in the
 macro's place. The clock tree stage takes the gate's clock pin off the tree while the tree is built, and then feeds it
 from a tree net as it fed the macro's pin before. The target at the macro's pin stays 30 ps ahead of the mean
 register arrival of its tree, now measured through the gate, so the SRAM inputs need no more hold buffers than before.
-The ICGx3 in SLVT adds about 35 ps at SS with the pin's 25 fF, so the feed is taken from tree nets that lead the target
-by 35 ps more.
+The ICGx3 in SLVT adds about 53 ps at SS with the pin's 25 fF and its wire (46 to 54 ps in the kit's view), so the feed
+is taken from tree nets that lead the target by 53 ps more. The runout macro on clk_q cannot lead its registers by the
+full 30 ps through a gate, even fed from the root net of clk_q, so it takes the earliest feed and leads them by less.
+Its inputs then need a few more hold buffers.
 
-The enable closes on the gate's clock pin, which comes about 35 ps before the macro's pin. The ``ce`` paths were timed
-to the macro's pin already, and the gate's setup is a few ps, so they lose about 35 ps. In release 1.3 the worst
-``ce_in`` path had 256 ps of setup slack at SS (run C3). Hold at the gate is the latch's, and needs no buffer.
+The feed must come from a net that no other gate stands ahead of. A gated branch is also a net of the tree, and a
+macro fed from it would be clocked only when that gate opens. The first layout of ``compact`` did exactly that for
+banks 3 and 4, and the workload failed on its routed netlist. The clock tree stage now takes feeds only from the free
+tree and stops if an SRAM is clocked through any gate but its own. The bench on the routed netlist, in the sign-off
+command's netlist runs and power workload, is the test of the gate wiring.
+
+The enable closes on the gate's clock pin, which comes about 53 ps before the macro's pin, and the gate's setup is
+about 36 ps at SS, so the ``ce`` paths lose about 90 ps against their timing to ``ce_in``. In release 1.3 the worst
+``ce_in`` path had 256 ps of setup slack at SS (run C3). The timer checks each gate in func as a clock-gating check of
+its enable against the rising edge of its clock pin, setup at SS and hold at FF. The tap banks' enables come through
+logic from the grid write of the packet unit on clk_q, as their ``ce_in`` and ``we_in`` did before, so these checks
+cross from clk_q to clk_eq. In shift the test enable holds every gate open, and the macros and registers behind it are
+timed on the shift clock as before.
 
 In shift mode the gate's test enable is ``scan_en``, as for the block's other gates, so the macros see every shift edge
 as in release 1.3, and their pins keep the shift timing that was signed off. Their contents are not kept through a scan
@@ -870,8 +882,8 @@ A register with an enable takes a multiplexer before its D pin and a clock edge 
 clk_eq costs 1.42 uW, almost all of it clock pin power (the bits of ``u_regs.sectors``), and a gated one that loads
 rarely costs about 0.05 uW. An ICGx3 in SLVT costs about 1 uW on clk_eq. A gate therefore pays for itself from two
 held bits, but the gated bank needs a tree of its own behind the gate, at least one leaf buffer of its own, and an
-enable that meets the gate's setup at the root. We gate only banks of at least 12 bits that load in fewer than one
-cycle in two.
+enable that meets the gate's setup at the root. We gate banks of at least 12 bits that load in fewer than one cycle in
+two while the block works, and the window, which loads in every cycle of a running sector but holds between sectors.
 
 ===========================================  =====  ===================  =========================================
 Bank                                         Bits   Enable               Loads
@@ -881,19 +893,29 @@ equalizer lane taps, two lanes               480    ``lane_load``        once pe
 equalizer lane gains, two lanes              24     ``gain_delay[3]``    once per block
 next-taps register                           252    ``stage[6]``         once per block
 window's current word                        252    ``consume``          once per word, every 10.5 cycles
-window                                       156    sector start, advance  every other cycle while running
+window                                       156    sector start, advance  every cycle of a running sector
 sector fields                                92     ``desc_accept``      once per sector
 ===========================================  =====  ===================  =========================================
 
-These are 3,524 bits. Held at 1.42 uW they cost about 5.0 mW, and the leaf buffers that clock them another 1.0 mW or
-so. The window loads in about half the cycles of a sector, so we count half of it. We expect about 5 mW from this
-measure, and the multiplexers that leave take about 900 um2 out of synthesis.
+These are 3,524 bits, which drew 4.8 mW in C3. We expect about 4.6 mW back from the registers, and some from the leaf
+buffers that clock them. The window saves only the 43% of the workload between sectors, about 0.1 mW. The
+multiplexers that leave take about 510 um2 out of synthesis.
 
-The gates stand with the root cells in the clock gap, as the block's other register gates do, so that a gated branch
-starts at the root and is built and balanced like a free one. The gated branch then needs no tree of its own until the
-root, and its trunk is idle with it. The enable has the period less the root's arrival and the launching register's
-insertion, about 889 - 350 + 60 = 600 ps, less the clock-to-output and the wire from the unit to the gap. Each
-enable above is one register or a small function of a few, so it fits.
+Unlike the SRAM gates, a register gate is the only enable of its bank: the gated register has no hold multiplexer, so
+an enable stuck open is a fault of function and the bench sees it, while a macro gate stuck open only costs power. An
+enable stuck closed, late or early must be caught in both cases (``make gate-mutants``).
+
+The gates stand with the root cells in the clock gap, as the block's other register gates do, and the tree builder feeds
+them from the upper levels of the clk_eq tree. A gated branch thus starts near the root, is built and balanced like a
+free one, and its trunk is idle with it. A gate's clock arrives at 183
+to 212 ps at SS, against about 350 ps at the registers, so an enable has about 889 - 350 + 200 = 740 ps, less the
+clock-to-output, the gate's setup and the wire from the unit to the gate. Each enable above is one register or a small
+function of a few, so it fits.
+
+Flops behind different gates share only the root, so a shift path from one gated branch to another sees the skew and
+derate of some 300 ps of clock path that it does not share, and needs hold buffers. The chains are stitched by location
+as before, but the flops behind one gate now follow each other on their chain (``scan_gate_groups``), which leaves few
+such paths.
 
 Registers that load in most cycles keep their clock: the equalizer's pipeline (about 1,300 bits, 2.3 mW), which runs
 free by design, the interpolator's difference and step registers, which load every cycle, and the capture unit's
@@ -910,10 +932,14 @@ to go with the register gates. Hold buffers take 0.17 mW and leakage is 1.35 mW,
 smaller buffers would save a little more of its switching, but costs insertion and skew, which are 344 ps and 60 ps
 against 420 and 80. It is tried only if the first two measures miss the goal.
 
+The SRAM gates alone meet the goal (about 94.7 mW). The register gates go further, for more hold and tree buffers and a
+later clk_eq tree, and the derivative keeps them if they save their expected 5 mW or so with every target met. The run
+record compares both layouts from one flow.
+
 With the gates, the layout must still meet insertion of at most 420 ps and skew of at most 80 ps to every flop and SRAM
-pin, now through the gates, and repair keeps its aim of 25 ps past zero. The gates add 30 cells to the netlist, and the
-floorplan check's starting utilization of ``compact`` is 65.5% (``core_utilization`` 0.655), since the register gates
-take the multiplexers out of the netlist.
+pin, now through the gates, and repair keeps its aim of 25 ps past zero. The netlist gains 27 gates (30 with the three
+of release 1.2), and the floorplan check's starting utilization of ``compact`` is 65.5% (``core_utilization`` 0.655),
+since the register gates take the multiplexers out of the netlist.
 
 Every register stays on a scan chain, the gated ones included. The chains are stitched by clock domain, and a gated
 register shifts because every gate opens with ``scan_en``.

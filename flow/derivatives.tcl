@@ -88,9 +88,9 @@ set derivatives [dict create \
 ]
 dict set derivatives compact-sram [dict replace [dict get $derivatives compact-a] power_gates 1]
 # The register gates take the hold multiplexers out of some 3,500 registers, so that the same core
-# starts at 65.5% (doc/plan.rst, Power).
+# starts at 65.5%, and the flops behind each gate follow each other on their chain (doc/plan.rst, Power).
 dict set derivatives compact [dict replace [dict get $derivatives compact-a] power_gates 2 \
-  settings [dict replace [dict get $derivatives compact-a settings] core_utilization 0.655]]
+  settings [dict replace [dict get $derivatives compact-a settings] core_utilization 0.655 scan_gate_groups 1]]
 
 if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
   lassign $argv what name

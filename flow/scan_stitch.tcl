@@ -46,6 +46,33 @@ proc snake {insts north} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
+# the clock gate that drives a flop's clock pin, or nothing
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} { return [[$term getInst] getName] }
+  }
+  return ""
+}
+
+# the flops of each gate together, where the first of them falls in the order
+proc group_by_gate {order} {
+  set groups {}
+  foreach inst $order { dict lappend groups [gate_of $inst] $inst }
+  set grouped {}
+  set done {}
+  foreach inst $order {
+    set gate [gate_of $inst]
+    if {$gate eq ""} {
+      lappend grouped $inst
+    } elseif {![dict exists $done $gate]} {
+      lappend grouped {*}[dict get $groups $gate]
+      dict set done $gate 1
+    }
+  }
+  return $grouped
+}
+
 # scan flops by clock domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -87,6 +114,7 @@ dict for {clock insts} $domains {
     set members [lrange $by_x [expr {$strip * $size / $count}] [expr {($strip + 1) * $size / $count - 1}]]
     set half [expr {[llength $members] / 2}]
     set order [concat [snake [lrange $members 0 [expr {$half - 1}]] 1] [snake [lrange $members $half end] 0]]
+    if {$scan_gate_groups} { set order [group_by_gate $order] }
 
     set previous [port_buffer [$block findBTerm scan_in\[$chain\]] [port_net scan_in\[$chain\]] scan_in_buffer$chain]
     foreach inst $order {

@@ -56,6 +56,9 @@ set clock_layers M4-M7
 set scan_chains 8
 # The scan exit register of the revision stays off the chains: scan_mode clears it throughout shift.
 set scan_skip {u_clocks.div_* u_resets.u_sync_* u_resets.scan_exit_done*}
+# With gate groups, the flops behind one clock gate follow each other on a chain, so that shift paths
+# between separately gated branches, which share only the root, are few.
+set scan_gate_groups 0
 
 # placement
 set place_density 0.65
@@ -97,9 +100,10 @@ set sram_feed_lead_max 160.0
 set sram_feed_tries 12
 set sram_tolerance 8.0
 set sram_delays_max 8
-# A clock gate before an SRAM's pin (power gates) delays its branch by about this much at SS, so
-# its feed is tried from tree nets that lead the target by that much more.
-set sram_gate_delay 35.0
+# A clock gate before an SRAM's pin (power gates) delays its branch by about this much at SS (an
+# ICGx3 in SLVT into the pin's 25 fF and its wire), so its feed is tried from tree nets that lead the
+# target by that much more.
+set sram_gate_delay 53.0
 
 # Timing repair after the tree and after global routing. Slews are repaired with a margin, since
 # extracted wires load some nets more than the routed estimates. The make include may name
