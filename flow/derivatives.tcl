@@ -89,8 +89,11 @@ set derivatives [dict create \
 dict set derivatives compact-sram [dict replace [dict get $derivatives compact-a] power_gates 1]
 # The register gates take the hold multiplexers out of some 3,500 registers, so that the same core
 # starts at 65.5%, and the flops behind each gate follow each other on their chain (doc/plan.rst, Power).
+# The layout times shift with the gates open, and the ECO repairs hold under 5 ps and slew over 290 ps,
+# to keep some in hand for the sign-off command's extraction (runs/power.rst).
 dict set derivatives compact [dict replace [dict get $derivatives compact-a] power_gates 2 \
-  settings [dict replace [dict get $derivatives compact-a settings] core_utilization 0.655 scan_gate_groups 1]]
+  settings [dict replace [dict get $derivatives compact-a settings] core_utilization 0.655 scan_gate_groups 1 \
+    shift_gates_open 1 eco_hold_guard 5.0 eco_hold_margin 5.0 eco_slew_limit 290]]
 
 if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
   lassign $argv what name

@@ -5,6 +5,13 @@ source flow/load.tcl
 read_db $::env(IN).odb
 source flow/checks.tcl
 source flow/tree_constraints.tcl
+if {$eco_slew_limit > 0} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $eco_slew_limit [current_design]
+  }
+  set_mode func
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_tree_layers
@@ -36,8 +43,9 @@ proc timing_summary {} {
     foreach {delay kind} {max setup min hold} {
       set worst [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -sort_by_slack]
       set failing 0
-      foreach end [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-        if {[get_property $end slack] < 0} { incr failing }
+      set guard [expr {$kind eq "hold" ? $::eco_hold_guard : 0}]
+      foreach end [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max $guard] {
+        if {[get_property $end slack] < $guard} { incr failing }
       }
       dict set summary $scene $kind [list [get_property [lindex $worst 0] slack] $failing]
       dict incr summary $kind $failing

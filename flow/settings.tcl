@@ -59,6 +59,9 @@ set scan_skip {u_clocks.div_* u_resets.u_sync_* u_resets.scan_exit_done*}
 # With gate groups, the flops behind one clock gate follow each other on a chain, so that shift paths
 # between separately gated branches, which share only the root, are few.
 set scan_gate_groups 0
+# With open gates, the layout's shift timing holds the scan flops' enables at 1 rather than the
+# scan_en port, so that it times what lies behind the clock gates (flow/tree_constraints.tcl).
+set shift_gates_open 0
 
 # placement
 set place_density 0.65
@@ -122,6 +125,11 @@ set routing_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set eco_setup_margin $setup_margin
 set eco_hold_margin $hold_margin
 set eco_slew_margin $slew_margin
+# Guards of the ECO's own judgement: a hold slack under this many ps counts as failing, and with a
+# slew limit in ps, slews over it count as broken. The sign-off command extracts its own wires, and
+# on the compact derivative it saw up to 10 ps less hold and 8% more slew than this stage.
+set eco_hold_guard 0.0
+set eco_slew_limit 0
 set eco_rounds 3
 set eco_route_attempts 3
 
