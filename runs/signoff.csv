@@ -46,19 +46,19 @@ rre-1g25-scan-exit,timed_endpoints,36582
 rre-1g25-scan-exit,wire_length_um,469286
 rre-compact,bench_fill_cycles,62
 rre-compact,bench_sector_cycles,18432
-rre-compact,cell_area_um2,6699.03
+rre-compact,cell_area_um2,6268.47
 rre-compact,core_area_um2,43145.1
 rre-compact,die_area_um2,45072
 rre-compact,excepted_endpoints,28
 rre-compact,exceptions,10
-rre-compact,hold_slack_ns,0.003973
+rre-compact,hold_slack_ns,0.009495
 rre-compact,max_delays_ns,0.889
 rre-compact,period_ns,0.889
-rre-compact,power_mw,121.982
-rre-compact,setup_slack_ns,0.042891
-rre-compact,synth_cells,37103
-rre-compact,timed_endpoints,36582
-rre-compact,wire_length_um,516560
+rre-compact,power_mw,88.943
+rre-compact,setup_slack_ns,0.054353
+rre-compact,synth_cells,31283
+rre-compact,timed_endpoints,36636
+rre-compact,wire_length_um,464584
 rre-scan-exit,bench_fill_cycles,62
 rre-scan-exit,bench_sector_cycles,18432
 rre-scan-exit,cell_area_um2,6762.61
