@@ -144,10 +144,18 @@ The compact derivative
 
 The compact derivative (release 1.3) is release 1.2's function, the scan exit revision, laid out in full on a smaller
 die at 1.125 GHz (``make DERIVATIVE=compact``, build folder build/rre-compact, signed off by signoff/rre-compact.toml).
-Its ports, budgets, clocks, reset, scan sessions and power are those of the scan exit revision, and everything in this
-document holds for it, except the outline, the pin positions, the insertion delays and the crossing slack below. Its
-layout is not release 1.2's: a top takes the views of the layout that it builds with, from ``make handoff
+Its ports, budgets, clocks, reset and scan sessions are those of the scan exit revision, and everything in this
+document holds for it, except the outline, the pin positions, the insertion delays, the crossing slack and the power
+below. Its layout is not release 1.2's: a top takes the views of the layout that it builds with, from ``make handoff
 DERIVATIVE=compact`` (build/rre-compact/handoff).
+
+Since release 1.4 the derivative carries clock gates before its ten SRAM clock pins and on 3,524 register bits that
+hold for many cycles (plan, section Power). Nothing changes at the ports. Every gate opens while ``scan_en`` is high,
+so scan shift clocks every flop and every SRAM as before, and the SRAMs lose their contents in a scan session as
+before. The insertion delays and the crossing slack below are those of the gated layout, measured through the gates.
+On the bench's workload at TT the block draws 88.9 mW against 122.0 mW in release 1.3, of which 75 mW is the
+specification's SRAM figure for the drop analysis. Release 1.3's layout, built from its commit (README), keeps its own
+views and figures (run C3).
 
 The die is 300.24 x 150.12 um (45,072 um2), 2:1, with the core 2.16 um inside every edge. The pins stay on the edges
 of the port table, within these spans of the die (um, measured from its lower left corner):
@@ -164,52 +172,57 @@ south  clock, reset, ``div_phase`` and scan pins        M5     x 160.24 to 182.1
 ``clk_eq`` is at x 178.48 on the south edge, 28 um east of the middle of the die, beside ``scan_clk`` (179.72),
 ``rst_n`` (179.53) and ``scan_mode`` (179.63). The LEF abstract of the hand-off gives every pin's shape.
 
-Insertion from the ``clk_eq`` pin on the routed layout of run C3 (runs/compact.rst), late arrivals with the 5% derate:
+Insertion from the ``clk_eq`` pin on the routed layout of run P5 (runs/power.rst), late arrivals with the 5% derate,
+through the clock gates where a sink has one:
 
 ========  ======  ==============================================================================
-Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run C3
+Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run P5
 ========  ======  ==============================================================================
-clk_eq    SS      255.7, 309.3, 316.0 ps
-clk_h     SS      284.0, 291.3, 302.7 ps
-clk_q     SS      276.7, 305.7, 314.8 ps
-clk_eq    FF      152.8, 193.8, 200.9 ps
-clk_h     FF      167.6, 175.5, 185.9 ps
-clk_q     FF      162.0, 186.9, 193.1 ps
+clk_eq    SS      290.0, 331.1, 343.0 ps
+clk_h     SS      334.5, 345.1, 361.9 ps
+clk_q     SS      319.3, 323.7, 331.4 ps
+clk_eq    FF      167.6, 203.8, 214.7 ps
+clk_h     FF      198.0, 207.4, 221.1 ps
+clk_q     FF      183.8, 193.5, 198.5 ps
 ========  ======  ==============================================================================
 
-The divider registers are at 28.5 ps (SS) and 17.3 ps (FF) from the pin, and the scan exit register, here an ordinary
-register of the netlist placed with the root cells, at 42.1 ps (SS) and 23.4 ps (FF) from the pin's falling edge.
-Crossing slack on the parasitics that the sign-off command extracted (``make crossing-table DERIVATIVE=compact``):
+The divider registers are at 30.9 ps (SS) and 18.5 ps (FF) from the pin, and the scan exit register, here an ordinary
+register of the netlist placed with the root cells, at 45.6 ps (SS) and 25.4 ps (FF) from the pin's falling edge.
+Crossing slack on the parasitics that the sign-off command extracted (``make crossing-table DERIVATIVE=compact``). A
+clock gate's enable counts as a crossing where its logic starts on the other clock: the tap banks' gates take their
+enables from the packet unit's grid write on clk_q.
 
 ===============  =========  ========  =======  ========  =======
 Crossing         Endpoints  SS setup  SS hold  FF setup  FF hold
 ===============  =========  ========  =======  ========  =======
-clk_eq -> clk_h  54         445.1     31.4     439.8     24.7
-clk_h -> clk_eq  1,768      111.7     79.1     450.0     13.3
-clk_eq -> clk_q  99         439.2     52.5     420.7     19.1
-clk_q -> clk_eq  668        383.2     80.5     598.8     17.1
+clk_eq -> clk_h  54         430.9     67.1     431.2     20.1
+clk_h -> clk_eq  1,768      55.2      78.7     428.9     19.9
+clk_eq -> clk_q  99         389.7     49.5     430.1     22.7
+clk_q -> clk_eq  670        309.0     110.1    571.2     22.7
 ===============  =========  ========  =======  ========  =======
 
 ===============  ======  =====  =====  ========================================  ========================================
 Crossing         Corner  Check  Slack  Start register                            End register
 ===============  ======  =====  =====  ========================================  ========================================
-clk_eq -> clk_h  SS      setup  445.1  ``u_regs.cap_arm``                        ``u_capture.arm_h``
-clk_eq -> clk_h  SS      hold   31.4   ``u_resets.release_h``                    ``u_resets.u_sync_h.stage1_reg``
-clk_eq -> clk_h  FF      setup  439.8  scan exit register                        ``u_resets.u_sync_h.stage2_reg``
-clk_eq -> clk_h  FF      hold   24.7   ``u_resets.release_h``                    ``u_resets.u_sync_h.stage1_reg``
-clk_h -> clk_eq  SS      setup  111.7  ``u_capture.word_slots[135]``             ``u_sample_buffer.g_bank[6]`` SRAM
-clk_h -> clk_eq  SS      hold   79.1   ``u_capture.word_slots[190]``             ``u_sample_buffer.g_bank[4]`` SRAM
-clk_h -> clk_eq  FF      setup  450.0  ``u_capture.word_slots[150]``             ``u_sample_buffer.g_bank[6]`` SRAM
-clk_h -> clk_eq  FF      hold   13.3   ``u_capture.word_slots[193]``             ``u_sample_buffer.g_bank[2]`` SRAM
-clk_eq -> clk_q  SS      setup  439.2  scan exit register                        ``u_resets.u_sync_q.stage2_reg``
-clk_eq -> clk_q  SS      hold   52.5   ``u_position_model.start_present``        ``u_position_model.start_seen``
-clk_eq -> clk_q  FF      setup  420.7  scan exit register                        ``u_resets.u_sync_q.stage2_reg``
-clk_eq -> clk_q  FF      hold   19.1   ``u_resets.release_q``                    ``u_resets.u_sync_q.stage1_reg``
-clk_q -> clk_eq  SS      setup  383.2  ``u_position_model.return_even``          ``u_position_model.busy_eq``
-clk_q -> clk_eq  SS      hold   80.5   ``u_packet.shift_rest[160]``              ``u_tap_interp.u_odd`` SRAM
-clk_q -> clk_eq  FF      setup  598.8  ``u_packet.shift_top[31]``                ``u_tap_interp.u_even`` SRAM
-clk_q -> clk_eq  FF      hold   17.1   ``u_packet.shift_rest[160]``              ``u_tap_interp.u_odd`` SRAM
+clk_eq -> clk_h  SS      setup  430.9  scan exit register                        ``u_resets.u_sync_h.stage2_reg``
+clk_eq -> clk_h  SS      hold   67.1   ``u_output.stage_data[29]``               ``u_output.in_data[29]``
+clk_eq -> clk_h  FF      setup  431.2  scan exit register                        ``u_resets.u_sync_h.stage2_reg``
+clk_eq -> clk_h  FF      hold   20.1   ``u_resets.units_eq[0]``                  ``u_resets.capture_soft_h``
+clk_h -> clk_eq  SS      setup  55.2   ``u_capture.word_slots[150]``             ``u_sample_buffer.g_bank[5]`` SRAM
+clk_h -> clk_eq  SS      hold   78.7   ``u_capture.word_slots[145]``             ``u_sample_buffer.g_bank[0]`` SRAM
+clk_h -> clk_eq  FF      setup  428.9  ``u_capture.word_slots[150]``             ``u_sample_buffer.g_bank[5]`` SRAM
+clk_h -> clk_eq  FF      hold   19.9   ``u_capture.word_slots[109]``             ``u_sample_buffer.g_bank[0]`` SRAM
+clk_eq -> clk_q  SS      setup  389.7  ``u_packet.rsp_present``                  ``u_packet.rsp_data_q[11]``
+clk_eq -> clk_q  SS      hold   49.5   ``u_regs.sec_angle_step[1]``              ``u_position_model.angle_step[1]``
+clk_eq -> clk_q  FF      setup  430.1  scan exit register                        ``u_resets.u_sync_q.stage2_reg``
+clk_eq -> clk_q  FF      hold   22.7   ``u_regs.sec_angle_step[1]``              ``u_position_model.angle_step[1]``
+clk_q -> clk_eq  SS      setup  309.0  ``u_packet.header_field[0]``              ``u_tap_interp.u_odd`` SRAM's clock gate
+clk_q -> clk_eq  SS      hold   110.1  ``u_packet.shift_top[27]``                ``u_tap_interp.u_odd`` SRAM
+clk_q -> clk_eq  FF      setup  571.2  ``u_packet.header_field[1]``              ``u_tap_interp.u_odd`` SRAM
+clk_q -> clk_eq  FF      hold   22.7   ``u_packet.shift_rest[188]``              ``u_tap_interp.u_odd`` SRAM
 ===============  ======  =====  =====  ========================================  ========================================
+
+Release 1.3's figures of this section (run C3) belong to that release's layout, built from its commit.
 
 Reset
 =====

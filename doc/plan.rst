@@ -885,17 +885,17 @@ held bits, but the gated bank needs a tree of its own behind the gate, at least 
 enable that meets the gate's setup at the root. We gate banks of at least 12 bits that load in fewer than one cycle in
 two while the block works, and the window, which loads in every cycle of a running sector but holds between sectors.
 
-===========================================  =====  ===================  =========================================
-Bank                                         Bits   Enable               Loads
-===========================================  =====  ===================  =========================================
-SRAM read registers, nine banks              2,268  ``read_done``        once per read of the bank
-equalizer lane taps, two lanes               480    ``lane_load``        once per block
-equalizer lane gains, two lanes              24     ``gain_delay[3]``    once per block
-next-taps register                           252    ``stage[6]``         once per block
-window's current word                        252    ``consume``          once per word, every 10.5 cycles
-window                                       156    sector start, advance  every cycle of a running sector
-sector fields                                92     ``desc_accept``      once per sector
-===========================================  =====  ===================  =========================================
+===========================================  =====  =======================  =========================================
+Bank                                         Bits   Enable                   Loads
+===========================================  =====  =======================  =========================================
+SRAM read registers, nine banks              2,268  ``read_done``            once per read of the bank
+equalizer lane taps, two lanes               480    ``lane_load``            once per block
+equalizer lane gains, two lanes              24     ``gain_delay[3]``        once per block
+next-taps register                           252    ``stage[6]``             once per block
+window's current word                        252    ``consume``              once per word, every 10.5 cycles
+window                                       156    sector start, advance    every cycle of a running sector
+sector fields                                92     ``desc_accept``          once per sector
+===========================================  =====  =======================  =========================================
 
 These are 3,524 bits, which drew 4.8 mW in C3. We expect about 4.6 mW back from the registers, and some from the leaf
 buffers that clock them. The window saves only the 43% of the workload between sectors, about 0.1 mW. The

@@ -7,8 +7,8 @@
 #   tclsh flow/derivatives.tcl power NAME    prints its power gate level
 #
 # compact-a and compact-b are the floorplans that were compared at placement and global routing
-# (runs/compact.rst), buildable as derivatives of their own; compact-a is release 1.3's compact
-# derivative. compact is floorplan A with the power gates of release 1.4 (doc/plan.rst, Power), and
+# (runs/compact.rst), buildable as derivatives of their own; compact-a has the settings of release 1.3's
+# compact derivative. compact is floorplan A with the power gates of release 1.4 (doc/plan.rst, Power), and
 # compact-sram is floorplan A with only the SRAM clock gates, the first measure of that plan.
 #
 # power_gates selects the RTL's power gates (the top's POWER_GATES): 0 none, as release 1.2;

@@ -80,6 +80,15 @@ S7     17937f1     1g125,     sign-off     +34.2        0      +3.2      1      
 S8     17937f1     1g25,      sign-off     +32.6        0      +3.7      2         0      6,788     release.rst
                    scan exit
                    ECO
+P1     8acb511     compact A  global       +40/+462/    0      +10.0     4         n/a    6,752     power.rst
+                   SRAM       route        +388
+                   gates
+P2     8acb511     compact A  global       +34/+364/    0      +10.0     1         n/a    6,384     power.rst
+                   all gates  route        +355
+P4     a588eaf     compact A  sign-off     +40.7        0      -1.0      n/a       0      6,228     power.rst
+                   all gates  (failed)
+P5     4c6453e     compact A  sign-off     +54.4        0      +9.5      1         0      6,268     power.rst
+                   all gates
 =====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
 
 R3 was also run again on this machine from commit f675f7f for the floorplan comparison, with the same figures at
@@ -103,3 +112,9 @@ reset unit's spare group was split around a macro, and after the fix of commit 1
 are both grades of release 1.2 built and signed off again from commit 17937f1 with empty build folders, because the
 derivative changed files that their flow reads; every figure equals S1 to S4. An earlier such pair from commit
 d9240d8, with the same figures, is not counted, because the makefiles and the spare stage changed after it.
+
+P1 to P5 are release 1.4's power recovery on the compact derivative (runs/power.rst). P1 (SRAM clock gates only) and
+P2 (every gate) were routed and judged by the power check alone (94.83 and 88.77 mW), and P5 was signed off from an
+empty build folder with 88.94 mW. P2a, the first layout with every gate, clocked two SRAM gates through another gate's
+branch and failed the workload on its routed netlist; P3 stopped when the disk filled; neither is counted. P4 failed
+hold in shift by 1.0 ps and the slew limit on three pins; its build folder was removed before its overflow was read.
