@@ -147,6 +147,36 @@ Coverage, lines and branches                    99.6%, 99.4%                  99
 make signoff, wall time                         27 min                        21 min
 ==============================================  ============================  ============================
 
+From the sign-off command's output of P5:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 126 s
+   PASS  power        3 of 3 items passed, 562 s
+   PASS  ir           2 of 2 items passed, 762 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... power_mw=88.943 period_ns=0.889 setup_slack_ns=0.054353 hold_slack_ns=0.009495 ...
+   SIGNOFF PASS rre-compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   power total pass 88.94 mW on the run test=workload, mode func, corner TT
+   goals power_mw pass 88.943 (at most 100)
+   ir drop/VDD pass 1.1087 % (at most 3), 7.76 mV at clock_u_tap_interp_u_even_u_macro_feed (175.203, 7.83)
+   ir drop/VSS pass 0.67714 % (at most 3), 4.74 mV at u_sample_buffer.g_bank[1].u_sram.u_macro (64.035, 44.28)
+
+and of its project checks:
+
+.. code-block:: text
+
+   tree slow    clk_h to clk_eq: 1770 register pairs, worst launch less capture   77.9 ps (u_capture.word_slots[207]$_DFF_P_/CLK to u_sample_buffer.g_bank[5].u_sram.u_macro/clk)
+   clock_report: PASS
+   crossing_table: PASS
+   SL     5268   13.4%
+   vt_share: PASS
+   utilization 69.1% (standard cells, taps and macros over the core)
+   utilization: PASS
+   PASS scan-sim: 8 chains shifted through, 1062 scan_clk cycles
+   gate-mutants: PASS, 36 of 41 mutants caught, 0 failures, 7 runs each
+
 The worst paths of P5 at SS in func: setup +54.4 ps from ``u_window.window[61]`` to a product register of the
 equalizer's lane 0, then +55.2 ps from the capture unit's ``word_slots[150]`` (clk_h) to bank 5's write data, the
 crossing into the sample SRAMs. Hold is +9.5 ps at FF in both modes, on a scan path between two registers of
