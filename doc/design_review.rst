@@ -404,7 +404,7 @@ between clocks, and none of its hold figures was used.
      - The plan keeps them only if they save their expected 5 mW with every target met, and the run record compares
        both layouts from one flow on power, buffers, insertion and slack.
      - Power check on both layouts (runs P1, P2), sign-off (P4).
-     - RESULT36
+     - kept: P1 94.83, P2 88.77 mW, P5 88.94 mW
    * - 37
      - The SRAM gate's delay was taken as 35 ps. The kit's view gives 46 to 54 ps into 23 fF, and the routed layout 52.2
        to 53.7 ps at SS, so the runout and even tap macros landed 17 to 45 ps after their targets, the gate's setup
@@ -413,14 +413,14 @@ between clocks, and none of its hold figures was used.
      - ``sram_gate_delay`` is 53 ps and the budget text is corrected. The runout macro cannot lead by 30 ps through a
        gate even from the clk_q root net, so it takes the earliest feed and a smaller lead, which the plan states.
      - Clock tree stage log, the clock report, hold at the SRAM pins in sign-off.
-     - RESULT37
+     - done (P5: hold +9.5 ps)
    * - 38
      - Hold buffers rose from 3,109 (C3) to 5,503 on the first ``compact``, mostly on scan inputs, because chains
        stitched by location join flops on different gated branches that share only the root.
      - minor
      - The flops behind one gate follow each other on their chain (``scan_gate_groups``, for ``compact`` only).
      - Hold buffer count and shift hold at FF (P4).
-     - RESULT38
+     - done (P5: 3,525 hold buffers)
    * - 39
      - On the first ``compact`` layout the gates of banks 3 and 4 were fed from the lane taps' gated branch, and the
        workload failed on the routed netlist. RTL mutants cannot see a layout connection, and the CI proof runs before
@@ -438,7 +438,7 @@ between clocks, and none of its hold figures was used.
        the run record gives each survivor's reason. Late mutants for the other gates and test enable mutants were not
        added. The scan shift simulation on ``compact`` shows that the gated flops shift.
      - ``make gate-mutants DERIVATIVE=compact``, scan shift simulation (P4).
-     - RESULT40
+     - partly done (P5: 30 of 30 closing mutants caught, chains shifted)
    * - 41
      - The tap banks' gate enables come through logic from the grid write of the packet unit on clk_q, a crossing that
        the plan's rule (at most a select mux between registers) does not cover. It meets timing (345 ps of setup at SS,

@@ -944,6 +944,10 @@ since the register gates take the multiplexers out of the netlist.
 Every register stays on a scan chain, the gated ones included. The chains are stitched by clock domain, and a gated
 register shifts because every gate opens with ``scan_en``.
 
+Measured on routed layouts with the sign-off command's power check, the SRAM gates gave 94.8 mW (run P1) and all the
+gates 88.8 mW (run P2), and the signed-off layout draws 88.9 mW (run P5, runs/power.rst). The register gates were kept,
+since they saved 6.1 mW with every target met.
+
 Sign-off
 ========
 

@@ -286,6 +286,22 @@ the first branch of the clk_eq tree), which is the 10.4 ps gap of release 1.1 ac
 2.0 ps. The model parts compared 750 (func) and 782 (shift) figures per corner, none unmatched or outside its
 allowance.
 
+Release 1.4: the compact derivative with clock gates
+----------------------------------------------------
+
+``make handoff DERIVATIVE=compact`` writes the views of release 1.4's compact derivative from the layout of run P5
+(commit 4c6453e) into build/rre-compact/handoff, and ``make handoff-check DERIVATIVE=compact`` passed all ten parts on
+them::
+
+    handoff-check: PASS, 10 parts, logs in build/rre-compact/handoff_work/check
+
+The slack parts matched the final stage within 0.1 ps in every group, mode and corner but clk_h setup in func at SS,
+where the view's output-ended path came out 6.5 ps above the final stage as the layout tool counts it (the shared-path
+credit case of release 1.2, within the 8 ps allowance). The model parts compared 750 figures of each func model and 782
+of each shift model, none unmatched or outside its allowance; the largest differences were 12.4 ps (an early
+``sts_data[23]`` arrival in the shift SS model) and 12.0 ps (a late ``cmd_ready`` arrival), both on the safe side. The
+clock gates change nothing at the ports, and the views' clock latencies are those of the gated trees.
+
 Release 1.3: the compact derivative
 -----------------------------------
 

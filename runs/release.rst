@@ -1,6 +1,35 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 gates the clocks of the compact derivative (runs/power.rst). From commit 4c6453e and an empty build folder,
+``make signoff DERIVATIVE=compact SIGNOFF_ARGS=--record`` ended in SIGNOFF PASS for rre-compact with its power goal met
+and every project check passing (run P5, 21 minutes). Its record rows were committed in 297204b, and the release bars
+then passed on its configuration in 13 minutes::
+
+    signoff run signoff/rre-compact.toml --release --out build/release-compact -j 8
+
+    PASS  lock         2 of 2 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS rre-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... cell_area_um2=6268.5 wire_length_um=4.6458e+05 power_mw=88.943 period_ns=0.889
+             setup_slack_ns=0.054353 hold_slack_ns=0.009495
+
+The goals are the sector's cycles, the two die area goals and the derivative's new power goal of at most 100 mW.
+
+Release 1.2's configurations were not signed off again. Without the define the RTL builds the same netlists (the
+synthesized netlists of ``rre``, ``rre-1g25`` and both scan exit revisions are byte-identical to release 1.3's), and
+the flow changes of this release act only through settings that the compact derivative sets: from commit 4c6453e both
+bases were built again through every stage, and their global route, routed and final DEFs are byte-identical to those
+of runs S5 and S6. The revisions' ECO scripts and constraints have not changed since 17937f1. Their record rows stand.
+
 Release 1.3
 -----------
 
