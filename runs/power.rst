@@ -183,6 +183,10 @@ crossing into the sample SRAMs. Hold is +9.5 ps at FF in both modes, on a scan p
 ``u_regs.last_length``; at the gated SRAMs' inputs in shift at FF it is +13.4 ps (bank 0's write data), where P4 had
 missed by 1.0 ps.
 
+P5's eight chains hold the same 7,882 registers as C3's, by name, the 3,524 gated ones included (only their synthesis
+kind changes, from a register with an enable to a plain one), and the scan shift simulation passed through every chain
+on its placed netlist.
+
 The clock gates and their enables, at SS in func (clock-gating checks of the sign-off timer):
 
 ==============================================  ==========================================  ==========  ========
