@@ -23,7 +23,13 @@ SIGNOFF_CONFIG ?= signoff/rre-$(DERIVATIVE).toml
 # its power gates (the top's POWER_GATES, doc/plan.rst, Power) come in by a define, in synthesis,
 # in the design description that sign-off reads and in the project simulations
 POWER_GATES := $(shell tclsh flow/derivatives.tcl power $(DERIVATIVE))
-RTL_DEFINES = RRE_POWER_GATES=$(POWER_GATES)
+# a memory derivative also names its RTL's other defines, the RTL files that they add and leave
+# out, the simulation models of its macros, and its macros
+RTL_DEFINES = RRE_POWER_GATES=$(POWER_GATES) $(shell tclsh flow/derivatives.tcl defines $(DERIVATIVE))
+DERIVATIVE_RTL := $(shell tclsh flow/derivatives.tcl rtl $(DERIVATIVE))
+DERIVATIVE_RTL_OUT := $(shell tclsh flow/derivatives.tcl rtl_out $(DERIVATIVE))
+DERIVATIVE_MODELS := $(shell tclsh flow/derivatives.tcl models $(DERIVATIVE))
+DERIVATIVE_MACROS := $(shell tclsh flow/derivatives.tcl macros $(DERIVATIVE))
 else ifeq ($(GRADE),1g125)
 BUILD ?= build/rre
 SIGNOFF_CONFIG ?= signoff/rre.toml
@@ -43,13 +49,13 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(filter-out %_model.sv,$(wildcard rtl/*.sv))
 endif
 # a derivative synthesizes the patched copy that derivative.mk makes in its folder
-BASE_RTL_FILES := $(RTL_FILES)
+BASE_RTL_FILES := $(filter-out $(DERIVATIVE_RTL_OUT),$(RTL_FILES)) $(DERIVATIVE_RTL)
 ifneq ($(DERIVATIVE),)
 RTL_FILES := $(addprefix $(BUILD)/src/,$(BASE_RTL_FILES))
 endif
 SDC_FUNC = constraints/rre_func.sdc
 SDC_SHIFT = constraints/rre_shift.sdc
-MACROS = fakeram7_256x256 fakeram7_64x256 fakeram_256x64
+MACROS = $(or $(DERIVATIVE_MACROS),fakeram7_256x256 fakeram7_64x256 fakeram_256x64)
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*
 SYNTH_DIR = $(abspath $(BUILD))/synth
 GRADE_ENTRY = $(BUILD)/grade.txt
@@ -157,10 +163,14 @@ $(BUILD)/%_domains.png: $(BUILD)/%.odb scripts/domain_map.tcl scripts/floorplan_
 	$${PYTHON_EXE:-python3} scripts/floorplan_picture.py $(BUILD)/$*_domains.txt $@ 1000 >> $(BUILD)/$*_domains.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*_domains.log; rm -f $@; exit 1; }
 
-# insertion delay and skew of the tree and the routed layout, at SS and FF
-$(BUILD)/clock_report/report.txt: $(BUILD)/5_clock_tree.odb $(BUILD)/8_final.odb scripts/clock_report.py scripts/clock_report.tcl
+# insertion delay and skew of the tree and the routed layout, at SS and FF, with the crossing aim of
+# the tree stage from the settings
+TREE_CROSSING_MAX = $(shell GRADE=$(GRADE) DERIVATIVE=$(DERIVATIVE) tclsh flow/settings_value.tcl tree_crossing_skew_max)
+$(BUILD)/clock_report/report.txt: $(BUILD)/5_clock_tree.odb $(BUILD)/8_final.odb scripts/clock_report.py scripts/clock_report.tcl \
+  $(GRADE_ENTRY)
 	@mkdir -p $(@D)
-	@python3 scripts/clock_report.py --tree $(BUILD)/5_clock_tree.def --routed $(BUILD)/8_final.def --out $(@D) > $@.new 2>&1; \
+	@python3 scripts/clock_report.py --tree $(BUILD)/5_clock_tree.def --routed $(BUILD)/8_final.def --out $(@D) \
+	  --tree-crossing-max $(TREE_CROSSING_MAX) > $@.new 2>&1; \
 	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
 
 # floorplan and scan targets held against the placed design
@@ -208,9 +218,18 @@ SIGNOFF_CHECKS = reset-sim divider-sim handoff-sim crossing-table vt-share utili
 SIGNOFF_THEN = eco-signoff $(ECO_CHECKS)
 else
 SIGNOFF_CHECKS = reset-sim-netlist $(ECO_CHECKS) handoff-sim crossing-table vt-share utilization \
-  $(if $(filter-out 0,$(POWER_GATES)),gate-mutants)
+  $(if $(filter-out 0,$(POWER_GATES)),gate-mutants) $(if $(filter fakeram_256x128,$(MACROS)),,power-standin)
 SIGNOFF_THEN =
 endif
+
+# The locked limits give the memory derivative's 256x128 its power, and the sign-off command refuses
+# that entry on a layout without the macro, so its power and ir checks cannot run there
+# (signoff/pending). This stand-in runs them on a copy of the limits that keeps only the layout's
+# macros; it is no sign-off.
+.PHONY: power-standin
+power-standin: $(if $(DERIVATIVE),$(BUILD)/design.json)
+	python3 scripts/power_standin.py --config $(SIGNOFF_CONFIG) --macros "$(MACROS)" --out $(BUILD)/power-standin \
+	  --jobs $(SIGNOFF_JOBS)
 signoff: gds picture clock_report check scan-sim $(if $(DERIVATIVE),$(BUILD)/design.json)
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) $(SIGNOFF_CHECKS) || status=1; \

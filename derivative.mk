@@ -25,16 +25,18 @@ $(ECO_SRC)/patched: $(BUILD)/src.inputs
 $(RTL_FILES): $(ECO_SRC)/patched ;
 $(BUILD)/synth.inputs: $(ECO_SRC)/patched
 
-# the derivative's design description: the base's, with its RTL and bench from the patched copy and
-# the RTL's defines (its power gates)
+# the derivative's design description: the base's, with its RTL and bench from the patched copy,
+# the RTL's defines (its power gates and memories), the RTL files that they add and leave out, and
+# its macros
 $(eval $(call inputs,design,$(ECO_SRC)/patched design.json $(SYNTH_ENTRY)))
 $(BUILD)/design.json: $(BUILD)/design.inputs
 	@python3 -c 'import json, sys; design = json.load(open("design.json")); prefix = sys.argv[1] + "/"; \
-	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["files"] = [prefix + name for name in design["files"] + sys.argv[4].split() if name not in sys.argv[6].split()]; \
 	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	  defines = dict(word.split("=", 1) for word in sys.argv[3].split()); \
 	  design["defines"] = defines if defines else None; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@ "$(RTL_DEFINES)"
+	  design["macros"] = sys.argv[5].split() or design["macros"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@ "$(RTL_DEFINES)" "$(DERIVATIVE_RTL)" "$(DERIVATIVE_MACROS)" "$(DERIVATIVE_RTL_OUT)"
 
 include $(ECO_PATCH_DIR)/eco.mk
 

@@ -43,7 +43,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The SRAMs have a typical view only, so they carry a wider derate.
-set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram7_64x256 */fakeram_256x64}]
+set sram_cells [get_lib_cells */fakeram*]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 

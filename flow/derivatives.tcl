@@ -5,6 +5,11 @@
 #   tclsh flow/derivatives.tcl show NAME     prints the derivative's entry (a stage input of its build)
 #   tclsh flow/derivatives.tcl grade NAME    prints its speed grade
 #   tclsh flow/derivatives.tcl power NAME    prints its power gate level
+#   tclsh flow/derivatives.tcl defines NAME  prints its RTL's other defines
+#   tclsh flow/derivatives.tcl rtl NAME      prints the RTL files that those add
+#   tclsh flow/derivatives.tcl rtl_out NAME  prints the RTL files that they leave out
+#   tclsh flow/derivatives.tcl models NAME   prints the simulation models of its own macros
+#   tclsh flow/derivatives.tcl macros NAME   prints its macros, if they are not the base's
 #
 # compact-a and compact-b are the floorplans that were compared at placement and global routing
 # (runs/compact.rst), buildable as derivatives of their own; compact-a has the settings of release 1.3's
@@ -26,6 +31,7 @@ set compact_common {
   spare_grid_groups 29
   setup_margin 25.0
   die_area_max 45200
+  tree_crossing_skew_max 70.0
 }
 
 # A: one sample row on the south edge, 2:1, 300.24 x 150.12 um die
@@ -95,6 +101,74 @@ dict set derivatives compact [dict replace [dict get $derivatives compact-a] pow
   settings [dict replace [dict get $derivatives compact-a settings] core_utilization 0.655 scan_gate_groups 1 \
     shift_gates_open 1 eco_hold_guard 5.0 eco_hold_margin 5.0 eco_slew_limit 290]]
 
+# The memory derivative m128: compact's function and clock gates, with each sample bank in two
+# 256x128 halves at one address (the RTL's define RRE_SAMPLE_M128), 17 SRAMs in all. Both of its
+# floorplans keep compact's outline, its north macros and a single south row of 14 halves, with
+# every pin edge facing a channel (doc/plan.rst, Memory derivative). m128-a puts the two halves of a
+# bank face to face across a channel of their own, with the clock gap in bank 3's channel at the
+# middle. m128-b puts them back to back, as the 256x256 banks of compact stand, with channels
+# between the banks and the clock gap between banks 3 and 4.
+set m128_common {
+  macro_masters {fakeram_256x128 fakeram7_64x256 fakeram_256x64}
+  macro_counts {14 2 1}
+  core_utilization 0.655
+  scan_gate_groups 1
+  shift_gates_open 1
+  eco_hold_guard 5.0
+  eco_hold_margin 5.0
+  eco_slew_limit 290
+}
+set m128_north {
+  u_tap_interp.u_even.u_macro MY 102.71 north
+  u_tap_interp.u_odd.u_macro R0 159.96 north
+  u_position_model.u_sram.u_macro MX 213.21 north
+}
+
+proc m128_row {pattern} {
+  # pattern: macro tokens {bank half orientation} and channel widths in um, west to east
+  set places {}
+  set x 0.0
+  foreach token $pattern {
+    if {[llength $token] == 1} {
+      set x [expr {$x + $token}]
+      continue
+    }
+    lassign $token bank half orientation
+    lappend places "u_sample_buffer.g_bank\[$bank\].u_sram.g_half\[$half\].u_half.u_macro" $orientation [format %.2f $x] 0
+    set x [expr {$x + 16.72}]
+  }
+  return $places
+}
+
+set m128_a_row {}
+for {set bank 0} {$bank < 7} {incr bank} {
+  lappend m128_a_row [list $bank 0 R180] [expr {$bank == 3 ? 20.08 : 6.96}] [list $bank 1 MX]
+}
+set m128_b_row {5.0}
+for {set bank 0} {$bank < 7} {incr bank} {
+  lappend m128_b_row [list $bank 0 MX] [list $bank 1 R180] [expr {$bank == 6 ? 5.0 : $bank == 3 ? 18.09 : 6.75}]
+}
+
+set m128_a [list \
+  core_rows 540 core_sites 5480 die_aspect 2.0 \
+  macro_places [concat [m128_row $m128_a_row] $m128_north] \
+  macro_channel_min 6.9 \
+  pin_regions {left {84.0 145.8} right {84.0 145.8} top {159.96 249.93} bottom {138.5 157.5}} \
+]
+set m128_b [list \
+  core_rows 540 core_sites 5480 die_aspect 2.0 \
+  macro_places [concat [m128_row $m128_b_row] $m128_north] \
+  macro_channel_min 5.0 \
+  pin_regions {left {84.0 145.8} right {84.0 145.8} top {159.96 249.93} bottom {160.0 176.5}} \
+]
+foreach {name floorplan} [list m128-a $m128_a m128-b $m128_b] {
+  dict set derivatives $name [dict create grade 1g125 power_gates 2 defines {RRE_SAMPLE_M128=1} \
+    rtl {rtl/rre_sram_256x256_m128.sv} rtl_out {rtl/rre_sram_256x256.sv} models {sim/models/fakeram_256x128.sv} \
+    settings [concat $compact_common $m128_common $floorplan]]
+}
+# m128 is the floorplan kept at placement and global route (runs/m128.rst)
+dict set derivatives m128 [dict get $derivatives m128-a]
+
 if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
   lassign $argv what name
   if {![dict exists $derivatives $name]} {
@@ -104,12 +178,22 @@ if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
   switch -- $what {
     grade { puts [dict get $derivatives $name grade] }
     power { puts [dict get $derivatives $name power_gates] }
+    defines - rtl - rtl_out - models {
+      if {[dict exists $derivatives $name $what]} { puts [dict get $derivatives $name $what] }
+    }
+    macros {
+      set settings [dict get $derivatives $name settings]
+      if {[dict exists $settings macro_masters]} { puts [dict get $settings macro_masters] }
+    }
     show {
       puts "derivative $name"
       puts "grade [dict get $derivatives $name grade]"
       puts "power_gates [dict get $derivatives $name power_gates]"
+      foreach key {defines rtl rtl_out models} {
+        if {[dict exists $derivatives $name $key]} { puts "$key {[dict get $derivatives $name $key]}" }
+      }
       foreach {key value} [dict get $derivatives $name settings] { puts "$key {$value}" }
     }
-    default { puts stderr "usage: tclsh flow/derivatives.tcl show|grade|power NAME"; exit 1 }
+    default { puts stderr "usage: tclsh flow/derivatives.tcl show|grade|power|defines|rtl|rtl_out|models|macros NAME"; exit 1 }
   }
 }

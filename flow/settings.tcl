@@ -6,6 +6,8 @@ set lib_dir $platform_dir/lib/NLDM
 set site asap7sc7p5t
 set vt_flavors {L R SL}
 set macro_masters {fakeram7_256x256 fakeram7_64x256 fakeram_256x64}
+# instances of each master above, held by the floorplan check
+set macro_counts {7 2 1}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* *DF*_ASAP7_75t_R *DF*_ASAP7_75t_SL}
 
 # floorplan
@@ -92,6 +94,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_balance 15.0
+# Crossing skew that the clock report allows at the tree stage, against the 80 ps of the routed layout
+set tree_crossing_skew_max 80.0
 
 # SRAM clock pins sit this far ahead of the registers of their tree, to spare hold buffers on
 # their inputs, within the tolerance. A feed is tried from the nearest tree nets whose own

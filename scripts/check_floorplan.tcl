@@ -127,7 +127,7 @@ set core_width [expr {$core_ux - $core_lx}]
 
 check macro_count {
   set counts [lmap master $macro_masters { llength [macros_of $master] }]
-  verdict macro_count [expr {$counts eq {7 2 1}}] "[join [lmap master $macro_masters count $counts { format "%d %s" $count $master }] {, }]"
+  verdict macro_count [expr {$counts eq $macro_counts}] "[join [lmap master $macro_masters count $counts { format "%d %s" $count $master }] {, }]"
 }
 
 # a macro of the table, whose name a DEF may carry with escaped brackets
