@@ -3,7 +3,8 @@
 
 Runs scripts/clock_report.tcl in OpenROAD once for each layout and corner, checks every
 section against the targets, and writes the insertion delays at the clk_eq pin as CSV and
-reStructuredText tables. Exits 1 on a missed target, a failed run or a missing section.
+reStructuredText tables, with each crossing's worst skew and the clock gates whose enables
+a crossing reaches as CSV. Exits 1 on a missed target, a failed run or a missing section.
 """
 
 import argparse
@@ -26,6 +27,10 @@ PORT = re.compile(r"^section port clk_eq driver and pin wire (\S+)$")
 ROOT = re.compile(r"^root (\S+) (\S+) (\S+)$")
 FALL = re.compile(r"^fall_sink (\S+) (\S+) (\S+)$")
 FALL_PATH = re.compile(r"^fall_path (\S+) (setup|hold) to (\S+) slack (\S+)$")
+GATES = re.compile(r"^section gates (\d+)$")
+GATE = re.compile(r"^gate (\S+) clock (\S+) insertion (\S+) same (\d+) ports (\d+)$")
+GATE_PAIR = re.compile(r"^gate_pair (\S+) (\S+) (\S+) (\S+) (\S+)$")
+GATE_CROSSING = re.compile(r"^section gate_crossing (\S+) (\S+) gates (\d+) pairs (\d+) worst (?:none|(\S+) between (\S+) (\S+))$")
 
 
 def run(layout, wires, definition, corner, out):
@@ -40,7 +45,8 @@ def run(layout, wires, definition, corner, out):
 
 
 def parse(lines):
-    found = {"insertion": {}, "crossing": {}, "port": None, "end": False, "root": [], "fall": [], "fall_path": []}
+    found = {"insertion": {}, "crossing": {}, "port": None, "end": False, "root": [], "fall": [], "fall_path": [],
+             "gates": None, "gate": {}, "gate_pair": [], "gate_crossing": {}, "gate_note": [], "unparsed": []}
     for line in lines:
         if match := INSERTION.match(line):
             clock, sinks, least, mean, most, skew = match.groups()
@@ -56,6 +62,22 @@ def parse(lines):
             found["fall"].append((match.group(2), float(match.group(3))))
         elif match := FALL_PATH.match(line):
             found["fall_path"].append((match.group(1), match.group(2), match.group(3), float(match.group(4))))
+        elif match := GATES.match(line):
+            found["gates"] = int(match.group(1))
+        elif match := GATE.match(line):
+            name, clock, insertion, same, ports = match.groups()
+            found["gate"][name] = dict(clock=clock, insertion=float(insertion), same=int(same), ports=int(ports))
+        elif match := GATE_PAIR.match(line):
+            launch, capture, start, end, skew = match.groups()
+            found["gate_pair"].append(dict(launch=launch, capture=capture, start=start, end=end, skew=float(skew)))
+        elif match := GATE_CROSSING.match(line):
+            launch, capture, gates, pairs, worst, start, end = match.groups()
+            found["gate_crossing"][(launch, capture)] = dict(gates=int(gates), pairs=int(pairs),
+                                                             worst=None if worst is None else float(worst), start=start, end=end)
+        elif line.startswith("gate_off "):
+            found["gate_note"].append(line)
+        elif line.startswith("gate") or line.startswith("section gate"):
+            found["unparsed"].append(line)
         elif line == "section end":
             found["end"] = True
     return found
@@ -66,6 +88,8 @@ def main():
     parser.add_argument("--tree", required=True, help="DEF of the clock tree stage")
     parser.add_argument("--routed", required=True, help="DEF of the routed layout")
     parser.add_argument("--out", required=True, help="folder for the logs and tables")
+    parser.add_argument("--tree-crossing-max", type=float, default=SKEW_MAX_PS,
+                        help="crossing skew aim in ps at the tree stage, at most the limit")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
@@ -87,6 +111,8 @@ def main():
     results = {key: job.result() for key, job in jobs.items()}
 
     rows = []
+    crossing_rows = []
+    gate_rows = []
     for (layout, corner), (code, lines) in sorted(results.items()):
         where = f"{layout} {corner}"
         if code != 0:
@@ -128,20 +154,70 @@ def main():
                 failures.append(f"{where}: {name} has {len(paths)} of its setup and hold paths reported")
             for _, kind, end, slack in paths:
                 print(f"{where:12s}   {kind} to {end}: slack {slack:6.1f} ps")
+        # a clock gate is the capture point of every crossing into its enable
+        if found["gates"] is None:
+            failures.append(f"{where}: no clock gate section")
+        else:
+            print(f"{where:12s} clock gates {found['gates']:3d}, {len(found['gate'])} on a functional tree")
+        for note in found["gate_note"]:
+            print(f"{where:12s} {note}")
+        for line in found["unparsed"]:
+            failures.append(f"{where}: unparsed line '{line}'")
+        for (launch, capture), figures in sorted(found["gate_crossing"].items()):
+            if (launch, capture) not in CROSSINGS and figures["pairs"]:
+                failures.append(f"{where}: {figures['pairs']} gate pairs from {launch} to {capture}, a crossing the plan does not have")
+            listed = sum(1 for pair in found["gate_pair"] if (pair["launch"], pair["capture"]) == (launch, capture))
+            if listed != figures["pairs"]:
+                failures.append(f"{where}: {launch} to {capture} has {figures['pairs']} gate pairs, {listed} of them listed")
+
         for launch, capture in CROSSINGS:
             figures = found["crossing"].get((launch, capture))
+            gated = found["gate_crossing"].get((launch, capture))
             if figures is None:
                 failures.append(f"{where}: no crossing section for {launch} to {capture}")
+            else:
+                print(f"{where:12s} {launch} to {capture}: {figures['pairs']} register pairs, worst launch less capture"
+                      f" {figures['worst']:6.1f} ps ({figures['start']} to {figures['end']})")
+            if gated is None:
+                failures.append(f"{where}: no gate crossing section for {launch} to {capture}")
+            elif gated["pairs"]:
+                print(f"{where:12s} {launch} to {capture}: {gated['pairs']} gate pairs at {gated['gates']} gates, worst launch"
+                      f" less capture {gated['worst']:6.1f} ps ({gated['start']} to {gated['end']})")
+            else:
+                print(f"{where:12s} {launch} to {capture}: no gate pairs")
+            if figures is None or gated is None:
                 continue
-            print(f"{where:12s} {launch} to {capture}: {figures['pairs']} register pairs, worst launch less capture"
-                  f" {figures['worst']:6.1f} ps ({figures['start']} to {figures['end']})")
-            if abs(figures["worst"]) > SKEW_MAX_PS:
-                failures.append(f"{where}: {launch} to {capture} skew {figures['worst']:.1f} ps over {SKEW_MAX_PS:.0f}")
+            worst = max([figures["worst"]] + ([gated["worst"]] if gated["pairs"] else []), key=abs)
+            crossing_rows.append(dict(layout=layout, corner=corner, launch=launch, capture=capture,
+                                      register_pairs=figures["pairs"], register_worst_ps=figures["worst"],
+                                      gate_pairs=gated["pairs"], gate_worst_ps=gated["worst"], worst_ps=worst))
+            # the tree stage is held to the plan's aim, so that the limit does not rest on the draw of one tree
+            bound = min(SKEW_MAX_PS, arguments.tree_crossing_max) if layout == "tree" else SKEW_MAX_PS
+            if abs(worst) > bound:
+                kind = "register" if worst == figures["worst"] else "gate"
+                failures.append(f"{where}: {launch} to {capture} skew {worst:.1f} ps over {bound:.0f} ({kind} pair)")
+
+        # every gate with a launch from another clock in its enable cone
+        for name, gate in sorted(found["gate"].items()):
+            pairs = [pair for pair in found["gate_pair"] if pair["end"].startswith(name + "/")]
+            for launch in sorted({pair["launch"] for pair in pairs}):
+                own = [pair for pair in pairs if pair["launch"] == launch]
+                worst = max(own, key=lambda pair: abs(pair["skew"]))
+                print(f"{where:12s} gate {name} ({gate['clock']}): {len(own)} {launch} launches, worst {worst['skew']:6.1f} ps"
+                      f" from {worst['start']}")
+                gate_rows.append(dict(layout=layout, corner=corner, gate=name, gate_clock=gate["clock"], launch_clock=launch,
+                                      launches=len(own), gate_insertion_ps=gate["insertion"], worst_ps=worst["skew"],
+                                      worst_launch=worst["start"], launch_registers=" ".join(sorted(pair["start"] for pair in own))))
 
     with open(os.path.join(arguments.out, "clock_insertion.csv"), "w", newline="") as table:
         writer = csv.DictWriter(table, fieldnames=list(rows[0]) if rows else ["layout"])
         writer.writeheader()
         writer.writerows(rows)
+    for name, table_rows in (("crossing_skew.csv", crossing_rows), ("gate_crossings.csv", gate_rows)):
+        with open(os.path.join(arguments.out, name), "w", newline="") as table:
+            writer = csv.DictWriter(table, fieldnames=list(table_rows[0]) if table_rows else ["layout"])
+            writer.writeheader()
+            writer.writerows(table_rows)
     with open(os.path.join(arguments.out, "clock_insertion.rst"), "w") as table:
         table.write("Insertion delay from the clk_eq pin, late arrival with derates (ps)\n\n")
         header = ("Layout", "Corner", "Clock", "Sinks", "Least", "Mean", "Most", "Skew")

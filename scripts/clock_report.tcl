@@ -126,6 +126,79 @@ foreach {launch capture} {clk_eq clk_h clk_h clk_eq clk_eq clk_q clk_q clk_eq} {
   puts [format "section crossing %s %s endpoints %d pairs %d worst %.1f between %s" $launch $capture [llength $ends] $pairs $worst $worst_pair]
 }
 
+# Clock gates. A gate's latch captures its enable on the gate's own clock, so a path from another
+# clock into the enable (ENA) is a crossing whose capture point is the gate's clock pin. The test
+# enable (SE) comes from scan_en, which func holds by case analysis, and is left out.
+set functional_clocks {clk_eq clk_h clk_q}
+set gate_pairs {}
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+puts "section gates [llength $gates]"
+foreach gate $gates {
+  set gate_name [get_full_name $gate]
+  set gate_clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  set enable_pin [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  set arriving {}
+  foreach clock [get_property $gate_clock_pin clocks] {
+    if {[get_name $clock] in $functional_clocks} { lappend arriving [get_name $clock] }
+  }
+  if {![llength $arriving]} {
+    puts "gate_off $gate_name: no functional clock at its clock pin"
+    continue
+  }
+  if {[llength $arriving] > 1} {
+    puts "missing gate clock: $gate_name has [join $arriving {, }] at its clock pin"
+    continue
+  }
+  set capture [lindex $arriving 0]
+  set capture_time [expr {[get_property $gate_clock_pin arrival_max_rise] - $port_arrival}]
+
+  # launch registers of the enable's cone, by the tree that clocks them
+  set same 0
+  set ports 0
+  foreach start [get_fanin -to $enable_pin -startpoints_only -flat] {
+    if {[llength [get_ports -quiet [get_full_name $start]]]} {
+      incr ports
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $start]
+    set launch ""
+    foreach clock $functional_clocks {
+      set launch_pin [clock_pin_of $cell $clock]
+      if {$launch_pin ne ""} {
+        set launch $clock
+        break
+      }
+    }
+    if {$launch eq ""} {
+      puts "missing gate launch: [get_full_name $start] into $gate_name is on no tree"
+    } elseif {$launch eq $capture} {
+      incr same
+    } else {
+      set skew [expr {[dict get $latency $launch $launch_pin] - $capture_time}]
+      puts [format "gate_pair %s %s %s %s %.1f" $launch $capture $launch_pin [get_full_name $gate_clock_pin] $skew]
+      dict lappend gate_pairs "$launch $capture" [list $skew $launch_pin [get_full_name $gate_clock_pin] $gate_name]
+    }
+  }
+  puts [format "gate %s clock %s insertion %.1f same %d ports %d" $gate_name $capture $capture_time $same $ports]
+}
+
+# every crossing's gate pairs; a pair between clk_h and clk_q is reported too, as the plan has none
+set planned {{clk_eq clk_h} {clk_h clk_eq} {clk_eq clk_q} {clk_q clk_eq}}
+foreach launch $functional_clocks {
+  foreach capture $functional_clocks {
+    if {$launch eq $capture} continue
+    if {![dict exists $gate_pairs "$launch $capture"]} {
+      if {"$launch $capture" in $planned} { puts "section gate_crossing $launch $capture gates 0 pairs 0 worst none" }
+      continue
+    }
+    set pairs [dict get $gate_pairs "$launch $capture"]
+    set worst [lindex [lsort -real -decreasing -index 0 [lmap pair $pairs {list [expr {abs([lindex $pair 0])}] {*}$pair}]] 0]
+    set gate_count [llength [lsort -unique [lmap pair $pairs {lindex $pair 3}]]]
+    puts [format "section gate_crossing %s %s gates %d pairs %d worst %.1f between %s %s" $launch $capture $gate_count \
+      [llength $pairs] [lindex $worst 1] [lindex $worst 2] [lindex $worst 3]]
+  }
+}
+
 # divider paths to and from the tree, for the record
 foreach name [dict keys $root_registers] {
   set cell [get_cells -of_objects [get_pins $name]]
