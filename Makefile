@@ -211,14 +211,14 @@ ci:
 # A derivative has no revision on top. Its divider simulations are the revision's, on its own netlist,
 # and its reset simulation runs on its netlist too: on the patched RTL a synchronizer whose clear starts
 # low sees no falling edge of it and keeps its start contents, which the kit's cells do not.
-# A derivative with power gates also runs the mutants of their enables.
+# A derivative with power gates also runs the mutants of their enables and of their test enables.
 SIGNOFF_JOBS ?= 8
 ifeq ($(DERIVATIVE),)
 SIGNOFF_CHECKS = reset-sim divider-sim handoff-sim crossing-table vt-share utilization
 SIGNOFF_THEN = eco-signoff $(ECO_CHECKS)
 else
 SIGNOFF_CHECKS = reset-sim-netlist $(ECO_CHECKS) handoff-sim crossing-table vt-share utilization \
-  $(if $(filter-out 0,$(POWER_GATES)),gate-mutants) $(if $(filter fakeram_256x128,$(MACROS)),,power-standin)
+  $(if $(filter-out 0,$(POWER_GATES)),gate-mutants gate-test-mutants) $(if $(filter fakeram_256x128,$(MACROS)),,power-standin)
 SIGNOFF_THEN =
 endif
 

@@ -2,12 +2,12 @@
 
 include tools/sim_tools.mk
 
-.PHONY: reset-sim reset-sim-netlist divider-sim scan-sim handoff-sim
+.PHONY: reset-sim reset-sim-netlist divider-sim scan-sim handoff-sim grid-blend-sim
 
 SIM_DIR = $(BUILD)/sim
 SIM_CELL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 SIM_CELLS = $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_*_RVT_*.v) $(SIM_CELL_DIR)/empty.v
-SIM_MODELS = $(wildcard tb/models/*.sv)
+SIM_MODELS = $(wildcard tb/models/*.sv) $(DERIVATIVE_MODELS)
 SIM_RTL = $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_MODELS) $(RTL_FILES)
 RESET_SEEDS ?= 1 2 3
 DIVIDER_SEEDS ?= 1 2
@@ -96,13 +96,29 @@ handoff-sim:
 	done; \
 	exit $$failed
 
-# Mutants of the power clock gates' enables, each run through the bench's seven tests after the
-# unmutated RTL has passed them. A closed, partial, late or early gate must be caught by some run, an
-# open one is expected to cost power only and is noted where a run catches it. GATE_MUTANT_LIST may
-# name a list of its own.
+# The bench's workload with grid writes into the bank that holds a blend's lower point while the blend
+# runs (sim/rre_grid_blend_test.sv). It rewrites points that the sector never reads, so every beat must
+# still be the case's, and it fails when too few writes land inside a blend.
+GRID_BLEND_TEST ?= workload
+GRID_BLEND_FILES = sim/rre_grid_blend_test.sv +test=$(GRID_BLEND_TEST)
+grid-blend-sim:
+	@mkdir -p $(SIM_DIR)/grid-blend
+	@log=$(SIM_DIR)/grid-blend/$(GRID_BLEND_TEST).log; start=$$(date +%s); \
+	if $(call SIM_RUN,rre_tb,1) $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_MODELS) $(RTL_FILES) tb/rre_tb_pkg.sv tb/rre_tb.sv \
+	  $(GRID_BLEND_FILES) > $$log 2>&1 && grep -q '^BENCH PASS' $$log && grep -q '^grid-blend: .* grid writes' $$log \
+	  && ! grep -qiE '^(%?error|fatal)' $$log; \
+	then verdict=passed; failed=0; else verdict=failed; failed=1; fi; \
+	grep -E '^(grid-blend|BENCH|ERROR)' $$log | head -8; \
+	echo "grid-blend-sim $$verdict in $$(( $$(date +%s) - start )) s, log $$log"; \
+	exit $$failed
+
+# Mutants of the power clock gates' enables, each run through the bench's seven tests and the grid
+# blend test after the unmutated RTL has passed them. A closed, partial, late or early gate must be
+# caught by some run, an open one is expected to cost power only and is noted where a run catches it.
+# GATE_MUTANT_LIST may name a list of its own.
 GATE_MUTANT_DIR = $(BUILD)/gate-mutants
 GATE_MUTANT_LIST ?= $(GATE_MUTANT_DIR)/mutants.tsv
-GATE_MUTANT_TESTS ?= workload replay stalls packets resets lengths angles
+GATE_MUTANT_TESTS ?= workload replay stalls packets resets lengths angles grid-blend
 GATE_MUTANT_PERIOD = $(shell awk 'BEGIN { print $(CLK_EQ_PERIOD) / 1000 }')
 GATE_MUTANT_JOBS ?= 8
 GATE_MUTANT_TIMEOUT ?= 900
@@ -110,11 +126,13 @@ GATE_MUTANT_NAMES ?= control
 GATE_MUTANT_RUNS = $(foreach name,$(GATE_MUTANT_NAMES),$(foreach test,$(GATE_MUTANT_TESTS),$(GATE_MUTANT_DIR)/runs/$(name)/$(test).status))
 GATE_MUTANT_JUDGE = python3 scripts/gate_mutants.py judge --list $(GATE_MUTANT_LIST) --mutants $(GATE_MUTANT_DIR)/rtl \
   --runs $(GATE_MUTANT_DIR)/runs --tests "$(GATE_MUTANT_TESTS)"
+# the bench's arguments for one test of the list
+gate_mutant_test = $(if $(filter grid-blend,$(1)),$(GRID_BLEND_FILES),+test=$(1))
 
 .PHONY: gate-mutants gate-mutant-runs
 gate-mutants: $(RTL_FILES)
 	@rm -rf $(GATE_MUTANT_DIR)/rtl $(GATE_MUTANT_DIR)/runs
-	@python3 scripts/gate_mutants.py make --level "$(POWER_GATES)" --out $(GATE_MUTANT_DIR)/rtl \
+	@python3 scripts/gate_mutants.py make --level "$(POWER_GATES)" --defines "$(RTL_DEFINES)" --out $(GATE_MUTANT_DIR)/rtl \
 	  --list $(GATE_MUTANT_DIR)/mutants.tsv $(RTL_FILES)
 	@names=$$(python3 scripts/gate_mutants.py names --list $(GATE_MUTANT_LIST) --mutants $(GATE_MUTANT_DIR)/rtl) || exit 1; \
 	$(MAKE) --no-print-directory -j$(GATE_MUTANT_JOBS) gate-mutant-runs GATE_MUTANT_NAMES=control; \
@@ -130,5 +148,37 @@ $(GATE_MUTANT_DIR)/runs/%.status:
 	@start=$$(date +%s%3N); \
 	timeout $(GATE_MUTANT_TIMEOUT) $(call SIM_RUN,rre_tb,1) $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_MODELS) \
 	  $$(cat $(GATE_MUTANT_DIR)/rtl/$(*D)/files) tb/rre_tb_pkg.sv tb/rre_tb.sv \
-	  +test=$(*F) +period_ns=$(GATE_MUTANT_PERIOD) > $(GATE_MUTANT_DIR)/runs/$*.log 2>&1; \
+	  $(call gate_mutant_test,$(*F)) +period_ns=$(GATE_MUTANT_PERIOD) > $(GATE_MUTANT_DIR)/runs/$*.log 2>&1; \
 	echo "$$? $$(( $$(date +%s%3N) - start ))" > $@
+
+# Test enables stuck at 0, one gate at a time, in copies of the placed netlist, each through the scan
+# shift simulation after the unmutated copy has passed it. A gate with scan flops behind it must be
+# caught. The functional runs hold scan_en at 0, so only shift can see a test enable. The netlist and
+# its chain list are copied first, so a layout run beside this one does not change them halfway, and
+# each mutated copy is removed after its run (the list gives its line and change).
+GATE_TEST_DIR = $(GATE_MUTANT_DIR)/test-enable
+GATE_TEST_NETLIST ?= $(BUILD)/4_place.v
+GATE_TEST_CHAINS ?= $(BUILD)/3_global_place.chains
+GATE_TEST_KINDS ?= all
+GATE_TEST_NAMES ?= control
+
+.PHONY: gate-test-mutants gate-test-runs
+gate-test-mutants:
+	@test -f $(GATE_TEST_NETLIST) && test -f $(GATE_TEST_CHAINS) \
+	  || { echo "$@: no placed netlist $(GATE_TEST_NETLIST) or chain list $(GATE_TEST_CHAINS)"; exit 1; }
+	@rm -rf $(GATE_TEST_DIR) && mkdir -p $(GATE_TEST_DIR)/netlists $(GATE_TEST_DIR)/runs
+	@cp $(GATE_TEST_NETLIST) $(GATE_TEST_DIR)/netlists/control.v && cp $(GATE_TEST_CHAINS) $(GATE_TEST_DIR)/chains
+	@python3 scripts/sim_cells.py --netlist $(GATE_TEST_DIR)/netlists/control.v --models $(SIM_CELLS) --out $(GATE_TEST_DIR)/cells.v
+	@names=$$(python3 scripts/gate_mutants.py netlist --netlist $(GATE_TEST_DIR)/netlists/control.v --kinds "$(GATE_TEST_KINDS)" \
+	  --out $(GATE_TEST_DIR)/netlists --list $(GATE_TEST_DIR)/mutants.tsv) || exit 1; \
+	$(MAKE) --no-print-directory -j$(GATE_MUTANT_JOBS) gate-test-runs GATE_TEST_NAMES="control $$names"; \
+	python3 scripts/gate_mutants.py judge-netlist --list $(GATE_TEST_DIR)/mutants.tsv --runs $(GATE_TEST_DIR)/runs \
+	  --table $(GATE_TEST_DIR)/verdicts.tsv
+
+gate-test-runs: $(foreach name,$(GATE_TEST_NAMES),$(GATE_TEST_DIR)/runs/$(name).log)
+
+$(GATE_TEST_DIR)/runs/%.log:
+	@chains=$$(awk '{ printf "+length%d=%d ", $$2, $$4 } END { printf "+chain_count=%d", NR }' $(GATE_TEST_DIR)/chains); \
+	timeout $(GATE_MUTANT_TIMEOUT) $(call SIM_RUN,rre_scan_tb,1) $(call SIM_LIBRARY,$(SIM_CELLS)) $(GATE_TEST_DIR)/cells.v \
+	  $(SIM_MODELS) $(GATE_TEST_DIR)/netlists/$*.v tb/rre_scan_tb.sv $$chains > $@ 2>&1; \
+	[ "$*" = control ] || rm -f $(GATE_TEST_DIR)/netlists/$*.v
