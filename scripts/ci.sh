@@ -53,9 +53,20 @@ step config-1g25-scan-exit bash -c 'make build/rre-1g25-scan-exit/design.json GR
 # bench on its RTL, its flow through placement, its floorplan held to the plan and the early checks
 step config-compact bash -c 'make build/rre-compact/design.json DERIVATIVE=compact && signoff run signoff/rre-compact.toml --only lock,design,bench --out build/ci/config-compact'
 step gate-mutants-compact make gate-mutants DERIVATIVE=compact
+step grid-blend-compact make grid-blend-sim DERIVATIVE=compact
 step place-compact make place DERIVATIVE=compact
+step gate-test-mutants-compact make gate-test-mutants DERIVATIVE=compact
 step floorplan-compact make check DERIVATIVE=compact
 step early-compact signoff run signoff/rre-compact.toml --early build/rre-compact/4_place.def --out build/ci/early-compact -j "$jobs"
+
+# the memory derivative m128: its configuration's checks and the bench on its RTL, its flow through
+# placement, its floorplan held to the plan and the early checks
+step config-m128 bash -c 'make build/rre-m128/design.json DERIVATIVE=m128 && signoff run signoff/rre-m128.toml --only lock,design,bench --out build/ci/config-m128'
+step gate-mutants-m128 make gate-mutants DERIVATIVE=m128
+step place-m128 make place DERIVATIVE=m128
+step gate-test-mutants-m128 make gate-test-mutants DERIVATIVE=m128
+step floorplan-m128 make check DERIVATIVE=m128
+step early-m128 signoff run signoff/rre-m128.toml --early build/rre-m128/4_place.def --out build/ci/early-m128 -j "$jobs"
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
