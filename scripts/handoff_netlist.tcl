@@ -30,7 +30,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$master isBlock]} { incr macros }
 }
 puts "netlist: $::env(NETLIST) holds $all cells, $physical of them physical-only, $macros SRAMs"
-if {$macros != 10} { fail "$macros SRAMs, not 10" }
+set expected [tcl::mathop::+ {*}$macro_counts]
+if {$macros != $expected} { fail "$macros SRAMs, not $expected" }
 
 # component count in the routed DEF's header
 set components ""

@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
-"""Stand-in for the sign-off power and drop checks on a layout without every macro of the locked
-limits (signoff/pending).
+"""Stand-in for the sign-off power and drop checks (signoff/pending).
 
-The locked limits give each SRAM its power for the drop analysis, the 256x128 of the memory
-derivative included, and the sign-off command refuses an entry whose macro the layout does not
-hold. This writes the derivative's configuration again with a copy of the locked limits that keeps
-only the entries of its own macros, runs the command's power and ir checks on it, and holds the
-figures to the configuration's power goal. It is no sign-off: the copy is not the locked file.
+The locked limits give the power of every SRAM of every configuration of rre, the 256x256 of the
+compact derivative and the 256x128 of the memory derivative alike, and the sign-off command refuses
+an entry whose macro the layout does not hold. This writes the configuration again with a copy of
+the locked limits that keeps only the entries of the layout's own macros, runs the command's power
+and ir checks on it, and holds the figures to the configuration's power goal. It is no sign-off:
+the copy is not the locked file.
 
-    python3 scripts/power_standin.py --config signoff/rre-compact.toml --macros "A B C" --out DIR
+    python3 scripts/power_standin.py --config signoff/rre-m128.toml --macros "A B C" --out DIR
 """
 
 import argparse
