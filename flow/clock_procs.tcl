@@ -153,6 +153,44 @@ proc hang_on_tree {sram root target masters {gate ""}} {
     $delays [get_property $sta_pin arrival_max_rise] $target]
 }
 
+# Once the trees are balanced, an SRAM pin that ends early of its target takes a delay buffer ahead
+# of its pin buffer, in the flavour that brings it nearest the target, as long as that is nearer
+# than before. A late one is only reported.
+proc retarget_sram {sram target} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set name clock_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]
+  set near [[ord::get_db_block] findInst ${name}_pin]
+  if {$near eq "NULL"} { error "clock: no pin buffer ${name}_pin for [$sram getName]" }
+  set sta_pin [get_pins [$sram getName]/clk]
+  lassign [center $near] x y
+  set delays 0
+  while {[get_property $sta_pin arrival_max_rise] < $target - $::sram_tolerance && $delays < $::sram_delays_max} {
+    set before [expr {$target - [get_property $sta_pin arrival_max_rise]}]
+    set buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_pins [$near getName]/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_late -net_name ${name}_late_net]
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    set best ""
+    foreach flavor $::sram_retarget_flavors {
+      $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_\w+$} $::clock_delay_buffer _ASAP7_75t_$flavor]]
+      estimate_parasitics -placement
+      set error [expr {abs($target - [get_property $sta_pin arrival_max_rise])}]
+      if {$best eq "" || $error < [lindex $best 1]} { set best [list $flavor $error] }
+    }
+    lassign $best flavor error
+    if {$error >= abs($before)} {
+      remove_buffers [list [$inst getName]]
+      estimate_parasitics -placement
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_\w+$} $::clock_delay_buffer _ASAP7_75t_$flavor]]
+    estimate_parasitics -placement
+    incr delays
+  }
+  set arrival [get_property $sta_pin arrival_max_rise]
+  set off [expr {abs($arrival - $target) > $::sram_tolerance ? ", outside the tolerance" : ""}]
+  puts [format "clock: %s after balancing %d delay buffers, arrival %.1f for %.1f ps%s" [$sram getName] $delays $arrival $target $off]
+}
+
 proc sta_output {inst} {
   get_pins [$inst getName]/[[[lindex [pins_of $inst out] 0] getMTerm] getName]
 }

@@ -200,6 +200,17 @@ detailed_placement
 estimate_parasitics -placement
 puts "clock: $delays delay buffers ahead of the clk_eq mux"
 
+# The balancing moves the registers' mean, so each SRAM is held to its lead again
+if {$sram_retarget} {
+  foreach root $roots { dict set targets $root [expr {[lindex [tree_arrivals $root] 0] - $sram_lead}] }
+  foreach item $srams {
+    lassign $item sram root gate
+    retarget_sram $sram [dict get $targets $root]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # arrivals on the balanced trees
 foreach item $srams {
   set sram [lindex $item 0]

@@ -111,6 +111,10 @@ set sram_delays_max 8
 # ICGx3 in SLVT into the pin's 25 fF and its wire), so its feed is tried from tree nets that lead the
 # target by that much more.
 set sram_gate_delay 53.0
+# With this set, each SRAM pin is held to its lead again after the trees are balanced, and one that
+# ended early takes more delay buffers.
+set sram_retarget 0
+set sram_retarget_flavors {L R SL}
 
 # Timing repair after the tree and after global routing. Slews are repaired with a margin, since
 # extracted wires load some nets more than the routed estimates. The make include may name
