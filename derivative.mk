@@ -11,10 +11,11 @@ ECO_PATCHES = $(ECO_PATCH_DIR)/rtl.patch $(ECO_PATCH_DIR)/tb.patch
 
 # patched copy of the RTL and the bench; a patch that needs fuzz, leaves a hunk out or looks
 # applied already fails, since patch in batch mode would otherwise reverse it
-$(eval $(call inputs,src,$(BASE_RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(ECO_PATCHES)))
+$(eval $(call inputs,src,$(BASE_RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(DERIVATIVE_MODELS) $(ECO_PATCHES)))
 $(ECO_SRC)/patched: $(BUILD)/src.inputs
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r rtl tb $(ECO_SRC)/
+	@$(foreach model,$(DERIVATIVE_MODELS),mkdir -p $(ECO_SRC)/$(dir $(model)) && cp $(model) $(ECO_SRC)/$(model);)
 	@for patch in $(ECO_PATCHES); do \
 	  log=$(BUILD)/$$(basename $$patch .patch)_patch.log; \
 	  patch -d $(ECO_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch > $$log 2>&1 \

@@ -97,10 +97,11 @@ dict set derivatives compact-sram [dict replace [dict get $derivatives compact-a
 # starts at 65.5%, and the flops behind each gate follow each other on their chain (doc/plan.rst, Power).
 # The layout times shift with the gates open, and the ECO repairs hold under 5 ps and slew over 290 ps,
 # to keep some in hand for the sign-off command's extraction (runs/power.rst). Since release 1.5 each
-# SRAM pin is held to its lead again after the trees are balanced (doc/plan.rst, Memory derivative).
+# SRAM pin is held to its lead again after the trees are balanced, and port buffers that placement took
+# out are put back (doc/plan.rst, Memory derivative; runs/m128.rst).
 dict set derivatives compact [dict replace [dict get $derivatives compact-a] power_gates 2 \
   settings [dict replace [dict get $derivatives compact-a settings] core_utilization 0.655 scan_gate_groups 1 \
-    shift_gates_open 1 eco_hold_guard 5.0 eco_hold_margin 5.0 eco_slew_limit 290 sram_retarget 1]]
+    shift_gates_open 1 eco_hold_guard 5.0 eco_hold_margin 5.0 eco_slew_limit 290 sram_retarget 1 port_buffers_kept 1]]
 
 # The memory derivative m128: compact's function and clock gates, with each sample bank in two
 # 256x128 halves at one address (the RTL's define RRE_SAMPLE_M128), 17 SRAMs in all. Both of its
@@ -111,6 +112,7 @@ dict set derivatives compact [dict replace [dict get $derivatives compact-a] pow
 # between the banks and the clock gap between banks 3 and 4.
 set m128_common {
   sram_retarget 1
+  port_buffers_kept 1
   macro_masters {fakeram_256x128 fakeram7_64x256 fakeram_256x64}
   macro_counts {14 2 1}
   core_utilization 0.655

@@ -67,6 +67,9 @@ set shift_gates_open 0
 
 # placement
 set place_density 0.65
+# With this set, a port buffer that timing-driven placement takes out is put back after it.
+set port_buffers_kept 0
+set port_buffer_cell BUFx3_ASAP7_75t_SL
 
 # Spare groups: one on a grid of this pitch in um over the standard-cell area, and one beside
 # the clock root at this offset east of the clk_eq pin
