@@ -448,8 +448,9 @@ between clocks, and none of its hold figures was used.
      - The same signals reached the macros' ``ce_in`` and ``we_in`` in release 1.3. They stay as they are, timed by
        sign-off as clock-gating checks, and the plan and the run record list them. Registering the bank select on
        clk_eq is left for a later release.
-     - Sign-off timing at SS and FF (P4).
-     - open (listed)
+     - Sign-off timing at SS and FF (P4). Release 1.5: the gates open on clk_eq registers only and the clock report
+       takes every gate as a capture point (section Review of the memory derivative).
+     - done in release 1.5 (the report fails on P5's layout at 81.5 ps; no gate pairs on M5 and C6)
    * - 42
      - The plan did not say how the timer checks the latch-based gates in each mode.
      - minor
@@ -471,5 +472,91 @@ between clocks, and none of its hold figures was used.
        gate's clock arrives at 183 to 212 ps at SS, which leaves about 740 ps for an enable rather than 600.
      - minor
      - Figures corrected in the plan.
+     - None (text).
+     - done
+
+Review of the memory derivative
+===============================
+
+The plan of release 1.5's memory derivative (plan, section Memory derivative) was reviewed against the specification
+by a reader who had no part in it, after both floorplans had been laid out to global route (runs M1, M2) and the kept
+one in full (run M3). The review read the RTL, the flow settings and the clock tree stage, the kit's views of the
+256x128, and the layouts' DEFs, stage logs, clock reports and the sign-off timer's tables, without a timing session of
+its own. It found the geometry of both rows, the free areas, the M3 tracks per channel, the bit split of the capture
+word, the 63 mW of the halves, the 44 gates and the starting utilization as the plan gives them, the tap banks' new
+gate enable high in every cycle that either bank's ``ce`` is (reset, abort and sector start included) and made of
+clk_eq registers only, the clk_q bank select still timed into ``we_in`` (+56 ps of hold at FF), and insertion of at
+most 371.7 ps at the tree and 341.9 ps routed. It did not check the drop, floorplan B's clock reach beyond its stage
+log, or shift mode.
+
+.. list-table:: Findings of the memory derivative's review
+   :header-rows: 1
+   :widths: 3 30 7 30 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 45
+     - The locked limits give the SRAM power of both the 256x256 (9 mW) and the 256x128 (4.5 mW), and the sign-off
+       command stops the power and drop checks on any entry whose macro the layout does not hold ("fakeram7_256x256
+       must be a macro of the layout"). No configuration of rre can then measure power or drop, and the power goal has no
+       figure. A configuration cannot set the entry aside: the command refuses another value from an included file.
+     - major
+     - The locked file cannot be changed in the project. The items stand in signoff/pending as tool rows for
+       ``rre-m128`` and ``rre-compact``, and ``make power-standin`` runs the command's power and ir checks on a copy of
+       the limits with the layout's own macros, with the power goal held by the script. A lock that splits the table
+       by configuration would settle it.
+     - ``signoff run --only power,ir`` on both configurations; the stand-in meanwhile.
+     - open (tool rows); stand-in STANDIN
+   * - 46
+     - The plan's power figures were wrong: the cells draw 0.1 mW less, not 2 mW more, the increase of about 1.2 mW is
+       in the macros' own views (a 256x128 leaks as much as a 256x256, and each access clocks two), a gate draws about
+       0.9 uW, not 0.01 mW, and a half is 1,404.5 um2. The case against one gate per bank rested on floorplan B's
+       distances.
+     - minor
+     - Figures and the reason for one gate per macro (the clock tree stage's own-gate rule) corrected in the plan.
+     - Power stand-in, summed by kind.
+     - done
+   * - 47
+     - Three of the 17 SRAM clock pins miss their target and the plan left them out. The tap banks are fed from the
+       clk_eq root net 28 ps late, and the runout macro, now about 166 um from the root, lags its clk_q registers by 8 to
+       17 ps rather than leading them. Its inputs hold the lowest SRAM hold slack at FF (+26.8 ps).
+     - minor
+     - The plan states every SRAM's lead and its cost. Re-hanging the late pins is left for a later release, since
+       insertion, skew and hold are met.
+     - Clock tree stage log, clock report, sign-off hold at FF.
+     - open (listed)
+   * - 48
+     - Two halves were hung within tolerance but ended 48 ps ahead of their registers after the clk_eq tree was
+       delayed to balance the divided trees. They set the clk_eq skew at the tree (71.0 ps against P5's 57.1) and the
+       worst crossing at 67.4 ps, 2.6 ps under the new aim of 70, which then rests on the draw again.
+     - minor
+     - The clock tree stage holds each SRAM pin to its lead again after the balancing and adds delay buffers to one
+       that ended early (``sram_retarget``, on ``m128`` and ``compact``), and reports one that ended late.
+     - Clock report at the tree, SS.
+     - RETARGET
+   * - 49
+     - The track and channel arithmetic was partly wrong: 10,400 tracks count M5 and M7 over the whole width, compact's
+       ratio counted the same way is 3.7, not 5.0, A has 70 address and control nets, not 140, the read registers
+       hold 252 bits, and the channels of banks 0 and 1 fill to 55% and 56% with the capture unit beside them.
+     - minor
+     - Figures corrected in the plan, with the measured fill.
+     - None (text).
+     - done
+   * - 50
+     - The plan said the unaddressed tap bank ignores its extra clock edge. The models drive its read data unknown, and
+       the edge count was doubled (a full grid is 128 words).
+     - minor
+     - Text corrected. The read register samples the data from before that edge, and the grid blend test writes the
+       grid in exactly that cycle, in both banks' blends.
+     - ``make grid-blend-sim`` on RTL (compact, m128).
+     - done
+   * - 51
+     - The run record that the comparison cites did not exist yet.
+     - minor
+     - runs/m128.rst and rows M1 to M5 written.
      - None (text).
      - done

@@ -948,6 +948,180 @@ Measured on routed layouts with the sign-off command's power check, the SRAM gat
 gates 88.8 mW (run P2), and the signed-off layout draws 88.9 mW (run P5, runs/power.rst). The register gates were kept,
 since they saved 6.1 mW with every target met.
 
+Memory derivative
+=================
+
+Release 1.5 builds the compact derivative of release 1.4 for a memory list whose widest 256-word macro is 128 bits
+wide. Each of the seven sample banks becomes two ``fakeram_256x128`` macros, so the block holds 17 SRAMs: 14 sample
+halves, the two 64x256 tap banks and the 256x64 runout macro. The function, the clock gates of release 1.4 and every
+target stay. The derivative is ``m128`` (``make signoff DERIVATIVE=m128``), and the RTL define ``RRE_SAMPLE_M128``
+selects its banks.
+
+The bank
+--------
+
+A half is 16.72 x 84.0 um (1,404.5 um2, 1,376 um2 in its timing view) with all its pins on one long edge on M4. Seen in R0 with the pins to the west, the
+read data take the lower 36.6 um of the edge, the write data the next 36.6 um, and the address, ``we_in``, ``ce_in`` and
+the clock pin the top 5.6 um, with the clock pin last, 0.43 um from the top corner. A 256x256 macro has the same height,
+twice the width and twice the pins on its edge. The kit's timing view gives both the same clock-to-output, setup and clock
+pin energy, so a half reads and writes in the same time and each access of a bank now clocks two macros.
+
+The two halves of a bank share the address, ``ce`` and ``we`` of the bank, and the 256-bit word is split at bit 128. A
+capture word holds 21 positions of 12 bits (two readers of 6 bits) from bit 0, so half 0 holds positions 0 to 9 and the
+low 8 bits of position 10, and half 1 holds the high 4 bits of position 10, positions 11 to 20 and the four spare bits.
+Each half has its own read register of 128 bits, loaded by its own ``read_done`` through its own gate, and the bank's
+``rdata`` is the two registers side by side. The capture word, the window's read of 252 bits per bank and the read
+timing are unchanged, as the bank wrapper ``rre_sram_256x256_m128`` keeps the ports of ``rre_sram_256x256``. The
+register of bits 252 to 255 is never read and is removed in synthesis, as before. The kit's simulation model of the
+256x128 ORs a write into the stored word, so the project simulates the macro with its own model of the same behaviour as
+the bench's models of the other macros.
+
+The clock gates
+---------------
+
+Each half gets its own gate, beside its clock pin, with the bank's ``ce`` as its enable, and its read register gets its
+own gate with ``read_done``, as in release 1.4. One gate for both halves of a bank was the other choice. It saves seven
+gates, which draw about 1 uW each (44 gates draw 0.040 mW in the trial layout of m128), so power does not decide it. In
+floorplan B below the two pins of a bank stand 33 um apart on the two sides of the pair, and a shared gate there would
+add about 10 ps into two pins and up to 40 um of wire, and a skew between the halves that the tree cannot balance,
+since the tree stops at the gate. In floorplan A, which was kept, the pins stand 6.96 um apart across their channel,
+and a shared gate would cost only a few ps. What decides it is the clock tree stage. With one gate per macro each SRAM
+clock pin is again a gate beside a pin, fed from the free tree at its target less 53 ps, and the stage and its check
+that each SRAM is clocked through its own gate alone serve as they are. The netlist has 44 gates against release 1.4's
+30.
+
+Each SRAM clock is still gated by its bank's ``ce``. The pins stay within the insertion limit as in release 1.4, where
+the gated SRAM clocks arrived at 304 to 345 ps at SS (run P5), and hold at the SRAM inputs is met by the lead and hold
+buffers as before. Not every pin gets its lead of 30 ps. The tap banks are fed from the clk_eq root net and still come
+about 28 ps after their target, and the runout macro, whose clock pin now lies about 166 um from the root, ends a few ps
+after its clk_q registers rather than ahead of them. Their inputs take more hold buffers (the runout's worst SRAM hold
+slack at FF was +26.8 ps in the trial layout).
+
+Tap bank gate enables
+---------------------
+
+In release 1.4 the tap banks' gates took ``ce`` as their enable, and a grid write's bank select in ``ce`` comes from the
+packet unit's ``grid_wr_point``, a clk_q register. A gate latches its enable, so that was a crossing from clk_q with the
+gate's clock pin as its capture point, and the launch clock arrived about 83 ps after the gate's clock pin at SS, over
+the 80 ps limit (design review, finding 41). The gates now open on ``grid_read | grid_wr_valid``, both clk_eq
+registers, so no gate captures across clocks. A grid write opens both banks' clocks for a cycle, while ``ce_in`` and
+``we_in`` keep the bank select and write only the bank that is addressed. The unaddressed bank sees a clock edge with
+``ce_in`` low, after which its read data are undefined (the models drive them unknown), as after every cycle of
+release 1.3. The read register loads only at the edge after a read, from the data before that edge, so the blend is
+unchanged even when a grid write falls in that cycle. The grid blend test writes exactly there (below). The cost is one
+extra SRAM clock edge per grid word, 128 for a full grid load. The change is in the gated RTL only and also changes the
+compact derivative's netlist, which is therefore laid out and signed off again.
+
+The project's clock report now takes every clock gate as a capture point of the crossings that reach its enable, each
+launch register of the enable's cone against the gate's clock pin, and it fails on release 1.4's layout.
+
+Crossing skew at the tree
+-------------------------
+
+The worst crossing skew of release 1.4 at the tree stage was 77.9 ps, between a clk_h capture register and a sample
+macro's clock pin (run P5), because the SRAM pins lead their clk_eq registers by 30 ps while the clk_h registers arrive
+late. To keep the 80 ps limit off the draw of one tree, the clock report holds crossings at the tree stage to 70 ps, on
+this derivative and on ``compact`` when it is laid out again, and the routed layout to the specification's 80 ps.
+
+With 14 halves as capture points the worst pair can be any half that ends early. In the trial layout of m128 two halves
+were hung within their tolerance but ended 48 ps ahead of their registers once the clk_eq tree had been delayed to
+balance the divided trees, and they set both the clk_eq skew at the tree (71.0 ps) and the worst crossing (67.4 ps, 2.6
+ps under the aim). The clock tree stage therefore holds each SRAM pin to its lead again after that balancing
+(``sram_retarget``, on ``m128`` and ``compact``), adding delay buffers to a pin that ended early, and reports one that
+ended late.
+
+Floorplans
+----------
+
+Both floorplans keep the compact outline, a die of 300.24 x 150.12 um (45,072 um2, 2:1) around a core of 295.92 x 145.80
+um, the north macros at compact's places (the even tap bank MY at x 102.71, the odd R0 at 159.96, the runout macro MX at
+213.21, all flush with the north edge), the pin regions of the west, east and north sides, and a single south row of the
+14 halves, flush with the south edge, with their clock pins at the south end and their read data at the top. The halves
+take 234.08 um of the core's width, which leaves 61.84 um for channels.
+
+In floorplan A the two halves of each bank face each other across a channel of their own. Half 0 is turned R180 (pins
+east) and half 1 MX (pins west), and half 1 of one bank stands back to back with half 0 of the next. The seven channels
+are 6.96 um wide, except bank 3's in the middle, which is the clock gap of 20.08 um (x 137.92 to 158.00). Its middle
+lies on the core's middle, and the south pins stand in it.
+
+In floorplan B each bank's halves stand back to back, half 0 MX (pins west) and half 1 R180 (pins east), as pairs of
+256x256 macros stood in compact. Channels lie between the banks, each facing half 1 of one bank and half 0 of the next,
+with 5.0 um at each core edge, 6.75 um between banks and the clock gap of 18.09 um between banks 3 and 4 (x 158.98 to
+177.07), 7% east of the middle, as in compact.
+
+==============================  ==================================  ==================================
+Figure                          A (``m128-a``)                      B (``m128-b``)
+==============================  ==================================  ==================================
+Halves                          x 0.00, 23.68, 40.40 ... 279.20     x 5.00, 21.72, 45.19 ... 274.20
+Channels                        six of 6.96 um, clock gap 20.08     two of 5.0 at the edges, five of
+                                                                    6.75 between banks, gap 18.09
+Pin edges a channel faces       two, both halves of one bank        two, half 1 of bank n and half 0
+                                                                    of bank n+1 (one at the edges)
+Inputs into a channel           276 (256 write bits, one address    276 (256 write bits, two
+                                and control set)                    addresses and control sets)
+Hold buffers at the bound       101 um2 in 403 um2 free (25%),      101 um2 in 386 um2 (26%), 50 in
+                                with the read registers 47%         329 at the edges
+Gap, south pins                 137.92 to 158.00, on the middle     158.98 to 177.07, 7% east
+Bank clock pins                 6.96 um apart, at the south end     33.4 um apart, at the south end
+Farthest SRAM clock pin         about 166 um (runout)               about 180 um (even tap)
+Farthest logic corner           about 295 um                        about 315 um
+Starting utilization            65.5% (65.8% measured)              65.5% (65.8% measured)
+==============================  ==================================  ==================================
+
+The free area of a channel is its width less the two halos of 1.08 um over the 84 um height, 403 um2 in A. At the
+bound of five BUFx2 (0.073 um2) on each of its 276 input pins (266 nets) it takes 101 um2, and with the bank's read
+registers of 252 used bits (scan flops of 0.36 um2) about 190 um2, 47% of the channel, below the placement density of
+65%. Placed, the channels of banks 0 and 1 came out fuller, at 55% and 56%, because the capture unit's registers, with
+their hold buffers and repair buffers, settle beside the write pins of banks 0 to 2. The clock gap holds the clock
+root, the reset unit and a bank's hold buffers in 1,505 um2.
+
+The row's edge is crossed by M3 in the channels and by M5 and M7 along the whole width, about 10,400 tracks (8,600 if
+M5 and M7 are counted over the macros only). The demand across it is 7 x 256 read bits, the write bus, which now enters
+seven channels in A and eight in B (1,792 signals in both), and 70 address and control nets in A, about 3,650 signals,
+so the edge has 2.8 times as many tracks as signals. Counted the same way, with the write bus into each of its four
+channels, compact had 3.7 times, so the edge loses about a quarter of its headroom. Global routing's first pass shows
+it, with 34,887 tracks of overflow in A against 19,250 in compact, though both end at 1. Inside a 6.96 um channel M3
+gives about 174 tracks for the 522 signals of its two pin edges, so most of the channel's wires climb to M5 and M7 over
+the halves beside it. The band at its narrowest is as in compact, since the north macros and the window stay where they
+were.
+
+The power grid is compact's. The M5 and M6 mesh at 5.4 um pitch reaches each half's M4 stripes wherever it stands, and
+the M7 to M9 straps keep their 21.6 um pitch. The 14 halves draw the specification's 4.5 mW each, 63 mW over the same
+row as compact's seven banks at 9 mW, so the SRAMs' current per area and the drop under them stay as in release 1.4
+(1.11% on VDD, run P5). The kit's view of a 256x128 leaks as much as a 256x256 (128.9 uW) and has the same clock pin
+energy, so the 14 halves add about 0.9 mW of leakage and, since each access clocks two macros, about 0.3 mW on their
+clock pins. The trial layout of m128 drew about 90.1 mW against P5's 88.9 mW, 1.2 mW more in the macros' own views and
+0.1 mW less in the cells, within the goal of 100 mW.
+
+We expect A to route better. It has one address and control set per channel, central clock pins, and channels of 6.96
+um against B's 6.75 and 5.0. B puts each bank's word into two channels 33 um apart and has its clock gap off the
+middle, as compact has.
+
+Comparing the floorplans
+------------------------
+
+Both were laid out from the same netlist to global route (runs M1 and M2, runs/m128.rst).
+
+===================================  ============  ============  ====================
+Figure at global route               A (M1)        B (M2)        compact (run P5)
+===================================  ============  ============  ====================
+clk_eq worst setup before repair     -17.1 ps      +17.5 ps      +14.9 ps
+clk_eq worst setup after repair      +33.9 ps      +37.7 ps      +57.0 ps
+Overflow                             1             4             1
+Wire length                          593 mm        617 mm        551 mm
+Cells                                38,737        39,285        38,733
+Hold buffers                         3,394         3,669         3,215
+SLVT                                 8.4%          11.6%         13.4%
+clk_eq SRAM clock pins at the tree   304 to 327    308 to 331    (release 1.4)
+===================================  ============  ============  ====================
+
+Floorplan A was kept. It routes with 4% less wire, 275 fewer hold buffers, 548 fewer cells, less SLVT and less
+overflow, and its clock gap is on the middle. The SRAM clock pins do not tell the two apart: the halves of A arrive
+within 13 ps of each other, but in both the tap banks arrive about 10 ps after the halves, fed late from the root net,
+so both spread over about 23 ps. B's window paths start better before repair (its halves send a bank's word from two
+channels), but after repair both are above the aim of 25 ps, and the difference of 4 ps does not pay for B's longer
+wires.
+
 Sign-off
 ========
 

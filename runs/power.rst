@@ -258,3 +258,8 @@ Open and noticed
 * The equalizer's pipeline (about 2.7 mW of registers) and the interpolator's difference and step registers run free.
 * A stage of the layout's ECO now repairs hold under 5 ps and slews over 290 ps on the compact derivative only. The
   base grades keep their settings and their signed-off layouts.
+
+Release 1.5 closed the first and third items of this list: the tap banks' gates now open on clk_eq registers only and
+the clock report takes every gate as a capture point, and the grid blend test catches the read-register open mutant,
+with a late mutant for every gate and a test-enable mutant for each gate (runs/m128.rst). The runout SRAM's lead is
+still short (design review, finding 47).
