@@ -46,19 +46,32 @@ rre-1g25-scan-exit,timed_endpoints,36582
 rre-1g25-scan-exit,wire_length_um,469286
 rre-compact,bench_fill_cycles,62
 rre-compact,bench_sector_cycles,18432
-rre-compact,cell_area_um2,6268.47
+rre-compact,cell_area_um2,6304.2
 rre-compact,core_area_um2,43145.1
 rre-compact,die_area_um2,45072
 rre-compact,excepted_endpoints,28
 rre-compact,exceptions,10
-rre-compact,hold_slack_ns,0.009495
+rre-compact,hold_slack_ns,0.009164
 rre-compact,max_delays_ns,0.889
 rre-compact,period_ns,0.889
-rre-compact,power_mw,88.943
-rre-compact,setup_slack_ns,0.054353
-rre-compact,synth_cells,31283
+rre-compact,setup_slack_ns,0.039299
+rre-compact,synth_cells,31234
 rre-compact,timed_endpoints,36636
-rre-compact,wire_length_um,464584
+rre-compact,wire_length_um,483203
+rre-m128,bench_fill_cycles,62
+rre-m128,bench_sector_cycles,18432
+rre-m128,cell_area_um2,6270.61
+rre-m128,core_area_um2,43145.1
+rre-m128,die_area_um2,45072
+rre-m128,excepted_endpoints,28
+rre-m128,exceptions,10
+rre-m128,hold_slack_ns,0.007915
+rre-m128,max_delays_ns,0.889
+rre-m128,period_ns,0.889
+rre-m128,setup_slack_ns,0.055956
+rre-m128,synth_cells,31316
+rre-m128,timed_endpoints,36832
+rre-m128,wire_length_um,497214
 rre-scan-exit,bench_fill_cycles,62
 rre-scan-exit,bench_sector_cycles,18432
 rre-scan-exit,cell_area_um2,6762.61
