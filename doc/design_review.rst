@@ -450,7 +450,7 @@ between clocks, and none of its hold figures was used.
        clk_eq is left for a later release.
      - Sign-off timing at SS and FF (P4). Release 1.5: the gates open on clk_eq registers only and the clock report
        takes every gate as a capture point (section Review of the memory derivative).
-     - done in release 1.5 (the report fails on P5's layout at 81.5 ps; no gate pairs on M5 and C6)
+     - done in release 1.5 (the report fails on P5's layout at 81.5 ps; no gate pairs on M6 and C7)
    * - 42
      - The plan did not say how the timer checks the latch-based gates in each mode.
      - minor
@@ -510,7 +510,7 @@ log, or shift mode.
        the limits with the layout's own macros, with the power goal held by the script. A lock that splits the table
        by configuration would settle it.
      - ``signoff run --only power,ir`` on both configurations; the stand-in meanwhile.
-     - open (tool rows); stand-in STANDIN
+     - open (tool rows); stand-in: m128 90.28 mW and 1.32% (M6), compact 88.97 mW and 0.95% (C7)
    * - 46
      - The plan's power figures were wrong: the cells draw 0.1 mW less, not 2 mW more, the increase of about 1.2 mW is
        in the macros' own views (a 256x128 leaks as much as a 256x256, and each access clocks two), a gate draws about
@@ -537,7 +537,7 @@ log, or shift mode.
      - The clock tree stage holds each SRAM pin to its lead again after the balancing and adds delay buffers to one
        that ended early (``sram_retarget``, on ``m128`` and ``compact``), and reports one that ended late.
      - Clock report at the tree, SS.
-     - RETARGET
+     - done (M6: crossing 49.2 ps and clk_eq skew 48.4 ps at the tree)
    * - 49
      - The track and channel arithmetic was partly wrong: 10,400 tracks count M5 and M7 over the whole width, compact's
        ratio counted the same way is 3.7, not 5.0, A has 70 address and control nets, not 140, the read registers
@@ -557,6 +557,6 @@ log, or shift mode.
    * - 51
      - The run record that the comparison cites did not exist yet.
      - minor
-     - runs/m128.rst and rows M1 to M5 written.
+     - runs/m128.rst and rows M1 to M6 and C6, C7 written.
      - None (text).
      - done

@@ -157,72 +157,129 @@ On the bench's workload at TT the block draws 88.9 mW against 122.0 mW in releas
 specification's SRAM figure for the drop analysis. Release 1.3's layout, built from its commit (README), keeps its own
 views and figures (run C3).
 
+Since release 1.5 the tap banks' gates open on ``grid_read | grid_wr_valid``, both clk_eq registers, so no gate
+latches a signal of another clock, and the layout is release 1.5's (run C7, runs/m128.rst). Nothing changes at the
+ports.
+
 The die is 300.24 x 150.12 um (45,072 um2), 2:1, with the core 2.16 um inside every edge. The pins stay on the edges
 of the port table, within these spans of the die (um, measured from its lower left corner):
 
 =====  ===============================================  =====  ==========================================
 Edge   Ports                                            Layer  Pin centres
 =====  ===============================================  =====  ==========================================
-west   ``smp_data``, ``smp_valid``                      M4     y 86.22 to 91.02 (region 86.16 to 147.96)
-east   ``out_data``, ``out_valid``, ``out_ready``       M4     y 90.73 to 101.77 (region 86.16 to 147.96)
-north  ``pes_*``, ``cmd_*``, ``sts_*``                  M5     x 199.88 to 243.28 (region 162.12 to 252.09)
-south  clock, reset, ``div_phase`` and scan pins        M5     x 160.24 to 182.12 (region 160.16 to 182.16)
+west   ``smp_data``, ``smp_valid``                      M4     y 86.22 to 90.83 (region 86.16 to 147.96)
+east   ``out_data``, ``out_valid``, ``out_ready``       M4     y 90.73 to 101.87 (region 86.16 to 147.96)
+north  ``pes_*``, ``cmd_*``, ``sts_*``                  M5     x 198.35 to 239.44 (region 162.12 to 252.09)
+south  clock, reset, ``div_phase`` and scan pins        M5     x 160.33 to 182.12 (region 160.16 to 182.16)
 =====  ===============================================  =====  ==========================================
 
-``clk_eq`` is at x 178.48 on the south edge, 28 um east of the middle of the die, beside ``scan_clk`` (179.72),
-``rst_n`` (179.53) and ``scan_mode`` (179.63). The LEF abstract of the hand-off gives every pin's shape.
+``clk_eq`` is at x 179.24 on the south edge, 29 um east of the middle of the die, beside ``scan_clk`` (180.11),
+``rst_n`` (180.40) and ``scan_mode`` (180.01). The LEF abstract of the hand-off gives every pin's shape.
 
-Insertion from the ``clk_eq`` pin on the routed layout of run P5 (runs/power.rst), late arrivals with the 5% derate,
-through the clock gates where a sink has one:
+Insertion from the ``clk_eq`` pin on the routed layout of run C7, late arrivals with the 5% derate, through the clock
+gates where a sink has one:
 
 ========  ======  ==============================================================================
-Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run P5
+Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run C7
 ========  ======  ==============================================================================
-clk_eq    SS      290.0, 331.1, 343.0 ps
-clk_h     SS      334.5, 345.1, 361.9 ps
-clk_q     SS      319.3, 323.7, 331.4 ps
-clk_eq    FF      167.6, 203.8, 214.7 ps
-clk_h     FF      198.0, 207.4, 221.1 ps
-clk_q     FF      183.8, 193.5, 198.5 ps
+clk_eq    SS      291.6, 323.0, 338.7 ps
+clk_h     SS      320.0, 328.7, 336.7 ps
+clk_q     SS      317.5, 330.2, 337.0 ps
+clk_eq    FF      173.5, 200.3, 216.0 ps
+clk_h     FF      187.0, 197.3, 204.8 ps
+clk_q     FF      180.2, 197.8, 202.7 ps
 ========  ======  ==============================================================================
 
-The divider registers are at 30.9 ps (SS) and 18.5 ps (FF) from the pin, and the scan exit register, here an ordinary
-register of the netlist placed with the root cells, at 45.6 ps (SS) and 25.4 ps (FF) from the pin's falling edge.
-Crossing slack on the parasitics that the sign-off command extracted (``make crossing-table DERIVATIVE=compact``). A
-clock gate's enable counts as a crossing where its logic starts on the other clock: the tap banks' gates take their
-enables from the packet unit's grid write on clk_q.
+The divider registers are at 30.6 ps (SS) and 18.4 ps (FF) from the pin, and the scan exit register, here an ordinary
+register of the netlist placed with the root cells, at 45.2 ps (SS) and 25.2 ps (FF) from the pin's falling edge.
+Crossing slack on the parasitics that the sign-off command extracted (``make crossing-table DERIVATIVE=compact``). No
+clock gate's enable crosses from another clock.
 
 ===============  =========  ========  =======  ========  =======
 Crossing         Endpoints  SS setup  SS hold  FF setup  FF hold
 ===============  =========  ========  =======  ========  =======
-clk_eq -> clk_h  54         430.9     67.1     431.2     20.1
-clk_h -> clk_eq  1,768      55.2      78.7     428.9     19.9
-clk_eq -> clk_q  99         389.7     49.5     430.1     22.7
-clk_q -> clk_eq  670        309.0     110.1    571.2     22.7
+clk_eq -> clk_h  54         414.9     75.0     426.7     26.4
+clk_h -> clk_eq  1,768      63.6      84.2     444.0     27.7
+clk_eq -> clk_q  99         455.5     58.2     429.9     22.6
+clk_q -> clk_eq  668        215.8     110.9    538.7     34.9
 ===============  =========  ========  =======  ========  =======
 
 ===============  ======  =====  =====  ========================================  ========================================
 Crossing         Corner  Check  Slack  Start register                            End register
 ===============  ======  =====  =====  ========================================  ========================================
-clk_eq -> clk_h  SS      setup  430.9  scan exit register                        ``u_resets.u_sync_h.stage2_reg``
-clk_eq -> clk_h  SS      hold   67.1   ``u_output.stage_data[29]``               ``u_output.in_data[29]``
-clk_eq -> clk_h  FF      setup  431.2  scan exit register                        ``u_resets.u_sync_h.stage2_reg``
-clk_eq -> clk_h  FF      hold   20.1   ``u_resets.units_eq[0]``                  ``u_resets.capture_soft_h``
-clk_h -> clk_eq  SS      setup  55.2   ``u_capture.word_slots[150]``             ``u_sample_buffer.g_bank[5]`` SRAM
-clk_h -> clk_eq  SS      hold   78.7   ``u_capture.word_slots[145]``             ``u_sample_buffer.g_bank[0]`` SRAM
-clk_h -> clk_eq  FF      setup  428.9  ``u_capture.word_slots[150]``             ``u_sample_buffer.g_bank[5]`` SRAM
-clk_h -> clk_eq  FF      hold   19.9   ``u_capture.word_slots[109]``             ``u_sample_buffer.g_bank[0]`` SRAM
-clk_eq -> clk_q  SS      setup  389.7  ``u_packet.rsp_present``                  ``u_packet.rsp_data_q[11]``
-clk_eq -> clk_q  SS      hold   49.5   ``u_regs.sec_angle_step[1]``              ``u_position_model.angle_step[1]``
-clk_eq -> clk_q  FF      setup  430.1  scan exit register                        ``u_resets.u_sync_q.stage2_reg``
-clk_eq -> clk_q  FF      hold   22.7   ``u_regs.sec_angle_step[1]``              ``u_position_model.angle_step[1]``
-clk_q -> clk_eq  SS      setup  309.0  ``u_packet.header_field[0]``              ``u_tap_interp.u_odd`` SRAM's clock gate
-clk_q -> clk_eq  SS      hold   110.1  ``u_packet.shift_top[27]``                ``u_tap_interp.u_odd`` SRAM
-clk_q -> clk_eq  FF      setup  571.2  ``u_packet.header_field[1]``              ``u_tap_interp.u_odd`` SRAM
-clk_q -> clk_eq  FF      hold   22.7   ``u_packet.shift_rest[188]``              ``u_tap_interp.u_odd`` SRAM
+clk_eq -> clk_h  SS      setup  414.9  scan exit register                        ``u_resets.u_sync_h.stage2_reg``
+clk_eq -> clk_h  SS      hold   75.0   ``u_resets.units_eq[0]``                  ``u_resets.capture_soft_h``
+clk_eq -> clk_h  FF      setup  426.7  scan exit register                        ``u_resets.u_sync_h.stage2_reg``
+clk_eq -> clk_h  FF      hold   26.4   ``u_output.stage_data[16]``               ``u_output.in_data[16]``
+clk_h -> clk_eq  SS      setup  63.6   ``u_capture.word_slots[195]``             ``u_sample_buffer.g_bank[5]`` SRAM
+clk_h -> clk_eq  SS      hold   84.2   ``u_capture.word_slots[250]``             ``u_sample_buffer.g_bank[0]`` SRAM
+clk_h -> clk_eq  FF      setup  444.0  ``u_capture.word_slots[195]``             ``u_sample_buffer.g_bank[6]`` SRAM
+clk_h -> clk_eq  FF      hold   27.7   ``u_capture.word_slots[230]``             ``u_sample_buffer.g_bank[0]`` SRAM
+clk_eq -> clk_q  SS      setup  455.5  scan exit register                        ``u_resets.u_sync_q.stage2_reg``
+clk_eq -> clk_q  SS      hold   58.2   ``u_regs.sec_angle_step[10]``             ``u_position_model.angle_step[10]``
+clk_eq -> clk_q  FF      setup  429.9  scan exit register                        ``u_resets.u_sync_q.stage1_reg``
+clk_eq -> clk_q  FF      hold   22.6   ``u_regs.rsp_data[5]``                    ``u_packet.rsp_data_q[5]``
+clk_q -> clk_eq  SS      setup  215.8  ``u_position_model.return_even``          ``u_position_model.busy_eq``
+clk_q -> clk_eq  SS      hold   110.9  ``u_packet.shift_top[0]``                 ``u_regs.sec_grid_origin[0]``
+clk_q -> clk_eq  FF      setup  538.7  ``u_position_model.return_even``          ``u_position_model.busy_eq``
+clk_q -> clk_eq  FF      hold   34.9   ``u_packet.shift_rest[212]``              ``u_tap_interp.u_odd`` SRAM
 ===============  ======  =====  =====  ========================================  ========================================
 
-Release 1.3's figures of this section (run C3) belong to that release's layout, built from its commit.
+Release 1.4's figures of this section (run P5) and release 1.3's (run C3) belong to those releases' layouts, built from
+their commits.
+
+The memory derivative
+=====================
+
+The memory derivative ``m128`` (release 1.5) is the compact derivative with each sample bank in two 256x128 SRAMs, 17
+SRAMs on the same die (``make DERIVATIVE=m128``, build folder build/rre-m128, judged by signoff/rre-m128.toml). Its
+ports, budgets, clocks, reset and scan sessions, its clock gates and its power are those of the compact derivative, and
+everything said of that holds for it, except the pin positions, the insertion delays and the crossing slack below. Each
+of its 17 SRAM clock pins has its own gate, enabled by its bank's ``ce``. A top takes the views of ``make handoff
+DERIVATIVE=m128`` (build/rre-m128/handoff). On the workload it draws about 90.3 mW, of which 75 mW is the
+specification's SRAM figure (14 halves at 4.5 mW, the tap banks and the runout SRAM); this and its drop come from the
+power stand-in, since the sign-off command's power check stops on the locked limits (README, Status).
+
+The pins stay within the same regions on the west, east and north edges. The clock gap and the south pins stand on the
+middle of the die, in bank 3's channel:
+
+=====  ===============================================  =====  ==========================================
+Edge   Ports                                            Layer  Pin centres
+=====  ===============================================  =====  ==========================================
+west   ``smp_data``, ``smp_valid``                      M4     y 86.22 to 91.79 (region 86.16 to 147.96)
+east   ``out_data``, ``out_valid``, ``out_ready``       M4     y 90.06 to 100.91 (region 86.16 to 147.96)
+north  ``pes_*``, ``cmd_*``, ``sts_*``                  M5     x 199.60 to 242.60 (region 162.12 to 252.09)
+south  clock, reset, ``div_phase`` and scan pins        M5     x 140.84 to 159.56 (region 140.66 to 159.66)
+=====  ===============================================  =====  ==========================================
+
+``clk_eq`` is at x 159.28 on the south edge, 9 um east of the middle of the die, beside ``scan_clk`` (159.37),
+``rst_n`` (159.56) and ``scan_mode`` (159.08).
+
+========  ======  ==============================================================================
+Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run M6
+========  ======  ==============================================================================
+clk_eq    SS      304.1, 334.6, 350.6 ps
+clk_h     SS      323.2, 329.5, 337.2 ps
+clk_q     SS      323.8, 328.4, 353.5 ps
+clk_eq    FF      175.9, 206.4, 221.9 ps
+clk_h     FF      186.1, 194.0, 199.9 ps
+clk_q     FF      189.7, 195.3, 206.3 ps
+========  ======  ==============================================================================
+
+The divider registers are at 32.0 ps (SS) and 19.0 ps (FF) from the pin, and the scan exit register at 46.4 ps (SS)
+and 25.8 ps (FF) from the pin's falling edge. Crossing slack (``make crossing-table DERIVATIVE=m128``):
+
+===============  =========  ========  =======  ========  =======
+Crossing         Endpoints  SS setup  SS hold  FF setup  FF hold
+===============  =========  ========  =======  ========  =======
+clk_eq -> clk_h  54         501.1     59.1     464.0     29.1
+clk_h -> clk_eq  1,768      108.8     65.7     458.3     12.5
+clk_eq -> clk_q  99         433.1     48.1     436.6     22.0
+clk_q -> clk_eq  668        308.8     97.0     581.5     22.7
+===============  =========  ========  =======  ========  =======
+
+The worst hold across clocks is 12.5 ps at FF, from ``u_capture.word_slots[78]`` into the write data of bank 3's half
+0. ``make crossing-table DERIVATIVE=m128`` prints each figure's worst path with its registers.
 
 Reset
 =====
@@ -319,7 +376,9 @@ to M7.
 The block holds its static IR drop to 3% of the supply on each rail, measured from its M8 and M9 pins. The chip grid's
 drop up to those pins adds to it, so the chip must keep its own share within the chip-level limit. The drop analysis
 takes the SRAMs at 9 mW per fakeram7_256x256 (seven, 63 mW), 5 mW per fakeram7_64x256 (two, 10 mW) and 2 mW for the
-fakeram_256x64, which is 75 mW of SRAM power in all. These are the specification's figures for SRAMs reading every cycle.
+fakeram_256x64, which is 75 mW of SRAM power in all. These are the specification's figures for SRAMs reading every
+cycle. The memory derivative takes 4.5 mW per fakeram_256x128 (fourteen, 63 mW) in place of the 256x256 macros, the
+same 75 mW in all.
 
 Hand-off
 ========

@@ -1030,6 +1030,10 @@ ps under the aim). The clock tree stage therefore holds each SRAM pin to its lea
 (``sram_retarget``, on ``m128`` and ``compact``), adding delay buffers to a pin that ended early, and reports one that
 ended late.
 
+Timing-driven global placement can take out a buffer that ``buffer_ports`` put on a port, and a port must meet a
+buffer. The derivatives note their 180 port buffers before placement and put back any that are gone
+(``port_buffers_kept``), since run C6 of compact lost the one on ``smp_valid``.
+
 Floorplans
 ----------
 

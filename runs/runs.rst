@@ -89,6 +89,21 @@ P4     a588eaf     compact A  sign-off     +40.7        0      -1.0      n/a    
                    all gates  (failed)
 P5     4c6453e     compact A  sign-off     +54.4        0      +9.5      1         0      6,268     power.rst
                    all gates
+M1     83d202c     m128 A     global       +34/+421/    0      +10.0     1         n/a    n/a       m128.rst
+                   (kept)     route        +370
+M2     83d202c     m128 B     global       +38/+377/    0      +10.0     4         n/a    n/a       m128.rst
+                              route        +397
+M3     83d202c     m128 A     sign-off     +41.2        0      +9.2      1         0      6,262     m128.rst
+                              (failed)
+M5     192ea8a     m128 A     sign-off     +55.8        0      +7.0      1         0      6,294     m128.rst
+                              (not
+                              counted)
+M6     8b32449     m128 A     sign-off     +56.0        0      +7.9      1         0      6,271     m128.rst
+                              (open)
+C6     192ea8a     compact A  sign-off     +79.8        0      +5.1      4         0      6,282     m128.rst
+                   all gates  (failed)
+C7     8b32449     compact A  sign-off     +39.3        0      +9.2      1         0      6,304     m128.rst
+                   all gates  (open)
 =====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
 
 R3 was also run again on this machine from commit f675f7f for the floorplan comparison, with the same figures at
