@@ -321,3 +321,27 @@ the worst path of that edge at 98.8 to 99.0 ps, through the same cells and arcs 
 ``u_output.count[2]``), so the model writer took a shorter path for the falling edge than either timer. The rising
 edge's figure agreed within 0.3 ps. We did not find why, and the allowance was left at 5 ps. On C3's layout the figure
 is within it, so the cause may come back on another layout (README, open items).
+
+Release 1.5: the memory derivative and compact again
+----------------------------------------------------
+
+``make handoff DERIVATIVE=m128`` writes the memory derivative's views from the layout of run M6 (commit 8b32449) into
+build/rre-m128/handoff, with 17 SRAMs in its netlists, and ``make handoff-check DERIVATIVE=m128`` passed all ten parts
+on them::
+
+    handoff-check: PASS, 10 parts, logs in build/rre-m128/handoff_work/check
+
+The netlist part now counts the SRAMs of the configuration's macro list (14, 2 and 1) rather than a fixed ten; it
+failed on the first m128 views with "17 SRAMs, not 10" before that change. The model parts compared 750 figures of each
+func model, none unmatched or outside its allowances. The largest differences in the func SS model were 16.5 ps (a late
+``cmd_ready`` arrival), 15.0 ps (the hold of a falling ``cmd_valid``) and 10.0 ps (the setup of a falling
+``smp_valid``), all pessimistic.
+
+``make handoff DERIVATIVE=compact`` writes the views of the compact derivative as laid out again from the layout of run
+C7 (commit 8b32449), and ``make handoff-check DERIVATIVE=compact`` passed all ten parts on them::
+
+    handoff-check: PASS, 10 parts, logs in build/rre-compact/handoff_work/check
+
+The model parts compared 750 figures of each func model, none unmatched or outside its allowances; the largest
+difference in the func SS model was 11.1 ps, pessimistic (the setup of a falling ``smp_valid``). Release 1.4's views
+(run P5) are built from its commit.

@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 adds the memory derivative ``m128`` and lays the compact derivative out again with the tap gate fix
+(runs/m128.rst). From commit 8b32449 and empty build folders, ``make signoff DERIVATIVE=m128 SIGNOFF_ARGS=--record``
+(run M6) and ``make signoff DERIVATIVE=compact SIGNOFF_ARGS=--record`` (run C7) ended in SIGNOFF OPEN with every
+project check passing. Their record rows were committed in c2ae969, and the release bars were then run on both
+configurations from that commit. They fail, as they must while items stand in signoff/pending::
+
+    signoff run signoff/rre-m128.toml --release --out build/rre-m128/release -j 6
+
+    PASS  lock         2 of 2 items passed
+    PASS  slack        48 of 48 items passed
+    ERROR power        0 of 1 items passed
+            error run: power.macro_mw: fakeram7_256x256 must be a macro of the layout, with a power above zero [open: tool: ...]
+    ERROR ir           0 of 1 items passed
+    ERROR goals        3 of 4 items passed
+            error power_mw: this run measured no figure power_mw ...
+    PASS  record       16 of 16 items passed
+    SIGNOFF FAIL rre-m128 (not signed off): 26 passed; failed: power, ir, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The same bars on compact (``signoff run signoff/rre-compact.toml --release --out build/rre-compact/release -j 6``)
+ended the same way: ``PASS  record  16 of 16 items passed`` and ``SIGNOFF FAIL rre-compact (not signed off): 26 passed;
+failed: power, ir, goals``.
+
+The three failing checks are the pending rows of both configurations. The locked limits give the SRAM power of the
+256x256 and of the 256x128 alike, and the sign-off command refuses an entry whose macro the layout does not hold, so
+neither derivative, nor any base, can run the power and drop checks (design review, finding 45). A configuration
+cannot set a locked entry aside: the command refuses another value from an included file. ``make power-standin`` runs
+the same checks on a copy of the limits with the layout's own macros and holds the power goal: m128 90.28 mW, drop
+1.32% on VDD and 0.92% on VSS, compact 88.97 mW, 0.95% and 0.68%. These are not sign-off figures, and release 1.5 is
+not signed off. Every other check of the release bars passed on both, the record included.
+
+Release 1.2's configurations were not signed off again: synthesized at 8b32449, their netlists are byte-identical to
+those of release 1.4, and the new flow settings act only where the derivatives set them. Run again, their sign-off
+would stop on the same locked entry.
+
 Release 1.4
 -----------
 
