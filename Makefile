@@ -218,18 +218,10 @@ SIGNOFF_CHECKS = reset-sim divider-sim handoff-sim crossing-table vt-share utili
 SIGNOFF_THEN = eco-signoff $(ECO_CHECKS)
 else
 SIGNOFF_CHECKS = reset-sim-netlist $(ECO_CHECKS) handoff-sim crossing-table vt-share utilization \
-  $(if $(filter-out 0,$(POWER_GATES)),gate-mutants gate-test-mutants) power-standin
+  $(if $(filter-out 0,$(POWER_GATES)),gate-mutants gate-test-mutants)
 SIGNOFF_THEN =
 endif
 
-# The locked limits give the power of every macro of every configuration, the memory derivative's
-# 256x128 among them, and the sign-off command refuses an entry whose macro the layout does not hold,
-# so no layout can run its power and ir checks (signoff/pending). This stand-in runs them on a copy
-# of the limits that keeps only the layout's macros; it is no sign-off.
-.PHONY: power-standin
-power-standin: $(if $(DERIVATIVE),$(BUILD)/design.json)
-	python3 scripts/power_standin.py --config $(SIGNOFF_CONFIG) --macros "$(MACROS)" --out $(BUILD)/power-standin \
-	  --jobs $(SIGNOFF_JOBS)
 signoff: gds picture clock_report check scan-sim $(if $(DERIVATIVE),$(BUILD)/design.json)
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) $(SIGNOFF_CHECKS) || status=1; \

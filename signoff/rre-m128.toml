@@ -1,7 +1,7 @@
 # rre memory derivative at the 1.125 GHz grade (release 1.5): release 1.4's compact derivative with each
 # sample bank in two 256x128 macros at one address (the define RRE_SAMPLE_M128 in its design
 # description), 17 SRAMs on compact's outline. Its record rows are its own.
-include = ["signoff/rre.limits.toml", "signoff/rre.common.toml"]
+include = ["signoff/rre-m128.limits.toml", "signoff/rre.common.toml"]
 design = "$build/design.json"
 
 # -D build=FOLDER judges another build of the derivative
