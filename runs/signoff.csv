@@ -54,6 +54,7 @@ rre-compact,exceptions,10
 rre-compact,hold_slack_ns,0.009164
 rre-compact,max_delays_ns,0.889
 rre-compact,period_ns,0.889
+rre-compact,power_mw,88.9746
 rre-compact,setup_slack_ns,0.039299
 rre-compact,synth_cells,31234
 rre-compact,timed_endpoints,36636
@@ -68,6 +69,7 @@ rre-m128,exceptions,10
 rre-m128,hold_slack_ns,0.007915
 rre-m128,max_delays_ns,0.889
 rre-m128,period_ns,0.889
+rre-m128,power_mw,90.277
 rre-m128,setup_slack_ns,0.055956
 rre-m128,synth_cells,31316
 rre-m128,timed_endpoints,36832
