@@ -505,12 +505,13 @@ log, or shift mode.
        must be a macro of the layout"). No configuration of rre can then measure power or drop, and the power goal has no
        figure. A configuration cannot set the entry aside: the command refuses another value from an included file.
      - major
-     - The locked file cannot be changed in the project. The items stand in signoff/pending as tool rows for
-       ``rre-m128`` and ``rre-compact``, and ``make power-standin`` runs the command's power and ir checks on a copy of
-       the limits with the layout's own macros, with the power goal held by the script. A lock that splits the table
-       by configuration would settle it.
-     - ``signoff run --only power,ir`` on both configurations; the stand-in meanwhile.
-     - open (tool rows); stand-in: m128 90.28 mW and 1.32% (M6), compact 88.97 mW and 0.95% (C7)
+     - The lock now gives m128 limits of its own (rre-m128.limits.toml, whose SRAM power table names the 256x128 in
+       place of the 256x256), rre's limits name the 256x256 again, and signoff/rre-m128.toml includes its own. The
+       tool rows left signoff/pending and the stand-in was retired.
+     - From commit aeb5346 and an empty build folder, ``make signoff DERIVATIVE=m128`` (run M7), ``make signoff
+       DERIVATIVE=compact`` (run C8) and ``make signoff`` (runs S9, S10) ended in SIGNOFF PASS; ``--release`` passed
+       on both derivatives (runs/release.rst).
+     - closed: m128 90.28 mW, drop 1.32% and 0.92% (M7); compact 88.97 mW, 0.95% and 0.68% (C8)
    * - 46
      - The plan's power figures were wrong: the cells draw 0.1 mW less, not 2 mW more, the increase of about 1.2 mW is
        in the macros' own views (a 256x128 leaks as much as a 256x256, and each access clocks two), a gate draws about
@@ -518,7 +519,7 @@ log, or shift mode.
        distances.
      - minor
      - Figures and the reason for one gate per macro (the clock tree stage's own-gate rule) corrected in the plan.
-     - Power stand-in, summed by kind.
+     - Power check on the layout, summed by kind (stand-in at M6, the sign-off command's power check at M7).
      - done
    * - 47
      - Three of the 17 SRAM clock pins miss their target and the plan left them out. The tap banks are fed from the

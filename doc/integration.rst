@@ -237,8 +237,8 @@ ports, budgets, clocks, reset and scan sessions, its clock gates and its power a
 everything said of that holds for it, except the pin positions, the insertion delays and the crossing slack below. Each
 of its 17 SRAM clock pins has its own gate, enabled by its bank's ``ce``. A top takes the views of ``make handoff
 DERIVATIVE=m128`` (build/rre-m128/handoff). On the workload it draws about 90.3 mW, of which 75 mW is the
-specification's SRAM figure (14 halves at 4.5 mW, the tap banks and the runout SRAM); this and its drop come from the
-power stand-in, since the sign-off command's power check stops on the locked limits (README, Status).
+specification's SRAM figure (14 halves at 4.5 mW, the tap banks and the runout SRAM), with a static drop of 1.32% on
+VDD and 0.92% on VSS (sign-off run M7).
 
 The pins stay within the same regions on the west, east and north edges. The clock gap and the south pins stand on the
 middle of the die, in bank 3's channel:

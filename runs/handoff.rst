@@ -345,3 +345,8 @@ C7 (commit 8b32449), and ``make handoff-check DERIVATIVE=compact`` passed all te
 The model parts compared 750 figures of each func model, none unmatched or outside its allowances; the largest
 difference in the func SS model was 11.1 ps, pessimistic (the setup of a falling ``smp_valid``). Release 1.4's views
 (run P5) are built from its commit.
+
+From the builds of runs M7 and C8 (commit aeb5346, the signed-off layouts, equal to M6's and C7's), ``make handoff``
+and ``make handoff-check`` ran again for both derivatives: ``handoff-check: PASS, 10 parts`` on each, and the LEF,
+timing netlist, SS parasitics and the func SS, func FF and shift FF models are byte-identical to those written from
+M6 and C7.

@@ -5,38 +5,50 @@ Release 1.5
 -----------
 
 Release 1.5 adds the memory derivative ``m128`` and lays the compact derivative out again with the tap gate fix
-(runs/m128.rst). From commit 8b32449 and empty build folders, ``make signoff DERIVATIVE=m128 SIGNOFF_ARGS=--record``
-(run M6) and ``make signoff DERIVATIVE=compact SIGNOFF_ARGS=--record`` (run C7) ended in SIGNOFF OPEN with every
-project check passing. Their record rows were committed in c2ae969, and the release bars were then run on both
-configurations from that commit. They fail, as they must while items stand in signoff/pending::
+(runs/m128.rst). Its first sign-off runs, from commit 8b32449 (M6 for m128, C7 for compact), passed every check but
+power, ir and the power goal: the locked limits then gave the SRAM power of the 256x256 and of the 256x128 in one table
+that every configuration includes, and the sign-off command stops those checks on an entry whose macro the layout does
+not hold (design review, finding 45). The ``--release`` bars, run from c2ae969 with their other record rows, failed on
+the same three checks (26 passed each).
 
-    signoff run signoff/rre-m128.toml --release --out build/rre-m128/release -j 6
+The lock now gives m128 limits of its own (signoff/rre-m128.limits.toml, the 256x128 in its SRAM power table), rre's
+limits name the 256x256 again, and signoff/rre-m128.toml includes its own limits; ``signoff lock`` passes and no row
+is left in signoff/pending. From commit aeb5346 and one empty build folder, side by side:
+
+* ``make signoff DERIVATIVE=m128 THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` (run M7): ``SIGNOFF PASS rre-m128:
+  28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with every project check passing.
+* ``make signoff DERIVATIVE=compact THREADS=4 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record`` (run C8): ``SIGNOFF PASS
+  rre-compact: 28 passed``, with every project check passing.
+* ``make signoff THREADS=4 SIGNOFF_JOBS=4`` (runs S9 and S10, 87 minutes for both): ``SIGNOFF PASS rre: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults`` with ``PASS  record  17 of 17 items passed`` on the committed rows, then
+  ``SIGNOFF PASS rre-scan-exit: 30 passed; not applicable: antenna, rebuilt, levels, faults`` (record 17 of 17), with every project check of both passing.
+
+The record rows of both derivatives gained their power figures (rre-m128 90.277 mW, rre-compact 88.975 mW; every other
+row unchanged) and were committed in 9a02a5c. From that commit, on the same build folders::
+
+    signoff run signoff/rre-m128.toml --release --out build/rre-m128/release -j 4
 
     PASS  lock         2 of 2 items passed
     PASS  slack        48 of 48 items passed
-    ERROR power        0 of 1 items passed
-            error run: power.macro_mw: fakeram7_256x256 must be a macro of the layout, with a power above zero [open: tool: ...]
-    ERROR ir           0 of 1 items passed
-    ERROR goals        3 of 4 items passed
-            error power_mw: this run measured no figure power_mw ...
-    PASS  record       16 of 16 items passed
-    SIGNOFF FAIL rre-m128 (not signed off): 26 passed; failed: power, ir, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  record       17 of 17 items passed
+    figures: ... power_mw=90.277 period_ns=0.889 setup_slack_ns=0.055956 hold_slack_ns=0.007915 ...
+    SIGNOFF PASS rre-m128: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The same bars on compact (``signoff run signoff/rre-compact.toml --release --out build/rre-compact/release -j 6``)
-ended the same way: ``PASS  record  16 of 16 items passed`` and ``SIGNOFF FAIL rre-compact (not signed off): 26 passed;
-failed: power, ir, goals``.
+The same bars on compact (``signoff run signoff/rre-compact.toml --release --out build/rre-compact/release -j 4``):
+``PASS  record  17 of 17 items passed`` and ``SIGNOFF PASS rre-compact: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``. The goals are the sector's cycles, the two die area goals and the power goal of at most
+100 mW (m128 90.277, compact 88.975 mW).
 
-The three failing checks are the pending rows of both configurations. The locked limits give the SRAM power of the
-256x256 and of the 256x128 alike, and the sign-off command refuses an entry whose macro the layout does not hold, so
-neither derivative, nor any base, can run the power and drop checks (design review, finding 45). A configuration
-cannot set a locked entry aside: the command refuses another value from an included file. ``make power-standin`` runs
-the same checks on a copy of the limits with the layout's own macros and holds the power goal: m128 90.28 mW, drop
-1.32% on VDD and 0.92% on VSS, compact 88.97 mW, 0.95% and 0.68%. These are not sign-off figures, and release 1.5 is
-not signed off. Every other check of the release bars passed on both, the record included.
-
-Release 1.2's configurations were not signed off again: synthesized at 8b32449, their netlists are byte-identical to
-those of release 1.4, and the new flow settings act only where the derivatives set them. Run again, their sign-off
-would stop on the same locked entry.
+M7 and C8 have the layouts of M6 and C7 (byte-identical synthesized netlists and final DEFs), and their power and drop
+equal the figures that release 1.5's first runs took from a copy of the limits. The base's layouts, S9 and S10, are
+byte-identical in their global route, routed and final DEFs to those of a build of release 1.2's commit 972635e made
+beside them, so the flow settings of release 1.5 (``sram_retarget``, ``port_buffers_kept``, the tree crossing aim)
+do not reach the base. The 1.25 GHz grade and its revision were not signed off again: their synthesized netlists are
+byte-identical to release 1.4's, and the same settings are off for them.
 
 Release 1.4
 -----------

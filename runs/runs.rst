@@ -104,6 +104,17 @@ C6     192ea8a     compact A  sign-off     +79.8        0      +5.1      4      
                    all gates  (failed)
 C7     8b32449     compact A  sign-off     +39.3        0      +9.2      1         0      6,304     m128.rst
                    all gates  (open)
+M7     aeb5346     m128 A     sign-off     +56.0        0      +7.9      1         0      6,271     m128.rst
+C8     aeb5346     compact A  sign-off     +39.3        0      +9.2      1         0      6,304     m128.rst
+                   all gates
+C9     aeb5346     compact A  final,       +44.7        0      +9.0      2         n/a    n/a       m128.rst
+                   1.4's      timing
+                   settings   only
+S9     aeb5346     1g125,     sign-off     +34.2        0      +3.2      1         0      6,763     release.rst
+                   spares
+S10    aeb5346     1g125,     sign-off     +34.2        0      +3.2      1         0      6,763     release.rst
+                   scan exit
+                   ECO
 =====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
 
 R3 was also run again on this machine from commit f675f7f for the floorplan comparison, with the same figures at
@@ -133,3 +144,12 @@ P2 (every gate) were routed and judged by the power check alone (94.83 and 88.77
 empty build folder with 88.94 mW. P2a, the first layout with every gate, clocked two SRAM gates through another gate's
 branch and failed the workload on its routed netlist; P3 stopped when the disk filled; neither is counted. P4 failed
 hold in shift by 1.0 ps and the slew limit on three pins; its build folder was removed before its overflow was read.
+
+M1 to M7 and C4 to C9 are release 1.5 (runs/m128.rst): the memory derivative's floorplans at global route (M1, M2),
+its first layouts and sign-off runs (M3 to M6) and compact laid out again with the tap gate fix (C4 to C7). M6 and C7
+passed every check but power, ir and the power goal, which stopped on the locked SRAM power table. With m128's own
+locked limits, M7, C8 and the base's S9 (with its scan exit revision, S10) ran from commit aeb5346 with empty build
+folders and ended in SIGNOFF PASS. M7 and C8 have the layouts of M6 and C7 (byte-identical DEFs), and S9 and S10
+those of release 1.2 (byte-identical DEFs to a build of commit 972635e, and the record rows unchanged). C9 is a trial
+that divides compact's loss of setup between release 1.4 and 1.5: C7's netlist under release 1.4's settings, judged by
+the sign-off command's timing checks alone.
