@@ -3,16 +3,19 @@
 include tools/tools.mk
 
 # Speed grade: flow/grades.tcl holds what differs between grades. Each grade builds in a folder and
-# is judged by a sign-off configuration of its own; 1g125 is release 1.0.
-GRADE ?= 1g125
+# is judged by a sign-off configuration of its own; 1g125 is release 1.0. A derivative's grade is
+# the one that it names.
+DERIVATIVE ?=
+ifeq ($(origin GRADE),undefined)
+GRADE := $(if $(DERIVATIVE),$(shell tclsh flow/derivatives.tcl grade $(DERIVATIVE)),1g125)
+endif
 CLK_EQ_PERIOD := $(shell tclsh flow/grades.tcl period $(GRADE))
 ifeq ($(CLK_EQ_PERIOD),)
 $(error unknown grade '$(GRADE)')
 endif
 # Derivative: release 1.2's function (the scan exit revision's patched RTL) laid out in full on
 # another outline, in a folder and with a sign-off configuration of its own. flow/derivatives.tcl
-# holds its settings; it names its grade, which GRADE must give.
-DERIVATIVE ?=
+# holds its settings; it names its grade, which GRADE must give where it is set.
 ifneq ($(DERIVATIVE),)
 DERIVATIVE_GRADE := $(shell tclsh flow/derivatives.tcl grade $(DERIVATIVE))
 ifneq ($(DERIVATIVE_GRADE),$(GRADE))
@@ -111,7 +114,8 @@ $(eval $(call inputs,1_floorplan,$(SYNTH_DIR)/rre.v $(SDC_FUNC) flow/floorplan.t
 $(eval $(call inputs,2_scan,$(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)))
 $(eval $(call inputs,3_global_place,$(BUILD)/2_scan.odb $(SDC_FUNC) flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON)))
 $(eval $(call inputs,4_place,$(BUILD)/3_global_place.odb $(SDC_FUNC) flow/detail_place.tcl flow/report.tcl $(FLOW_COMMON)))
-TREE_COMMON = $(SDC_FUNC) $(SDC_SHIFT) flow/tree_constraints.tcl flow/checks.tcl flow/report.tcl flow/report_stage.tcl $(FLOW_COMMON)
+TREE_COMMON = $(SDC_FUNC) $(SDC_SHIFT) flow/tree_constraints.tcl flow/checks.tcl flow/report.tcl flow/report_stage.tcl \
+  flow/sram_hold.tcl $(FLOW_COMMON)
 $(eval $(call inputs,5_clock_tree,$(BUILD)/4_place.odb flow/clock_tree.tcl flow/clock_procs.tcl $(TREE_COMMON)))
 $(eval $(call inputs,6_global_route,$(BUILD)/5_clock_tree.odb flow/global_route.tcl $(TREE_COMMON)))
 $(eval $(call inputs,7_route,$(BUILD)/6_global_route.odb flow/detail_route.tcl $(TREE_COMMON)))

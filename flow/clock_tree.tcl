@@ -227,6 +227,10 @@ source flow/tree_constraints.tcl
 estimate_parasitics -placement
 repair_design {*}$repair_design_options -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+if {$sram_hold_at_pins} {
+  source flow/sram_hold.tcl
+  repair_sram_hold $sram_hold_margin $sram_hold_cell $sram_hold_rounds {estimate_parasitics -placement}
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -41,6 +41,17 @@ foreach {port buffer} $port_buffers {
   incr restored
 }
 if {$port_buffers_kept} { puts "place: [expr {[llength $port_buffers] / 2}] port buffers, $restored put back after placement" }
+if {$port_buffers_held} {
+  set held 0
+  foreach {port buffer} $port_buffers {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^((input|output)\d+|port_.*)$} [$inst getName]]} { $inst setDoNotTouch 1; incr held }
+    }
+  }
+  puts "place: $held port buffers held"
+}
 
 source flow/scan_stitch.tcl
 source flow/spares.tcl

@@ -20,6 +20,10 @@ source flow/report.tcl
 global_route -start_incremental
 repair_design {*}$repair_design_options -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+if {$sram_hold_at_pins} {
+  source flow/sram_hold.tcl
+  repair_sram_hold $sram_hold_margin $sram_hold_cell $sram_hold_rounds {estimate_parasitics -global_routing}
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -69,6 +69,9 @@ set shift_gates_open 0
 set place_density 0.65
 # With this set, a port buffer that timing-driven placement takes out is put back after it.
 set port_buffers_kept 0
+# With this set as well, those buffers are dont_touch from then on, so that later repair cannot take
+# one out either.
+set port_buffers_held 0
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 
 # Spare groups: one on a grid of this pitch in um over the standard-cell area, and one beside
@@ -125,6 +128,12 @@ set sram_retarget_flavors {L R SL}
 set setup_margin 0.0
 set hold_margin 10.0
 set slew_margin 25
+# With this set, the SRAM inputs that miss hold by this margin get delay buffers at their pins before
+# the general hold repair, so that the shared write data trunk stays fast (flow/sram_hold.tcl).
+set sram_hold_at_pins 0
+set sram_hold_margin 20.0
+set sram_hold_cell BUFx2_ASAP7_75t_R
+set sram_hold_rounds 6
 set repair_design_options [expr {[info exists ::env(REPAIR_DESIGN_OPTIONS)] ? $::env(REPAIR_DESIGN_OPTIONS) : {}}]
 
 # global routing: capacity held back on each layer

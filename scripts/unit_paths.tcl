@@ -36,12 +36,16 @@ proc cells_of {patterns} {
 }
 
 # class, start cells, end cells
-set sample_macros {u_sample_buffer.g_bank*.u_sram.u_macro}
+# a 256x256 bank holds one macro; a memory derivative's bank holds two 256x128 halves
+set sample_macros {u_sample_buffer.g_bank*.u_sram.u_macro u_sample_buffer.g_bank*.u_sram.g_half*.u_half.u_macro}
 set tap_macros {u_tap_interp.u_even.u_macro u_tap_interp.u_odd.u_macro}
 set classes [list \
+  "capture to sample SRAM write" {u_capture.*} $sample_macros \
   "sample SRAM read" $sample_macros {*} \
   "sample buffer to window" {u_sample_buffer.*} {u_window.*} \
   "window to equalizer" {u_window.*} {u_equalizer.*} \
+  "window to lane product" {u_window.*} {u_equalizer.g_lane*.product*} \
+  "lane product to sums" {u_equalizer.g_lane*.product*} {u_equalizer.*} \
   "tap bus, interpolator to equalizer" {u_tap_interp.*} {u_equalizer.*} \
   "tap SRAM read to blend" $tap_macros {u_tap_interp.*} \
   "within the interpolator" {u_tap_interp.*} {u_tap_interp.*} \
@@ -58,6 +62,15 @@ foreach {name from to} $classes {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
   puts $out [format "%-40s %9.1f  %s -> %s" $name [sta::time_sta_ui [$path slack]] $start $end]
+}
+# the enables of the clock gates (a derivative with power gates), where the design has them
+set gates [get_cells -quiet {*.u_gate.u_cell *_gate.u_cell}]
+if {[llength $gates]} {
+  set paths [find_timing_paths -to [get_pins -of_objects $gates -filter "direction == input"] -path_delay max -group_path_count 1]
+  if {![llength $paths]} { error "unit_paths: no path to a clock gate's enable" }
+  set path [lindex $paths 0]
+  puts $out [format "%-40s %9.1f  %s -> %s" "clock gate enables" [sta::time_sta_ui [$path slack]] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 set worst [lindex [find_timing_paths -path_group clk_eq -path_delay max -group_path_count 1] 0]
 puts $out [format "%-40s %9.1f  %s -> %s" "worst of clk_eq" [sta::time_sta_ui [$worst slack]] \
