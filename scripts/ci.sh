@@ -1,72 +1,121 @@
 #!/usr/bin/env bash
 # Every CI step runs even after an earlier one failed; the last line counts them.
+#
+# The steps run in lanes, one lane for each build folder, and up to CI_LANES lanes side by side.
+# Steps within a lane run in order, since they share the lane's folder. Each lane's output is
+# printed whole when it ends.
 cd "$(dirname "$0")/.."
-jobs=${CI_JOBS:-8}
-passed=0
-failed=0
-failures=""
+jobs=${CI_JOBS:-4}
+lanes=${CI_LANES:-4}
+results=build/ci/lanes
+rm -rf "$results"
+mkdir -p "$results"
 
 step() {
   local name=$1
   shift
   local start=$(date +%s)
   echo "=== $name: $*"
+  echo "run $name" >> "$results/$lane.status"
   if "$@"; then
-    passed=$((passed + 1))
+    echo "pass $name" >> "$results/$lane.status"
     echo "--- $name: pass in $(( $(date +%s) - start )) s"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo "FAIL $name" >> "$results/$lane.status"
     echo "--- $name: FAIL in $(( $(date +%s) - start )) s"
   fi
 }
 
-# reference model and the cases generated from it
-step model python3 model/test_model.py
-step cases python3 model/gen_cases.py --check --out tests/cases
+# reference model and the cases generated from it; bench on the RTL, its coverage, and the mutants
+# that it must catch
+lane_function() {
+  step model python3 model/test_model.py
+  step cases python3 model/gen_cases.py --check --out tests/cases
+  step function signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$jobs"
+}
 
-# bench on the RTL, its coverage, and the mutants that it must catch
-step function signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$jobs"
-
-# bench runs with the hand-off checks bound inside the design
-step handoff-sim make handoff-sim
-
-# flow through placement, with the stages' own checks
-step place make place
-step floorplan make check
-step equivalence make equivalence
-step early signoff run signoff/rre.toml --early build/rre/4_place.def --out build/ci/early -j "$jobs"
+# flow through placement, with the stages' own checks; bench runs with the hand-off checks bound
+# inside the design; the scan exit revision's patched copy, design description and configuration
+lane_base() {
+  step place make place
+  step floorplan make check
+  step equivalence make equivalence
+  step early signoff run signoff/rre.toml --early build/rre/4_place.def --out build/ci/early -j "$jobs"
+  step handoff-sim make handoff-sim
+  step config-scan-exit bash -c 'make build/rre-scan-exit/design.json && signoff run signoff/rre-scan-exit.toml --only lock,design --out build/ci/config-scan-exit'
+}
 
 # the 1.25 GHz grade: its configuration (which includes the locked limits) with the design check, and
 # its flow through placement. Without the lock folder beside the checkout the lock check has nothing to
 # compare, so the design check keeps the step from judging nothing.
-step config-1g25 signoff run signoff/rre-1g25.toml --only lock,design --out build/ci/config-1g25
-step place-1g25 make place GRADE=1g25
-step early-1g25 signoff run signoff/rre-1g25.toml --early build/rre-1g25/4_place.def --out build/ci/early-1g25 -j "$jobs"
-
-# the scan exit revision of both grades: its patched copy and design description, then its
-# configuration's lock and design checks
-step config-scan-exit bash -c 'make build/rre-scan-exit/design.json && signoff run signoff/rre-scan-exit.toml --only lock,design --out build/ci/config-scan-exit'
-step config-1g25-scan-exit bash -c 'make build/rre-1g25-scan-exit/design.json GRADE=1g25 && signoff run signoff/rre-1g25-scan-exit.toml --only lock,design --out build/ci/config-1g25-scan-exit'
+lane_1g25() {
+  step config-1g25 signoff run signoff/rre-1g25.toml --only lock,design --out build/ci/config-1g25
+  step place-1g25 make place GRADE=1g25
+  step early-1g25 signoff run signoff/rre-1g25.toml --early build/rre-1g25/4_place.def --out build/ci/early-1g25 -j "$jobs"
+  step config-1g25-scan-exit bash -c 'make build/rre-1g25-scan-exit/design.json GRADE=1g25 && signoff run signoff/rre-1g25-scan-exit.toml --only lock,design --out build/ci/config-1g25-scan-exit'
+}
 
 # the compact derivative with its power gates: its patched copy, its configuration's checks and the
 # bench on its RTL, its flow through placement, its floorplan held to the plan and the early checks
-step config-compact bash -c 'make build/rre-compact/design.json DERIVATIVE=compact && signoff run signoff/rre-compact.toml --only lock,design,bench --out build/ci/config-compact'
-step gate-mutants-compact make gate-mutants DERIVATIVE=compact
-step grid-blend-compact make grid-blend-sim DERIVATIVE=compact
-step place-compact make place DERIVATIVE=compact
-step gate-test-mutants-compact make gate-test-mutants DERIVATIVE=compact
-step floorplan-compact make check DERIVATIVE=compact
-step early-compact signoff run signoff/rre-compact.toml --early build/rre-compact/4_place.def --out build/ci/early-compact -j "$jobs"
+lane_compact() {
+  step config-compact bash -c 'make build/rre-compact/design.json DERIVATIVE=compact && signoff run signoff/rre-compact.toml --only lock,design,bench --out build/ci/config-compact'
+  step gate-mutants-compact make gate-mutants DERIVATIVE=compact GATE_MUTANT_JOBS="$jobs"
+  step grid-blend-compact make grid-blend-sim DERIVATIVE=compact
+  step place-compact make place DERIVATIVE=compact
+  step gate-test-mutants-compact make gate-test-mutants DERIVATIVE=compact
+  step floorplan-compact make check DERIVATIVE=compact
+  step early-compact signoff run signoff/rre-compact.toml --early build/rre-compact/4_place.def --out build/ci/early-compact -j "$jobs"
+}
 
-# the memory derivative m128: its configuration's checks and the bench on its RTL, its flow through
-# placement, its floorplan held to the plan and the early checks
-step config-m128 bash -c 'make build/rre-m128/design.json DERIVATIVE=m128 && signoff run signoff/rre-m128.toml --only lock,design,bench --out build/ci/config-m128'
-step gate-mutants-m128 make gate-mutants DERIVATIVE=m128
-step place-m128 make place DERIVATIVE=m128
-step gate-test-mutants-m128 make gate-test-mutants DERIVATIVE=m128
-step floorplan-m128 make check DERIVATIVE=m128
-step early-m128 signoff run signoff/rre-m128.toml --early build/rre-m128/4_place.def --out build/ci/early-m128 -j "$jobs"
+# the memory derivative m128, the same way
+lane_m128() {
+  step config-m128 bash -c 'make build/rre-m128/design.json DERIVATIVE=m128 && signoff run signoff/rre-m128.toml --only lock,design,bench --out build/ci/config-m128'
+  step gate-mutants-m128 make gate-mutants DERIVATIVE=m128 GATE_MUTANT_JOBS="$jobs"
+  step place-m128 make place DERIVATIVE=m128
+  step gate-test-mutants-m128 make gate-test-mutants DERIVATIVE=m128
+  step floorplan-m128 make check DERIVATIVE=m128
+  step early-m128 signoff run signoff/rre-m128.toml --early build/rre-m128/4_place.def --out build/ci/early-m128 -j "$jobs"
+}
+
+# m128 at the 1.25 GHz grade: its configuration, its own synthesis and placement, the test-enable
+# mutants on its placed netlist, its floorplan check and the early checks. Its RTL and bench are
+# m128's, which the lane above runs.
+lane_m128_1g25() {
+  step config-m128-1g25 bash -c 'make build/rre-m128-1g25/design.json DERIVATIVE=m128-1g25 && signoff run signoff/rre-m128-1g25.toml --only lock,design --out build/ci/config-m128-1g25'
+  step place-m128-1g25 make place DERIVATIVE=m128-1g25
+  step gate-test-mutants-m128-1g25 make gate-test-mutants DERIVATIVE=m128-1g25
+  step floorplan-m128-1g25 make check DERIVATIVE=m128-1g25
+  step early-m128-1g25 signoff run signoff/rre-m128-1g25.toml --early build/rre-m128-1g25/4_place.def --out build/ci/early-m128-1g25 -j "$jobs"
+}
+
+order="function base 1g25 compact m128 m128_1g25"
+for lane in $order; do
+  while [ "$(jobs -rp | wc -l)" -ge "$lanes" ]; do wait -n; done
+  ( "lane_$lane" > "$results/$lane.log" 2>&1 ) &
+done
+wait
+
+passed=0
+failed=0
+failures=""
+for lane in $order; do
+  echo "##### lane $lane"
+  cat "$results/$lane.log"
+  if [ ! -s "$results/$lane.status" ]; then
+    failed=$((failed + 1))
+    failures="$failures lane-$lane"
+    echo "lane $lane ran no step"
+    continue
+  fi
+  # a step that started and gave no verdict (its lane was killed) counts as failed
+  while read -r name; do
+    case "$(grep -E "^(pass|FAIL) $name\$" "$results/$lane.status" | head -1)" in
+      pass*) passed=$((passed + 1)) ;;
+      FAIL*) failed=$((failed + 1)); failures="$failures $name" ;;
+      *) failed=$((failed + 1)); failures="$failures $name"; echo "step $name gave no verdict" ;;
+    esac
+  done < <(awk '$1 == "run" { print $2 }' "$results/$lane.status")
+done
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
