@@ -64,13 +64,18 @@ set_propagated_clock [all_clocks]
 # the scan flops' SE pins, and scan_en gets a zero input delay in its place.
 if {$mode eq "shift"} {
   set scan_pins {}
+  set gate_pins {}
   foreach pin [get_pins -hierarchical */SE] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend scan_pins $pin }
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend gate_pins $pin } else { lappend scan_pins $pin }
   }
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 $scan_pins
   set_input_delay 0 -clock scan_clk [get_ports scan_en]
   puts "constraints: scan_en held at 1 on [llength $scan_pins] scan flops, not on the clock gates"
+
+  # scan_en does not move during shift, so the gates' checks on their test enables are not timed,
+  # as in the layout's own shift timing that the final stage's slack comes from
+  if {[llength $gate_pins]} { set_false_path -to $gate_pins }
 
   # scan_clk and clk_eq share no period, and their crossings are bounded by set_max_delay alone
   suppress_msg 1010
