@@ -74,6 +74,21 @@ rre-m128,setup_slack_ns,0.055956
 rre-m128,synth_cells,31316
 rre-m128,timed_endpoints,36832
 rre-m128,wire_length_um,497214
+rre-m128-1g25,bench_fill_cycles,62
+rre-m128-1g25,bench_sector_cycles,18432
+rre-m128-1g25,cell_area_um2,6498.95
+rre-m128-1g25,core_area_um2,43145.1
+rre-m128-1g25,die_area_um2,45072
+rre-m128-1g25,excepted_endpoints,28
+rre-m128-1g25,exceptions,10
+rre-m128-1g25,hold_slack_ns,0.009676
+rre-m128-1g25,max_delays_ns,0.8
+rre-m128-1g25,period_ns,0.8
+rre-m128-1g25,power_mw,100.172
+rre-m128-1g25,setup_slack_ns,0.045944
+rre-m128-1g25,synth_cells,32276
+rre-m128-1g25,timed_endpoints,36832
+rre-m128-1g25,wire_length_um,521484
 rre-scan-exit,bench_fill_cycles,62
 rre-scan-exit,bench_sector_cycles,18432
 rre-scan-exit,cell_area_um2,6762.61
