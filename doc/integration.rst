@@ -281,6 +281,57 @@ clk_q -> clk_eq  668        308.8     97.0     581.5     22.7
 The worst hold across clocks is 12.5 ps at FF, from ``u_capture.word_slots[78]`` into the write data of bank 3's half
 0. ``make crossing-table DERIVATIVE=m128`` prints each figure's worst path with its registers.
 
+The memory derivative at 1.25 GHz
+=================================
+
+``m128-1g25`` (release 1.6) is the memory derivative at the faster grade, with clk_eq at 800 ps, clk_h at 1,600 ps and
+clk_q at 3,200 ps (``make DERIVATIVE=m128-1g25``, build folder build/rre-m128-1g25, judged by
+signoff/rre-m128-1g25.toml). Its ports, budgets in ps, reset and scan sessions and clock gates are m128's. A top takes
+the views of ``make handoff DERIVATIVE=m128-1g25`` (build/rre-m128-1g25/handoff). On the workload at the grade's
+period it draws about 100.2 mW, of which 83.3 mW is the specification's SRAM figure scaled by 1.25 / 1.125, with a
+static drop of 1.46% on VDD and 0.85% on VSS (sign-off run F3).
+
+Placement moved some pins within their regions:
+
+=====  ===============================================  =====  ==========================================
+Edge   Ports                                            Layer  Pin centres
+=====  ===============================================  =====  ==========================================
+west   ``smp_data``, ``smp_valid``                      M4     y 87.18 to 91.79 (region 86.16 to 147.96)
+east   ``out_data``, ``out_valid``, ``out_ready``       M4     y 93.32 to 104.46 (region 86.16 to 147.96)
+north  ``pes_*``, ``cmd_*``, ``sts_*``                  M5     x 198.64 to 242.22 (region 162.12 to 252.09)
+south  clock, reset, ``div_phase`` and scan pins        M5     x 140.84 to 159.56 (region 140.66 to 159.66)
+=====  ===============================================  =====  ==========================================
+
+``clk_eq`` is at x 159.47 on the south edge, beside ``scan_clk`` (159.28), ``rst_n`` (159.56) and ``scan_mode``
+(159.08).
+
+========  ======  ==============================================================================
+Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run F3
+========  ======  ==============================================================================
+clk_eq    SS      297.8, 333.9, 351.4 ps
+clk_h     SS      308.9, 321.7, 328.5 ps
+clk_q     SS      322.8, 332.6, 339.4 ps
+clk_eq    FF      172.4, 206.0, 222.3 ps
+clk_h     FF      177.3, 189.7, 196.1 ps
+clk_q     FF      189.2, 198.2, 208.4 ps
+========  ======  ==============================================================================
+
+The divider registers are at 32.2 ps (SS) and 19.1 ps (FF) from the pin, and the scan exit register at 46.5 ps (SS)
+and 25.9 ps (FF) from the pin's falling edge. Crossing slack (``make crossing-table DERIVATIVE=m128-1g25``):
+
+===============  =========  ========  =======  ========  =======
+Crossing         Endpoints  SS setup  SS hold  FF setup  FF hold
+===============  =========  ========  =======  ========  =======
+clk_eq -> clk_h  54         313.0     51.8     344.7     26.3
+clk_h -> clk_eq  1,768      103.8     51.6     400.9     16.0
+clk_eq -> clk_q  99         303.1     42.4     321.5     23.3
+clk_q -> clk_eq  668        194.2     94.5     461.7     25.8
+===============  =========  ========  =======  ========  =======
+
+The worst setup across clocks is 103.8 ps at SS, from ``u_capture.word_slots[194]`` into the write data of bank 6's
+half 1 at the far end of the sample row, and the worst hold 16.0 ps at FF, into bank 2's half 1. As at the base's
+1.25 GHz grade, a divider that starts one clk_eq edge apart from a neighbour's costs 800 ps of a 1,600 ps clk_h cycle.
+
 Reset
 =====
 

@@ -1126,6 +1126,55 @@ so both spread over about 23 ps. B's window paths start better before repair (it
 channels), but after repair both are above the aim of 25 ps, and the difference of 4 ps does not pay for B's longer
 wires.
 
+Memory derivative at 1.25 GHz
+=============================
+
+Release 1.6 builds ``m128`` at the faster grade, with clk_eq at 800 ps, clk_h at 1,600 ps and clk_q at 3,200 ps, on the
+same RTL, outline and floorplan (``make signoff DERIVATIVE=m128-1g25``). The settings in which it differs from m128
+stand in one entry of flow/derivatives.tcl. Synthesis reads the grade, so the netlist is the grade's own.
+
+Budgets at 800 ps
+-----------------
+
+The constraints keep their setup uncertainties in ps (26.7 ps on clk_eq, stricter than the 24 ps of 3% of the
+period), and the 5% derate stays on every cell and net. A clk_eq path between registers on one branch of the tree
+then has about 750 ps from the launch clock pin, 800 ps less the uncertainty and a register's setup of about 23 ps.
+That is 89 ps less than at
+1.125 GHz, where m128's worst path had 56 ps to spare (run M7), so the design's tightest paths must lose about 35 ps
+to repair at the grade.
+
+========================================  ==========  ==============================================
+Path, SS                                  Budget ps   Slack at sign-off (run F3), ps
+========================================  ==========  ==============================================
+window to a lane product                  about 725   +45.9, with the data path at 677 ps: clock to
+                                                      output 74 ps, a sign XNOR and the partial
+                                                      product's AND, then thirteen carry-save stages
+lane product to the sums                  about 750   +53.4
+within the interpolator (tap steps)       about 750   +59.3
+tap bank read to its read register        about 750   +487.1
+interpolator to the lanes (tap bus)       about 750   +260.4
+capture write data to the sample banks    about 720   +103.8 (clk_h into the next clk_eq edge, one
+                                                      register bit across the seven banks)
+========================================  ==========  ==============================================
+
+The window's registers sit behind their gate, deeper in the tree than the lanes' product registers, which costs the
+first row about 27 ps of its budget after common-path credit.
+
+The write data of the sample banks need a separate rule. One capture register bit drives the same write data pin of
+all seven banks, and the nearest bank needs hold delay while the farthest needs speed: the SRAM's hold time is 50 ps
+and in shift its gated clock arrives after the capture register's. Hold delay is therefore put at each SRAM input pin that needs
+it, never on the shared trunk (``sram_hold_at_pins``), and the port buffers are held so that repair cannot take one out
+again (``port_buffers_held``). runs/m128_1g25.rst shows both causes in the first layout.
+
+Power
+-----
+
+Every SRAM reads on each cycle of its clock, so the locked SRAM power table of the grade scales the 1.125 GHz figures
+by 1.25 / 1.125: a 256x128 half draws 5.0 mW, a 64x256 tap bank 5.556 mW and the 256x64 runout macro 2.222 mW, 83.33 mW
+for the 17 macros. The goal is the derivative's 100 mW at 1.125 GHz at the same energy per position, 100 x 1.25 /
+1.125 = 111 mW. The logic's own 15.3 mW of release 1.5 (run M7) grows with the clock to about 17 mW, which leaves about
+10 mW of the goal in hand.
+
 Sign-off
 ========
 

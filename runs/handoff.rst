@@ -350,3 +350,38 @@ From the builds of runs M7 and C8 (commit aeb5346, the signed-off layouts, equal
 and ``make handoff-check`` ran again for both derivatives: ``handoff-check: PASS, 10 parts`` on each, and the LEF,
 timing netlist, SS parasitics and the func SS, func FF and shift FF models are byte-identical to those written from
 M6 and C7.
+
+Release 1.6: the memory derivative at 1.25 GHz
+----------------------------------------------
+
+``make handoff DERIVATIVE=m128-1g25`` writes the views of run F3's layout (commit 4a5f053) into
+build/rre-m128-1g25/handoff, and ``make handoff-check DERIVATIVE=m128-1g25`` at commit 4ba41c5 passed all ten parts::
+
+    handoff-check: PASS, 10 parts, logs in build/rre-m128-1g25/handoff_work/check
+
+The same views written from F2's layout are byte-identical (LEF, both netlists, both SPEF files, all four models).
+On them the first read-back failed ``slack_shift_SS`` and ``slack_shift_FF``: in shift it read -78.3 ps of hold at
+FF against the final stage's +10.0 ps, on the check of an SRAM clock gate's test enable, whose pin hangs straight on
+the ``scan_en`` port buffer in this layout. The read-back moves shift's constant from ``scan_en`` to the scan flops'
+own enables so that the registers behind the gates are timed, and gave ``scan_en`` a zero input delay, which timed the
+gates' test-enable checks too. The layout's shift timing leaves those checks out, since ``scan_en`` does not move
+during shift, and the sign-off command holds ``scan_en`` at 1, so scripts/handoff_timing.tcl now leaves them out as
+well (commit bee83ae). On m128 and compact those pins sat deep in the ``scan_en`` buffer tree and passed with the
+checks in.
+
+Read back against the final stage, the worst slacks agree within 0.2 ps in every mode and corner (func SS: clk_eq
+setup 41.9 ps against 41.7, hold 33.0; shift FF: hold 10.0 against 10.0). The models were compared with the routed
+layout on 750 figures of each func model and 782 of each shift model, with none unmatched or outside the allowances:
+
+==========  =========================================  ===========================================
+Model       Most optimistic                            Most pessimistic
+==========  =========================================  ===========================================
+func SS     0.2 ps, ``out_ready`` setup, falling       17.0 ps, ``cmd_ready`` late arrival, rising
+func FF     0.2 ps, ``smp_data[39]`` setup, falling    8.3 ps, ``cmd_ready`` late arrival, rising
+shift SS    0.4 ps, ``sts_ready`` hold, rising         16.8 ps, ``cmd_ready`` late arrival, rising
+shift FF    0.2 ps, ``out_ready`` hold, falling        8.2 ps, ``cmd_ready`` late arrival, rising
+==========  =========================================  ===========================================
+
+The arc that was 5.5 ps optimistic on C3a, the setup of a falling ``out_ready`` in func at SS, is 0.2 ps optimistic
+here (routed 53.6 ps, model 53.4 ps). Its cause on C3a was not found: the gap does not appear on this layout, and C3a's
+layout was not rebuilt to trace it.

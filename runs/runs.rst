@@ -115,6 +115,17 @@ S9     aeb5346     1g125,     sign-off     +34.2        0      +3.2      1      
 S10    aeb5346     1g125,     sign-off     +34.2        0      +3.2      1         0      6,763     release.rst
                    scan exit
                    ECO
+F1     cb779e3,    m128 A,    global       +29/+272/    0      +10.0     1         n/a    n/a       m128_1g25.rst
+       020347c     1.25 GHz   route        +337
+       entry
+F1     same        m128 A,    sign-off     +9.1         0      +7.1      1         0      6,388     m128_1g25.rst
+                   1.25 GHz
+F2     020347c     m128 A,    global       +48/+233/    0      +10.0     1         n/a    n/a       m128_1g25.rst
+                   1.25 GHz   route        +370
+F2     same        m128 A,    sign-off     +45.9        0      +9.7      1         0      6,499     m128_1g25.rst
+                   1.25 GHz
+F3     4a5f053     m128 A,    sign-off     +45.9        0      +9.7      1         0      6,499     m128_1g25.rst
+                   1.25 GHz
 =====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
 
 R3 was also run again on this machine from commit f675f7f for the floorplan comparison, with the same figures at
@@ -153,3 +164,9 @@ folders and ended in SIGNOFF PASS. M7 and C8 have the layouts of M6 and C7 (byte
 those of release 1.2 (byte-identical DEFs to a build of commit 972635e, and the record rows unchanged). C9 is a trial
 that divides compact's loss of setup between release 1.4 and 1.5: C7's netlist under release 1.4's settings, judged by
 the sign-off command's timing checks alone.
+
+F1 to F3 are release 1.6, the memory derivative at the 1.25 GHz grade (runs/m128_1g25.rst). F1 ran m128's settings at
+0.800 ns and failed the port buffer check, with setup at +9.1 ps on the capture registers' write data to the far
+sample banks. F2 added the grade's two settings, SRAM hold delay at the SRAM pins and held port buffers, and passed
+every check but the record, which had no rows yet. F3 ran from commit 4a5f053 with an empty build folder and ended in
+SIGNOFF PASS, with F2's layout.

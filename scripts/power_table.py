@@ -104,7 +104,7 @@ def kind_of(name, master):
         return "registers"
     if name.startswith(("clkbuf_", "clock_", "input_clk_eq", "input_scan_clk")) or name.startswith("u_clocks."):
         return "clock_tree"
-    if name.startswith("hold"):
+    if name.startswith("hold") or name.startswith("sram_hold"):
         return "hold_buffers"
     if re.match(r"(rebuffer|load_slew|remap|input|output|scan_in_buffer|scan_out_buffer|split)\d*", name):
         return "repair_buffers"
