@@ -5,6 +5,10 @@
 # Steps within a lane run in order, since they share the lane's folder. Each lane's output is
 # printed whole when it ends.
 cd "$(dirname "$0")/.."
+
+# make ci exports its own grade and derivative; each step names those it builds
+unset GRADE CLK_EQ_PERIOD DERIVATIVE
+
 jobs=${CI_JOBS:-4}
 lanes=${CI_LANES:-4}
 results=build/ci/lanes
