@@ -35,7 +35,8 @@ The hand-off views of F3's layout read back with ``handoff-check: PASS, 10 parts
 configurations (``rre``, ``rre-scan-exit``, ``rre-1g25``, ``rre-1g25-scan-exit``, ``rre-compact``, ``rre-m128``)
 build byte-identical synthesized netlists and final DEFs from 4a5f053 and from aeb5346, so their runs and record rows
 stand. CI runs its steps in lanes, one per build folder, and gained the grade's configuration, placement, test-enable
-mutants, floorplan check and early checks.
+mutants, floorplan check and early checks. A CI dry run from a fresh clone of f8c844c with an empty HOME passed 31
+steps in 7.0 minutes.
 
 Closed in release 1.6:
 
