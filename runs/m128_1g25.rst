@@ -122,7 +122,8 @@ the capture class moved to +103.8 ps. The placement changed a little between the
 table above), although the only change that reaches it is the held port buffers; the floorplan is m128's.
 
 No further attempt was needed: the grade closed on its second layout. The SLVT budget, repair's aim, the window's
-launch flops and the lanes' adders were not touched.
+launch flops and the lanes' adders were not touched. Repair aims 25 ps past zero as on m128: the base grade's own
+setting of 30 ps gives way to the derivatives' setting, which applies after it.
 
 Sign-off (run F3)
 -----------------
