@@ -176,9 +176,9 @@ dict set derivatives m128 [dict get $derivatives m128-a]
 # m128-1g25: m128 at the 1.25 GHz grade (release 1.6), on the same RTL, outline and floorplan. These
 # are the settings in which it differs from m128 (runs/m128_1g25.rst). With m128's settings at 800 ps
 # (run F1) the worst paths were the capture registers' write data to the far sample banks, +9.1 ps at
-# sign-off, which carried about 130 ps of hold buffers that repair had put on the trunk for the near
-# banks; the SRAM inputs now take their hold delay at their own pins (+45.9 ps, run F2). Repair after
-# the tree had also taken out the rst_n port buffer, so the port buffers are held.
+# sign-off, which carried about 147 ps of hold buffers that repair had put on the trunk for the near
+# banks; the SRAM inputs now take their hold delay at their own pins (+45.9 ps, run F2). Repair at
+# global routing had also taken out the rst_n port buffer, so the port buffers are held.
 set m128_1g25 {
   port_buffers_held 1
   sram_hold_at_pins 1

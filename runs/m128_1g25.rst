@@ -66,7 +66,7 @@ item and showed the causes:
 
 * Setup was +9.1 ps, on a class that the flow's estimate had not put first: the capture registers' write data into
   the far sample banks. One ``u_capture.word_slots`` bit drives the same write data pin of all seven banks, from bank 0
-  beside the west pins to bank 6 at the east end, about 250 um away. The worst path carried five hold buffers (130 ps
+  beside the west pins to bank 6 at the east end, about 250 um away. The worst path carried five hold buffers (147 ps
   at SS) ahead of the fanout::
 
     u_capture.word_slots[26]$_DFF_P_/QN (SDFHx4)          0.3934
