@@ -561,3 +561,154 @@ log, or shift mode.
      - runs/m128.rst and rows M1 to M6 and C6, C7 written.
      - None (text).
      - done
+
+Review of the rail count revision
+=================================
+
+The rail count revision (plan, section Rail count revision, with Crossings, Clocks, Resets, Modes and Scan exit
+revision, and the interface specification's subsection Rail count revision with the register, command, sector, reset
+and output sections) was reviewed before its RTL was written. The review also read the RTL of ``rre_regs``,
+``rre_output``, ``rre_packet``, ``rre_resets``, ``rre_clocks`` and ``rre``, the draft RTL patch, the model's revision
+switch with its cases and tests, the register and reset tests of the locked testbench, and the draft ECO's change
+report, cone list and log. Nothing was simulated or timed, and the only thing run was the model, to count the rail
+positions of the revision's case. The cases were worked by hand at the clk_eq edge level. They came out correct as
+follows. A beat that transfers at clk_h edge E is in ``beat_rails`` from E, in ``rails_beat`` from E+1, and is added at
+E+2. The sample taken at E itself is never added, so its coincident-edge hold check is not needed for function. The
+17-bit sum takes 0xfffe with four rail positions to 0xffff, and 0xffff stays. For a write whose data word transfers at
+Q, ``req_valid`` is high from Q+1, ``write_rails`` from Q+2 with ``h_phase`` high, and the value lands at Q+3, while
+additions land only at Q+2k. The beat at Q is therefore replaced and the beat at Q+2 counts on top. A REG_READ whose
+header transfers at H is requested at H+5 and samples at H+6, so it holds beats up to H+2. ``rsp_data`` holds that value
+until clk_q takes it at H+12, so no read mixes two counts. Under backpressure a beat counts only at the edge that
+transfers it. A stale ``out_data`` is never counted, and with ``rst_h`` high the count is 0 exactly when the port shows
+``out_valid`` low. After a CONTROL write at Q, beats at Q+2 and Q+4 still transfer and count, and flushed beats never do.
+Every soft reset keeps the count. Under ``rst_n``, ``out_valid`` drops at once and clk_h stops, ``beat_rails`` keeps a
+count until E4, and ``rst_main`` holds ``rails`` and ``rails_beat`` clear until E16. A scan exit runs the same sequence.
+The crossing matches ``sent_h`` to ``sent_eq`` (641 ps at 1.125 GHz and 557 ps at 800 ps with 26.7 ps of uncertainty).
+Only ``rsp_code[2]`` depends on the mapped decode. In the model's case, sectors 0x0801 and 0x0803 end on rail beats
+and 54 beats carry four, 612 positions in all. The draft RTL needs no functional change. The findings below are
+about the spec text, the tests and the netlist plan, plus one assertion in the RTL patch.
+
+.. list-table:: Findings of the rail count revision's review
+   :header-rows: 1
+   :widths: 3 30 7 30 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 52
+     - The locked testbench treats 0x07 as unmapped in its register test (the unmapped list) and in its mixed test
+       (``8'h07 + random_below(200)``). On the revision these checks expect ERROR 4, and the list's REG_WRITE silently
+       sets RAILS to 7. The mixed draw reaches 0x07 only on some seeds, so a patch that fixes only the list can pass
+       at seed 1 and fail at other seeds.
+     - moderate
+     - tb.patch starts both at 0x08 on the revision, and the base run keeps 0x07. This is listed as a limit of the
+       locked testbench that the revision shows.
+     - rails test: REG_READ of 0x07 gets READ_DATA, REG_WRITE of 0x07 gets no answer, 0x08 gets ERROR 4, and the mixed
+       draw starts at 0x08. The base run still expects ERROR 4 at 0x07.
+     - open
+   * - 53
+     - The model runs a sector to completion at its descriptor, so it cannot place a read or write of RAILS inside a
+       sector. ``check_rails`` puts each REG_READ right after a descriptor, which the RTL would answer before the
+       sector's first beat and before its SECTOR_END. The read-while-counting and write cases have no reference.
+     - moderate
+     - The testbench keeps its own count of rail positions in the beats that it sees transfer, and applies the Q and
+       H+2 rules to it. The model is compared only after each SECTOR_END. The model's docstring says so.
+     - rails test: a REG_READ sent after each SECTOR_END matches the model's running total. Reads during a rails sector,
+       with ``sts_ready`` held 1, match the testbench's count at H+2.
+     - open
+   * - 54
+     - The spec says that inside the block a write and a count never meet. No port test can check this, and none can
+       tell which clk_eq edge adds a beat. A mutant that adds in the ``h_phase`` high cycles adds beat X at X+3. That
+       lands on the write at Q+3, but the beat lost is one that the write replaces anyway, so every read, write and
+       reset gives the same answer and the mutant survives.
+     - minor
+     - The spec's subsection Rail count revision now gives the rule at the ports only: the beats that transferred up
+       to and at the edge Q of the write's data word are replaced, the beats from the next clk_h edge on count on top,
+       with an example, and Q moves only with the data word when the status stream stalls. Requests that meet has
+       a row for it, and the internal sentence is gone. The plan keeps the cycle-level statement and names the
+       immediate assertion in ``rre_regs`` (the add enable never high together with ``write_rails``) as its check.
+     - Assertion in eco/rails/rtl.patch, active in every run, which catches the phase mutant. rails test: a write
+       whose data word transfers at the clk_q edge of a beat with four rail positions expects W plus the beats from
+       Q+2.
+     - done (text); assertion in eco/rails/rtl.patch
+   * - 55
+     - Clearing ``rails_beat`` on ``rst_main`` (and ``write_rails`` likewise) has no effect at the ports.
+       ``beat_rails`` is 0 from E4 and ``rails`` is held clear until E16, after ``rst_n`` and after a scan exit alike.
+       A mutant that removes either clear is equivalent and cannot be caught.
+     - minor
+     - The mutant list marks both as equivalent and gives this reason. Dropping the clear from rtl.patch would also
+       do.
+     - Mutant list of the revision: the entry, with its reason.
+     - open
+   * - 56
+     - The ``rst_h`` term of ``beat_rails`` only matters in a soft reset with ``out_ready`` high. ``rst_h`` rises
+       after edge Q+4 while ``out_valid_q`` stays 1, so at Q+6 the port shows no beat. Under ``rst_n``, ``rst_main``
+       hides the term. The locked reset rounds drive ``out_ready`` at random or hold it low, so a mutant without
+       ``rst_h`` survives or not depending on the seed.
+     - minor
+     - The revision's reset rounds run on a rails sector with ``out_ready`` held 1 across the reset.
+     - rails test: each CONTROL bit mid-sector in the pinned sector, ``out_ready`` held 1. Expects the count of the beats
+       seen to transfer, which catches ``beat_rails`` without ``rst_h``.
+     - open
+   * - 57
+     - The model test lacks the exact carry (0xfffc + 4 = 0x10000, low half 0), and the bench has no saturation
+       points. Only the sector total can be seen, so "0xfffe plus a beat of four" needs a sector whose first rail beat
+       is a four.
+     - minor
+     - The model test adds 0xfffc and 0xfffd. The bench writes values around 0x10000 - T before the pinned sector
+       (T = 334, first rail beat a four).
+     - Model test ``test_rails_saturate_with_four_in_one_beat``: 0xfffa, 0xfffb, 0xfffc, 0xfffd, 0xfffe and 0xffff
+       plus a beat of four give 0xfffe, then 0xffff five times (0xfffc is the exact carry). rails test, on sector
+       0x0801 of eco/rails/cases/rails (T = 334, first rail beat a four): RAILS written as 0xfffc, 0xfffe, 0xffff,
+       0x10000 - T, 0xffff - T and 0xfffe - T before that sector reads 0xffff, 0xffff, 0xffff, 0xffff, 0xffff and
+       0xfffe.
+     - done (model); bench: eco/rails/tb.patch
+   * - 58
+     - "Only ``rst_n`` clears RAILS" is not true. Leaving scan mode runs the release sequence, and ``rst_main`` clears
+       the count even without the chip's ``rst_n`` pulse.
+     - minor
+     - The spec says that ``rst_n`` and leaving scan mode clear it. From the fall of ``scan_mode`` the release
+       sequence holds ``rst_main`` until E16 (``rre_resets``, with the scan exit register on the memory derivative),
+       so RAILS holds 0 up to E16 and no beat transfers before E64. "Reads 0 after the pulse" stays the defined point.
+     - None (text). Scan run of the revision: RAILS written nonzero before a session reads 0 after the pulse.
+     - done
+   * - 59
+     - The read rule depends on the status queue having "room", which cannot be seen at the ports. The parser keeps a
+       word for each SECTOR_END that is owed, so a REG_READ during a sector needs three free words of four, and the
+       spec gives the queue only as "at least two".
+     - minor
+     - The spec states the condition at the ports: with ``sts_ready`` held 1 since the status stream was last empty,
+       the read holds the beats up to H+2. Otherwise the instant is H+2+4k for some k of 0 or more, never in between.
+     - rails test: with ``sts_ready`` held 1 the read gives the count at H+2. With the status port stalled it gives the
+       count at some H+2+4k, and never a value in between.
+     - done
+   * - 60
+     - The plan's netlist change names only compares, sums and the adder. As synthesized, the cone of ``beat_rails``
+       passes through the ``out_data`` port inverters (after the DFFHQN) and ``out_valid``'s AND3. The draft copied 25
+       inverters and the AND3 (288 cells added), and only 59 of the 124 gates in the old cones were dead.
+     - minor
+     - The plan lists the duplicated drivers and the part of the old cone that stays, and the cell goals count them.
+       The ``out_data`` flops gain a load.
+     - ECO run record: cells by kind, gates swept and kept, and east port slack before and after at both grades.
+     - open
+   * - 61
+     - The plan covers the new pair with the 70 ps aim "at the tree stage" and 80 ps routed. The ECO has no tree stage
+       (its sinks join routed leaves), so only 80 ps would be judged, while the new sinks must meet the 70 ps aim.
+     - minor
+     - The plan says that the ECO has no tree stage, and holds ``beat_rails`` to ``rails_beat`` to the 70 ps aim on the
+       routed ECO layout by the revision's clock report, and to the 80 ps limit by sign-off.
+     - ECO clock report: crossing skew of that pair at SS and FF, at both grades, at most 70 ps.
+     - done (text); the figure will come from the ECO's clock report
+   * - 62
+     - The issue expects a new clk_h to clk_q crossing with a scheme and a table row of its own. The plan rightly makes
+       none, because the architecture never lets clk_h and clk_q exchange data, but only the plan says so.
+     - minor
+     - The integration notes have a section The rail count revision: the register, no clk_h to clk_q crossing, the
+       one new path (``beat_rails`` to ``rails_beat``, register to register, the scheme of ``sent_h`` to ``sent_eq``)
+       in the clk_h to clk_eq row, and the derivative's ports, pins and outline kept. The closing note of the
+       revision remains to say the same.
+     - None (text).
+     - done

@@ -332,6 +332,36 @@ The worst setup across clocks is 103.8 ps at SS, from ``u_capture.word_slots[194
 half 1 at the far end of the sample row, and the worst hold 16.0 ps at FF, into bank 2's half 1. As at the base's
 1.25 GHz grade, a divider that starts one clk_eq edge apart from a neighbour's costs 800 ps of a 1,600 ps clk_h cycle.
 
+The rail count revision
+=======================
+
+``m128-rails`` and ``m128-1g25-rails`` (release 1.7) are the memory derivative at its two grades with one register
+more, RAILS (``make DERIVATIVE=m128-rails`` or ``DERIVATIVE=m128-1g25-rails``, build folders build/rre-m128-rails and
+build/rre-m128-1g25-rails, judged by signoff/rre-m128-rails.toml and signoff/rre-m128-1g25-rails.toml). Each is a
+functional ECO on the signed-off routed layout of its grade (runs M7 and F3). The new cells go into free sites, and
+every other cell stays where it was. The ECO keeps the ports, the pins, their order and the outline, so the pin
+tables of the two sections above hold for the revisions, and so do the budgets, reset, scan sessions and clock gates of
+each grade. A top takes the views of ``make handoff DERIVATIVE=m128-rails`` (or ``m128-1g25-rails``), which are
+written from the ECO's routed layout into the revision's build folder, in the same set and form as the derivative's.
+
+=======  =====  ======  =====  ===================================================================================
+Address  Name   Access  Reset  Function
+=======  =====  ======  =====  ===================================================================================
+0x07     RAILS  RW      0      [15:0] output positions at -128 or 127 in the beats that transfer on the east port,
+                               saturating at 0xffff (interface specification, section Registers, Rail count
+                               revision).
+=======  =====  ======  =====  ===================================================================================
+
+ID reads as on the derivative. A REG_READ of 0x07 is answered with READ_DATA on the revision and with ERROR 4 without
+it, and 0x08 and up stay unmapped on both.
+
+The count runs on clk_eq and is read through the same path to clk_q as every other register, so the revision makes no
+crossing between clk_h and clk_q, which no release of the block has. Its one new crossing path is the rail count of
+each sent beat, three bits from ``u_output.beat_rails`` (clk_h) to ``u_regs.rails_beat`` (clk_eq), register to
+register with no logic between. It uses the same scheme as the output unit's sent beat flag (``sent_h`` to
+``sent_eq``), is timed in one clk_eq period with propagated clocks, and belongs to the clk_h -> clk_eq row of the
+crossing tables. The revision's insertion and crossing figures are in runs/eco_rails.rst.
+
 Reset
 =====
 

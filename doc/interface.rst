@@ -233,6 +233,49 @@ Address  Name         Access  Reset       Fields
 0x06     LAST_LENGTH  RO      0           [15:0] length of the last sector that finished capture
 =======  ===========  ======  ==========  =====================================================================
 
+Rail count revision
+-------------------
+
+The rail count revision of release 1.7, built on the memory derivative at both grades, adds one register, RAILS at
+0x07. In the base 0x07 is unmapped and answers ERROR 4. In the revision it is mapped, and 0x08 and up stay unmapped.
+The rest of this document holds for both.
+
+=======  ===========  ======  ==========  =====================================================================
+Address  Name         Access  Reset       Fields
+=======  ===========  ======  ==========  =====================================================================
+0x07     RAILS        RW      0           [15:0] output positions on the rails, saturating at 0xffff. A write
+                                          sets it. Revision only.
+=======  ===========  ======  ==========  =====================================================================
+
+A position is on the rails when its 8-bit value is -128 (0x80) or 127 (0x7f). RAILS counts them in every output beat
+that transfers, that is at a clk_h edge with ``out_valid`` and ``out_ready`` both 1, so a beat adds 0 to 4. Capture and
+replay sectors count alike, and the count runs on over all sectors. A beat held under backpressure counts once, at the
+edge that transfers it, and a beat that never transfers, such as one flushed by an abort, never counts. A beat that
+would carry the count past 0xffff leaves it at 0xffff, so a beat with four rail positions takes 0xfffe to 0xffff, and
+0xffff stays 0xffff.
+
+Let Q be the clk_q edge that transfers a REG_WRITE's data word to RAILS. Q is also a clk_h edge. The written value
+replaces the count of every beat that transferred at Q or earlier, including a beat that transfers at Q itself, and
+every beat from the next clk_h edge on (two clk_eq cycles after Q) counts on top of it. For example, with RAILS at 100,
+a write of 0 whose data word transfers on the same edge as a beat with four rail positions, followed by a beat with one
+rail position on the next clk_h edge and no others, reads 1 afterwards. The rule holds with ``sts_ready`` held 1 and
+also when the status stream stalls, because a full status queue holds back the data word itself (``cmd_ready`` stays
+0) and so only moves Q.
+
+A REG_READ returns the count at a single instant, all 16 bits together, never a mix of two counts. Let H be the clk_q
+edge that transfers the REG_READ header. If ``sts_ready`` has been held 1 since the status stream was last empty
+(``sts_valid`` 0), the value holds every beat that transferred up to the clk_h edge after H (two clk_eq cycles after H),
+and none after it. Otherwise the answer may have to wait for room in the status queue, which also keeps a word for the
+SECTOR_END of a running sector. The instant then moves by whole clk_q cycles, so the value holds the beats up to the
+clk_h edge 2 + 4k clk_eq cycles after H, for some k of 0 or more, and never a value between two such edges.
+
+``rst_n`` clears RAILS, and so does leaving scan mode. The soft resets of CONTROL keep it, and every beat that
+transferred before a soft reset took hold is counted, including the beats after the CONTROL write that the testbench
+does not compare. A scan session shifts through the register. When ``scan_mode`` falls, the block runs the release
+sequence of section Leaving scan mode, which holds RAILS at 0 up to edge E16 of that sequence, and no beat transfers
+before the ports open at E64. Transfers between the fall and the end of the ``rst_n`` pulse that the chip gives after
+every session are not defined, so the specification fixes the count only after that pulse, when RAILS reads 0.
+
 Sector operation
 ================
 
@@ -387,6 +430,8 @@ RUNOUT_WRITE or RUNOUT_READ and a block     Either may go first and neither is l
 offset read                                 new value.
 REG_WRITE of PES_DROPS or SECTORS and a     The write wins, and the increment of that cycle is lost.
 hardware increment, same cycle
+REG_WRITE of RAILS and an output beat       Beats up to the edge that transfers the write's data word are
+(rail count revision)                       replaced, and later beats count on top (section Rail count revision).
 DESCRIPTOR while a sector runs or a unit    ERROR 3, the descriptor is dropped with its 5 words, and the running
 is not idle                                 sector goes on.
 PES beat closer than 16 clk_q cycles to     The beat is dropped and PES_DROPS increments (saturating), if

@@ -232,6 +232,9 @@ clk_eq to clk_h    clk_h           (889 - 53.4 - 80 - 30) / 1.05 - 75           
 clk_eq to clk_q    clk_q           (889 - 106.7 - 80 - 30) / 1.05 - 75             565 ps
 =================  ==============  ==============================================  ============
 
+The rail count revision adds one path to the clk_h to clk_eq row, ``beat_rails`` to ``rails_beat`` (section Rail count
+revision), and no new pair of clocks.
+
 A select mux and a few hundred micrometres of buffered wire fit well within these figures. Hold is checked on the
 coincident edge, where the path must outlast the skew plus 10 ps of hold uncertainty, and repair adds delay where it does
 not.
@@ -1174,6 +1177,85 @@ by 1.25 / 1.125: a 256x128 half draws 5.0 mW, a 64x256 tap bank 5.556 mW and the
 for the 17 macros. The goal is the derivative's 100 mW at 1.125 GHz at the same energy per position, 100 x 1.25 /
 1.125 = 111 mW. The logic's own 15.3 mW of release 1.5 (run M7) grows with the clock to about 17 mW, which leaves about
 10 mW of the goal in hand.
+
+Rail count revision
+===================
+
+The redetection firmware picks the output shift s of each retry from how many equalized positions of the last one
+landed on the 8-bit rails, -128 and 127. Release 1.7 gives it that count as one register, RAILS at 0x07, on both
+grades of the memory derivative. The RTL change is a patch in ``eco/rails`` on the derivative's RTL, and the layout
+change is a functional ECO on the signed-off routed layouts.
+
+=================  ==============  =======  =====  ============================================================
+Register           Unit            Clock    Bits   Job
+=================  ==============  =======  =====  ============================================================
+``beat_rails``     ``rre_output``  clk_h    3      rail positions of the beat that transferred at this edge
+``rails_beat``     ``rre_regs``    clk_eq   3      ``beat_rails`` taken over to clk_eq, cleared by ``rst_main``
+``write_rails``    ``rre_regs``    clk_eq   1      registered write strobe, as ``write_drops``
+``rails``          ``rre_regs``    clk_eq   16     the count, read through the register read mux
+=================  ==============  =======  =====  ============================================================
+
+At every clk_h edge ``beat_rails`` takes the number of positions of ``out_data`` equal to 0x80 or 0x7f if the beat
+transfers at that edge (``out_valid_q`` and ``out_ready``), and 0 otherwise. ``rst_h`` clears it, as it clears
+``sent_h``, and ``out_valid`` is low while ``rst_h`` is high, so a beat that the port did not transfer is never counted.
+A beat held under backpressure counts once, at the edge that transfers it. ``rails_beat`` samples ``beat_rails`` at
+every clk_eq edge, and ``rails`` adds it in the cycles with ``h_phase`` low. That is the sample of the edge in the
+middle of the clk_h cycle, the cycle in which the output unit counts the same beat for the sector end (``beat_sent``),
+so every beat is added exactly once. The sum is 17 bits wide, and a carry leaves 0xffff.
+
+The count runs on clk_eq beside the other counters and reaches the read through the register read mux into
+``rsp_data``, which the packet unit takes to clk_q as it does for every register. We make no crossing between clk_h
+and clk_q. The block's clocks exchange data only between clk_eq and each divided clock (section Crossings), the clock
+report measures just those four pairs, and a 16-bit count read across from clk_h would need a scheme of its own to
+hold it steady. The one new crossing path is ``beat_rails`` to ``rails_beat``, clk_h to clk_eq, three bits register to
+register with no logic between, which is the scheme of ``sent_h`` to ``sent_eq``. ``beat_rails`` holds its value for
+the whole clk_h cycle and only the sample at the middle edge is added, so the three bits always come from one beat.
+The path is timed in one clk_eq period under the crossing table's clk_h to clk_eq row (641 ps of logic and wire at
+1.125 GHz, and 557 ps by the same arithmetic at 800 ps). The ECO has no clock tree stage, because its new sinks join
+leaves of the routed trees, so the 70 ps crossing aim that the base judges at the tree stage is judged here on the
+routed ECO layout. The clock report of the revision holds the pair to 70 ps at SS and FF on both grades, and sign-off
+holds it to the 80 ps limit, as every clk_h and clk_eq register pair.
+
+A REG_WRITE reaches ``rre_regs`` in the clk_eq cycle after a clk_q edge, and ``write_rails`` is high in the cycle after
+that. Counting clk_eq edges from the clk_q edge Q that transfers the data word, ``req_valid`` is high from Q+1,
+``write_rails`` from Q+2, and ``rails`` takes the written value at Q+3. A beat that transferred at the clk_h edge Q is
+added at Q+2 and replaced at Q+3, and a beat at Q+2 is added at Q+4, on top of the written value. A write therefore
+replaces the count of every beat up to Q and keeps every later one. ``write_rails`` wins over an addition in its own
+cycle, and that beat's positions would be lost, as a PES drop meeting a PES_DROPS write is. They never meet, though,
+because the strobe always falls in a cycle with ``h_phase`` high (the request cycle has ``h_phase`` low, which the
+request assertion in ``rre_regs`` checks), while additions fall only in cycles with ``h_phase`` low. At the ports the
+rule shows only as its outcome, the beat at Q replaced and the beat at Q+2 counted on top (interface specification,
+section Rail count revision), and no port test can tell which clk_eq edge adds a beat. An immediate assertion in
+``rre_regs`` checks the rule itself in every simulation of the revision, that the add enable is never high together
+with ``write_rails``.
+
+``rsp_data`` takes ``rails`` at the single edge that ends the request cycle, all 16 bits together, and the packet unit
+holds the answer until clk_q takes it, so a read never returns a mix of two counts. With room in the status queue, a
+REG_READ whose header transfers at the clk_q edge H leaves as a request at H+4 and samples at H+6, so the value holds
+the beats up to the clk_h edge H+2 and none after.
+
+Only ``rst_main`` clears ``rails_beat`` and ``rails``, so CONTROL's soft resets keep the count. A soft reset of the
+equalize path never drops a beat that transferred, because ``rst_h`` changes on clk_h edges and a beat's count has
+reached ``rails_beat`` at the middle edge before the next clk_h edge can clear ``beat_rails``. Beats that the reset
+flushes from the output queue never transfer and never count. In an aborted sector the beats that transferred before the reset took
+hold are counted, including those after the CONTROL write that the testbench does not compare, so the testbench counts
+the rail positions of the beats that it sees transfer. Replay sectors count as capture sectors do.
+
+``rst_n`` clears ``rails`` and ``rails_beat`` through ``rst_main`` from the first clk_eq edges of the pulse. The divided
+clocks stop in reset, so ``beat_rails`` may hold a count until the first clk_h edge after the dividers start (E4), where
+``rst_h`` clears it, twelve clk_eq edges before ``rst_main`` releases at E16. All 23 new flops are scan flops on chains
+of their own clock domain, so a scan session overwrites the count. The exit asserts ``rst_main`` again while the clk_eq
+synchronizer restarts, and the ``rst_n`` pulse that the chip gives after every session clears the count once more.
+
+The draft synthesis of the patched RTL keeps the 23 registers of the table under their names. Their fan-in cones are the four 8-bit rail
+compares and a 3-bit sum on ``out_data``, gated by ``out_valid_q``, ``out_ready`` and ``rst_h``, and the 17-bit
+saturating adder with the write select. Two existing register groups change their cones: ``rsp_data[15:0]``, whose read
+mux takes ``rails`` at 0x07, and ``rsp_code``, whose mapped-address decode now runs to 0x07 (only bit 2, the unmapped
+code, depends on it). The ECO copies the fan-in cones of the new and changed registers into the routed database and
+sweeps the gates that are left dead, so the read data path's cone is removed and copied anew. ``out_data``,
+``out_valid_q`` and the ``out_ready`` port gain loads, and ``out_ready``'s new path to ``beat_rails`` lies inside the
+port's clk_h budget (section Ports). Every other cell stays where it is, and the ECO's run record gives its cell
+figures.
 
 Sign-off
 ========

@@ -39,6 +39,10 @@ REG_LEARN = 0x03
 REG_PES_DROPS = 0x04
 REG_SECTORS = 0x05
 REG_LAST_LENGTH = 0x06
+REG_RAILS = 0x07
+
+RAILS = "rails"
+REVISIONS = (None, RAILS)
 
 MASK32 = 0xFFFFFFFF
 
@@ -292,6 +296,11 @@ def output_beats(values):
     return beats
 
 
+def rail_positions(beats):
+    """Positions of out_data beats that sit on the 8-bit rails, -128 (0x80) or 127 (0x7f)."""
+    return sum(1 for beat in beats for p in range(4) if field(beat, 8 * p, 8) in (0x80, 0x7F))
+
+
 def equalize(samples, grid, runout, descriptor, taps=TAPS):
     """out_data beats of a sector from its samples (x0, x1), grid words and runout table."""
     values = [round_and_saturate(product, descriptor.out_shift)
@@ -353,18 +362,27 @@ class Block:
 
     A sector runs to completion at its descriptor, so ERROR 3 and aborted sectors never arise
     here; they depend on timing that the testbench checks against the interface rules.
+    revision="rails" adds the rail count register RAILS at 0x07 of release 1.7.
     """
 
-    def __init__(self, taps=TAPS):
+    def __init__(self, taps=TAPS, revision=None):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
         self.taps = taps
+        self.revision = revision
         self.grid = [None] * GRID_POINTS
         self.runout = [None] * WEDGES
         self.buffer = {}
+        self.reset()
+
+    def reset(self):
+        """rst_n: every register to its reset value, SRAM contents kept."""
         self.learn = LEARN_RESET
         self.pes_drops = 0
         self.sectors = 0
         self.last_length = 0
         self.last_pes = None
+        self.rails = 0
 
     def run(self, words, beats=()):
         """Status words and per-sector output beats; capture sectors take smp_data beats in order."""
@@ -417,7 +435,14 @@ class Block:
             raise ValueError("replay reads sample buffer words that no capture wrote")
         samples = buffer_positions([self.buffer[index] for index in range(words)], descriptor.length)
         self.sectors = (self.sectors + 1) & 0xFFFF
-        return equalize(samples, self.grid, self.runout, descriptor, self.taps)
+        beats = equalize(samples, self.grid, self.runout, descriptor, self.taps)
+        self.count_rails(beats)
+        return beats
+
+    def count_rails(self, beats):
+        """RAILS over output beats that transfer, saturating at 0xffff."""
+        if self.revision == RAILS:
+            self.rails = min(self.rails + rail_positions(beats), 0xFFFF)
 
     def pes(self, beats):
         """Applies (clk_q cycle, wedge, value) PES beats with the spacing rule."""
@@ -440,6 +465,8 @@ class Block:
             REG_SECTORS: self.sectors,
             REG_LAST_LENGTH: self.last_length,
         }
+        if self.revision == RAILS:
+            values[REG_RAILS] = self.rails
         return values.get(address)
 
     def write_register(self, address, value):
@@ -452,6 +479,8 @@ class Block:
             self.pes_drops = value & 0xFFFF
         elif address == REG_SECTORS:
             self.sectors = value & 0xFFFF
+        elif address == REG_RAILS and self.revision == RAILS:
+            self.rails = value & 0xFFFF
         elif address not in (REG_ID, REG_STATUS, REG_LAST_LENGTH):
             return False
         return True

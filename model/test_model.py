@@ -273,6 +273,126 @@ def test_sectors_through_packets():
     assert raises(ValueError, empty.run, replay.words())
 
 
+# Rail count revision
+
+def rail_sector(out_shift=12):
+    """Block of 8 taps, a grid with y = x0 * 2^(19 - s), and a 32-position sector at shift s."""
+    block = model.Block(8, revision=model.RAILS)
+    block.grid = flat_grid([256] + [0] * 7, [0] * 8, 2048)
+    block.runout = [0] * model.WEDGES
+    return block, model.Descriptor(length=32, out_shift=out_shift, tag=0x77)
+
+
+def rails_after(block, words, beats=()):
+    status, _ = block.run(words + model.reg_read_packet(model.REG_RAILS), beats)
+    assert status[-2] == model.read_data_word(model.REG_READ, model.REG_RAILS)
+    return status[-1]
+
+
+def test_rail_positions():
+    assert model.rail_positions([0x807FFF01, 0x7F7F8080, 0x817E0000]) == 6
+    assert model.rail_positions([]) == 0
+
+
+def test_rails_counts_capture_and_replay():
+    block, capture = rail_sector()
+    replay = model.Descriptor(length=32, out_shift=13, mode=model.REPLAY, tag=0x78)
+    # shift 12: x0 of 1 and -1 reach 128 and -128 and land on the rails, 0 does not
+    x0 = [1, -1, 1, -1, 0, 1, 0, 0] + [0] * 24
+    beats = model.sample_beats(x0, [0] * 32)
+    assert rails_after(block, capture.words(), beats) == 5
+    # shift 13 halves the outputs to 64 and -64, so the replay adds nothing
+    assert rails_after(block, replay.words()) == 5
+    assert rails_after(block, capture.words(), beats) == 10
+    assert block.sectors == 3
+
+
+def test_rails_saturate_with_four_in_one_beat():
+    block, capture = rail_sector()
+    beats = model.sample_beats([1, -1, -1, 1] + [0] * 28, [0] * 32)
+    # 0xfffc + 4 carries exactly into bit 16, so its low half is 0
+    points = ((0xFFFA, 0xFFFE), (0xFFFB, 0xFFFF), (0xFFFC, 0xFFFF), (0xFFFD, 0xFFFF), (0xFFFE, 0xFFFF),
+              (0xFFFF, 0xFFFF))
+    for start, end in points:
+        words = model.reg_write_packet(model.REG_RAILS, start) + capture.words()
+        assert rails_after(block, words, beats) == end, hex(start)
+
+
+def test_rails_write_sets_the_count():
+    block, capture = rail_sector()
+    assert rails_after(block, model.reg_write_packet(model.REG_RAILS, 0x12345678)) == 0x5678
+    beats = model.sample_beats([1, 0, 0, -1] + [0] * 28, [0] * 32)
+    assert rails_after(block, capture.words(), beats) == 0x567A
+    assert rails_after(block, model.reg_write_packet(model.REG_RAILS, 0)) == 0
+
+
+def test_rails_soft_reset_keeps_and_rst_n_clears():
+    block, capture = rail_sector()
+    assert rails_after(block, model.reg_write_packet(model.REG_RAILS, 0x0123)) == 0x0123
+    assert rails_after(block, model.reg_write_packet(model.REG_CONTROL, 0x7)) == 0x0123
+    grid, runout = block.grid, block.runout
+    block.reset()
+    assert rails_after(block, []) == 0
+    assert block.grid is grid and block.runout is runout
+    assert block.learn == model.LEARN_RESET and block.pes_drops == 0
+
+
+def test_rails_unmapped_in_the_base():
+    _, capture = rail_sector()
+    base = model.Block(8)
+    base.grid, base.runout = flat_grid([256] + [0] * 7, [0] * 8, 2048), [0] * model.WEDGES
+    status, _ = base.run(model.reg_read_packet(0x07) + model.reg_write_packet(0x07, 5) + capture.words()
+                         + model.reg_read_packet(0x07), model.sample_beats([1] * 32, [0] * 32))
+    assert status == [0x34600007, 0x34500007, 0x10000077, 0x34600007]
+
+    revision, _ = rail_sector()
+    status, _ = revision.run(model.reg_read_packet(0x08) + model.reg_write_packet(0x08, 5))
+    assert status == [0x34600008, 0x34500008]
+    assert raises(ValueError, model.Block, 8, "rail")
+
+
+def test_rails_case_meets_its_purpose():
+    case = gen_cases.rails_case(12)
+    counts = []
+    near = set()
+    buffer = None
+    for descriptor, samples in case.sectors:
+        buffer = samples if samples is not None else buffer
+        beats = model.equalize(buffer, case.grid, case.runout, descriptor, 12)
+        counts.append([model.rail_positions([beat]) for beat in beats])
+        near |= {model.field(beat, 8 * p, 8) for beat in beats for p in range(4)}
+    assert any(4 in sector for sector in counts)
+    assert any(sum(sector) == 0 for sector in counts)
+    assert any(sum(sector) > 0 and descriptor.mode == model.REPLAY
+               for sector, (descriptor, _) in zip(counts, case.sectors))
+    assert {0x7E, 0x81} <= near
+
+
+def test_rails_check_catches_a_corrupt_count():
+    with tempfile.TemporaryDirectory() as folder:
+        gen_cases.write_case(gen_cases.rails_case(12), folder, 12, model.RAILS)
+        sectors, beats, total = gen_cases.check_case(folder, model.RAILS)
+        assert (sectors, beats) == (5, 384) and total > 0
+        assert raises(gen_cases.CaseError, gen_cases.check_case, folder)
+
+        path = os.path.join(folder, "rails.hex")
+        with open(path) as source:
+            lines = source.read().splitlines()
+        for number, line in ((1, "0000014f"), (2, "00000001"), (5, None)):
+            original = list(lines)
+            if line is None:
+                del lines[number]
+            else:
+                lines[number] = line
+            with open(path, "w") as out:
+                out.write("\n".join(lines) + "\n")
+            assert raises(gen_cases.CaseError, gen_cases.check_case, folder, model.RAILS), number
+            lines = original
+        with open(path, "w") as out:
+            out.write("\n".join(lines) + "\n")
+        assert gen_cases.check_case(folder, model.RAILS) == (sectors, beats, total)
+
+
 # Failure on a wrong expectation
 
 def test_wrong_expected_value_fails():
