@@ -16,7 +16,7 @@ LAYOUT_OPTIONS = REPAIR_DESIGN_OPTIONS=-case_ports
 LAYOUT = env $(LAYOUT_OPTIONS) $(LAYOUT_TOOL) -exit
 
 # equivalence of the synthesized and the placed netlist with the RTL, guided by the synthesis stages
-EQUIVALENCE = env TOP=rre RTL_FILES="$(abspath $(RTL_FILES))" tools/equivalence.sh $(BUILD)
+EQUIVALENCE = env TOP=rre RTL_FILES="$(abspath $(RTL_FILES))" RTL_DEFINES="$(RTL_DEFINES)" tools/equivalence.sh $(BUILD)
 
 SYNTH_EFFORT ?= medium
 
