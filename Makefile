@@ -6,6 +6,14 @@ include tools/tools.mk
 # is judged by a sign-off configuration of its own; 1g125 is release 1.0. A derivative's grade is
 # the one that it names.
 DERIVATIVE ?=
+# A revision (DERIVATIVE=m128-rails, say) is a functional ECO on the routed layout of a derivative: the
+# derivative is built as usual, and the revision in a folder and with a configuration of its own.
+REVISION_OF := $(if $(DERIVATIVE),$(shell tclsh flow/derivatives.tcl revision $(DERIVATIVE)))
+ifneq ($(REVISION_OF),)
+REVISION := $(DERIVATIVE)
+REVISION_ECO := $(word 2,$(REVISION_OF))
+override DERIVATIVE := $(word 1,$(REVISION_OF))
+endif
 ifeq ($(origin GRADE),undefined)
 GRADE := $(if $(DERIVATIVE),$(shell tclsh flow/derivatives.tcl grade $(DERIVATIVE)),1g125)
 endif
@@ -200,6 +208,9 @@ include eco.mk
 else
 include derivative.mk
 endif
+ifneq ($(REVISION),)
+include eco/$(REVISION_ECO)/eco.mk
+endif
 include handoff.mk
 
 # every EDA tool that the checks call must be on the path
@@ -223,7 +234,7 @@ SIGNOFF_THEN = eco-signoff $(ECO_CHECKS)
 else
 SIGNOFF_CHECKS = reset-sim-netlist $(ECO_CHECKS) handoff-sim crossing-table vt-share utilization \
   $(if $(filter-out 0,$(POWER_GATES)),gate-mutants gate-test-mutants)
-SIGNOFF_THEN =
+SIGNOFF_THEN = $(REVISION_SIGNOFF)
 endif
 
 signoff: gds picture clock_report check scan-sim $(if $(DERIVATIVE),$(BUILD)/design.json)

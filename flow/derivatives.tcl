@@ -10,6 +10,7 @@
 #   tclsh flow/derivatives.tcl rtl_out NAME  prints the RTL files that they leave out
 #   tclsh flow/derivatives.tcl models NAME   prints the simulation models of its own macros
 #   tclsh flow/derivatives.tcl macros NAME   prints its macros, if they are not the base's
+#   tclsh flow/derivatives.tcl revision NAME prints a revision's derivative and ECO, if NAME is one
 #
 # compact-a and compact-b are the floorplans that were compared at placement and global routing
 # (runs/compact.rst), buildable as derivatives of their own; compact-a has the settings of release 1.3's
@@ -186,8 +187,20 @@ set m128_1g25 {
 dict set derivatives m128-1g25 [dict replace [dict get $derivatives m128] grade 1g25 \
   settings [dict merge [dict get $derivatives m128 settings] $m128_1g25]]
 
+# Revisions: a functional ECO (eco/NAME) on the routed layout of a derivative, judged beside it.
+# The rail count revision of release 1.7 (doc/plan.rst, Rail count revision) stands on both grades
+# of the memory derivative.
+set revisions [dict create \
+  m128-rails {m128 rails} \
+  m128-1g25-rails {m128-1g25 rails} \
+]
+
 if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
   lassign $argv what name
+  if {$what eq "revision"} {
+    if {[dict exists $revisions $name]} { puts [dict get $revisions $name] }
+    exit 0
+  }
   if {![dict exists $derivatives $name]} {
     puts stderr "unknown derivative '$name': [dict keys $derivatives]"
     exit 1
@@ -211,6 +224,6 @@ if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
       }
       foreach {key value} [dict get $derivatives $name settings] { puts "$key {$value}" }
     }
-    default { puts stderr "usage: tclsh flow/derivatives.tcl show|grade|power|defines|rtl|rtl_out|models|macros NAME"; exit 1 }
+    default { puts stderr "usage: tclsh flow/derivatives.tcl show|grade|power|defines|rtl|rtl_out|models|macros|revision NAME"; exit 1 }
   }
 }

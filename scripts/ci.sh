@@ -79,6 +79,23 @@ lane_m128() {
   step gate-test-mutants-m128 make gate-test-mutants DERIVATIVE=m128
   step floorplan-m128 make check DERIVATIVE=m128
   step early-m128 signoff run signoff/rre-m128.toml --early build/rre-m128/4_place.def --out build/ci/early-m128 -j "$jobs"
+  rails_steps m128
+}
+
+# The rail count revision on a grade of the memory derivative: its patched copy and design description,
+# its configuration's lock and design checks, and on m128 the patched bench (the register cases among its
+# runs), the project's revision bench, which must also fail on the derivative's RTL, and the mutants of
+# the new logic. Both grades share the patches, so the bench runs once.
+rails_steps() {
+  local derivative=$1
+  if [ "$derivative" = m128 ]; then
+    step config-$derivative-rails bash -c "make build/rre-$derivative-rails/design.json DERIVATIVE=$derivative-rails && signoff run signoff/rre-$derivative-rails.toml --only lock,design,bench --out build/ci/config-$derivative-rails"
+    step rails-bench make rails-bench DERIVATIVE=$derivative-rails
+    step rails-bench-base make rails-bench-base DERIVATIVE=$derivative-rails
+    step rails-mutants make rails-mutants DERIVATIVE=$derivative-rails
+  else
+    step config-$derivative-rails bash -c "make build/rre-$derivative-rails/design.json DERIVATIVE=$derivative-rails && signoff run signoff/rre-$derivative-rails.toml --only lock,design --out build/ci/config-$derivative-rails"
+  fi
 }
 
 # m128 at the 1.25 GHz grade: its configuration, its own synthesis and placement, the test-enable
@@ -90,6 +107,7 @@ lane_m128_1g25() {
   step gate-test-mutants-m128-1g25 make gate-test-mutants DERIVATIVE=m128-1g25
   step floorplan-m128-1g25 make check DERIVATIVE=m128-1g25
   step early-m128-1g25 signoff run signoff/rre-m128-1g25.toml --early build/rre-m128-1g25/4_place.def --out build/ci/early-m128-1g25 -j "$jobs"
+  rails_steps m128-1g25
 }
 
 order="function base 1g25 compact m128 m128_1g25"
