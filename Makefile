@@ -240,5 +240,5 @@ endif
 signoff: gds picture clock_report check scan-sim $(if $(DERIVATIVE),$(BUILD)/design.json)
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) $(SIGNOFF_CHECKS) || status=1; \
-	  $(if $(SIGNOFF_THEN),$(MAKE) $(SIGNOFF_THEN) || status=1;) \
+	  $(foreach target,$(SIGNOFF_THEN),$(MAKE) $(target) || status=1;) \
 	  exit $${status:-0}

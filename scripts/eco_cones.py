@@ -339,6 +339,19 @@ def main():
                 stack.extend(n for p, nets in gate_pins.items() if not is_output(gate_type, p) for n in nets)
     swept = sorted(old - kept)
 
+    # what the layout's nets can change by, for the ECO's goals: the copied cells' outputs, and the old
+    # cones' outputs and input nets (an input net of a swept gate loses a load)
+    copied_outputs = sum(len(cell["outputs"]) for cell in cells.values())
+    old_outputs = 0
+    old_inputs = set()
+    for name in old:
+        cell_type, pins = base.cells[name]
+        for pin, nets in pins.items():
+            if is_output(cell_type, pin):
+                old_outputs += len(nets)
+            else:
+                old_inputs.update(nets)
+
     result = {
         "registers": {"new": added, "changed": changed, "base_names": {name: base_name[name] for name in changed}},
         "cells": cells,
@@ -349,7 +362,8 @@ def main():
         "swept_in_synthesis": swept,
         "counts": {"registers_new": len(added), "registers_changed": len(changed), "gates": len(gates),
                    "cells": len(cells), "boundary_nets": len(boundary), "old_cone_gates": len(old),
-                   "old_cone_only": len(swept)},
+                   "old_cone_only": len(swept), "copied_outputs": copied_outputs,
+                   "old_cone_outputs": old_outputs, "old_cone_inputs": len(old_inputs)},
     }
     # registers of the base on each new register's clock net, to find a leaf of that clock
     peers = {}

@@ -44,11 +44,13 @@ reason = "the rail count ECO sweeps the dead gates of the changed registers' old
 figure = "cells_moved"
 max = 0
 
-# The ECO's own bounds, from the patch's synthesis at this grade (scripts/eco_cones.py, runs/eco_rails.rst):
-# it copies 288 cells (23 new flops and the 265 gates of the new and changed registers' cones), and
-# hold repair may add up to two delay cells for each new flop; it may remove at most the 119 gates of the
-# changed registers' old cones; and each added cell brings at most two rerouted nets, its own output
-# and one old net that it joins or that the router moves to make room.
+# The ECO's own bounds, from the patch's synthesis at this grade (scripts/eco_cones.py; derivation in
+# runs/eco_rails.rst). It copies 288 cells (23 new flops and the 265 gates of the new and changed
+# registers' cones), and hold repair may add up to two delay cells for each new flop. It may remove at
+# most the 119 gates of the changed registers' old cones. Nets: the copied cells' 291 outputs and the delay
+# cells' 46, the old cones' 119 outputs, and the old nets whose pins can change: 138 boundary nets, the
+# 17 changed registers' inputs, the old cones' 186 input nets, and a clock leaf and two scan nets for
+# each new flop (69).
 [[goal]]
 figure = "cells_added"
 max = 334
@@ -59,7 +61,7 @@ max = 119
 
 [[goal]]
 figure = "nets_rerouted"
-max = 668
+max = 866
 
 # the outline of the compact derivative, at most 80% of release 1.2's die
 [[goal]]

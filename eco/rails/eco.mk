@@ -15,7 +15,7 @@ HANDOFF_SOURCE = $(RAILS_BUILD)
 REVISION_SIGNOFF = rails-signoff rails-checks
 
 .PHONY: rails-src rails-synth rails-layout rails-gds rails-picture rails-clock-report rails-signoff rails-checks \
-  rails-scan-sim rails-equivalence rails-crossing-table rails-except-check
+  rails-scan-sim rails-equivalence rails-crossing-table rails-except-check rails-paths rails-nets
 
 rails-src: $(RAILS_SRC)/patched
 rails-synth: $(RAILS_BUILD)/synth/rre.v
@@ -147,6 +147,23 @@ rails-crossing-table:
 rails-signoff: $(RAILS_BUILD)/8_final.gds $(RAILS_BUILD)/synth/rre.v $(RAILS_BUILD)/design.json rails-picture rails-clock-report
 	signoff run $(RAILS_SIGNOFF_CONFIG) --out $(RAILS_BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+# nets and layers that the ECO changed against the derivative's final DEF
+rails-nets: $(RAILS_BUILD)/8_final.odb
+	@mkdir -p $(RAILS_BUILD)/reports
+	@python3 scripts/eco_nets.py $(BUILD)/8_final.def $(RAILS_BUILD)/8_final.def --listed $(RAILS_BUILD)/1_eco.nets \
+	  > $(RAILS_BUILD)/reports/nets.txt; status=$$?; cat $(RAILS_BUILD)/reports/nets.txt; exit $$status
+
+# worst setup and hold of the new register paths, at SS and FF in both modes, on sign-off's parasitics
+rails-paths:
+	@mkdir -p $(RAILS_BUILD)/reports
+	@rm -f $(RAILS_BUILD)/reports/new_paths.txt
+	@status=0; for sdc in $(SDC_FUNC) $(SDC_SHIFT); do for corner in SS FF; do \
+	  out=$(RAILS_BUILD)/reports/new_paths_$$(basename $$sdc .sdc)_$$corner.txt; \
+	  DEF=$(RAILS_BUILD)/8_final.def SPEF=$(RAILS_BUILD)/signoff/parasitics/$$corner.spef SDC=$$sdc CORNER=$$corner \
+	    CONES=$(RAILS_BUILD)/cones.tcl OUT=$$out openroad -no_init -no_splash -exit scripts/eco_paths.tcl > $$out.log 2>&1 \
+	    && cat $$out >> $(RAILS_BUILD)/reports/new_paths.txt || { tail -3 $$out.log; status=1; }; \
+	done; done; cat $(RAILS_BUILD)/reports/new_paths.txt; exit $$status
+
 # the configuration's frozen.except against the list that the ECO stage wrote
 rails-except-check: $(RAILS_BUILD)/1_eco.odb
 	python3 scripts/frozen_except.py $(RAILS_SIGNOFF_CONFIG) $(RAILS_BUILD)/frozen_except.toml
@@ -154,7 +171,7 @@ rails-except-check: $(RAILS_BUILD)/1_eco.odb
 # the project's own checks of the revision
 rails-checks:
 	@status=0; for target in rails-except-check rails-scan-sim rails-reset-sim-netlist rails-equivalence rails-bench rails-bench-base rails-mutants \
-	  rails-crossing-table; do \
+	  rails-crossing-table rails-paths rails-nets; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 include eco/rails/bench.mk
