@@ -1,7 +1,11 @@
 #!/usr/bin/env bash
 # Equivalence of the synthesized and the placed netlist with the RTL, on the jobs that synth.tcl writes.
-# NETLIST names another netlist of the folder in place of the placed one (a revision's ECO result), and
-# RTL_DEFINES the RTL's defines (NAME=VALUE words, a derivative's memories and power gates).
+# RTL_DEFINES gives the RTL's defines (NAME=VALUE words, a derivative's memories and power gates).
+# NETLIST names a functional ECO's result (8_final.v of a revision) in place of the placed netlist. Its
+# gates come from two syntheses (the base's and the patched RTL's), which the hints of neither describe,
+# and its direct proof against the RTL ran out of its 300 s budget on both grades. It is proved in two
+# steps instead: the patched RTL against its synthesis (the synth job), then that synthesis against the
+# ECO's netlist, gate level against gate level without hints (the eco job).
 set -euo pipefail
 netlist=${NETLIST:-4_place.v}
 
@@ -26,9 +30,28 @@ awk '
   END { if (dropped != 1 || declared != 1) { print "equivalence: scan_out not found in " netlist > "/dev/stderr"; exit 1 } }
 ' header=1 netlist="$netlist" "$netlist" > equivalence/4_place.v
 
+# the eco job: the placed job's settings, with the synthesized netlist (scan_out a plain wire there too)
+# as the golden side and no hints
+jobs="synth placed"
+if [ -n "${NETLIST:-}" ]; then
+  jobs="synth eco"
+  sed -e '2s/ scan_out,//' -e 's/^  output \[7:0\] scan_out;$/  wire [7:0] scan_out;/' synth/rre.v > equivalence/synth.v
+  grep -q '^  wire \[7:0\] scan_out;$' equivalence/synth.v && ! sed -n 2p equivalence/synth.v | grep -q scan_out \
+    || { echo "equivalence: scan_out not found in synth/rre.v"; exit 1; }
+  awk '
+    /^input_paths:/ { print; print "  - [\x27equivalence/synth.v\x27, \x27equivalence/reference.v.boxes\x27]"; \
+      print "  - [\x27equivalence/4_place.v\x27, \x27equivalence/reference.v.boxes\x27]"; skip = 1; next }
+    skip && /^  - / { next }
+    { skip = 0 }
+    /^hints:/ { next }
+    /^report_json:/ { print "report_json: \x27equivalence/eco.json\x27"; next }
+    { print }
+  ' synth/equivalence_placed.yml > synth/equivalence_eco.yml
+fi
+
 # Only exit 0 passes. Exit 2 (no answer within budget_wall_s) can hide a real difference.
 status=0
-for name in synth placed; do
+for name in $jobs; do
   job=synth/equivalence.yml
   [ $name = synth ] || job=synth/equivalence_$name.yml
   log=equivalence/$name.log
@@ -41,6 +64,6 @@ for name in synth placed; do
     status=1
     tail -20 $log
   fi
-  echo "equivalence, $name netlist: $result in $(( $(date +%s) - start )) s, log in $log"
+  echo "equivalence, $name job: $result in $(( $(date +%s) - start )) s, log in $log"
 done
 exit $status
