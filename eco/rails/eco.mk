@@ -15,7 +15,7 @@ HANDOFF_SOURCE = $(RAILS_BUILD)
 REVISION_SIGNOFF = rails-signoff rails-checks
 
 .PHONY: rails-src rails-synth rails-layout rails-gds rails-picture rails-clock-report rails-signoff rails-checks \
-  rails-scan-sim rails-equivalence rails-crossing-table rails-except-check rails-paths rails-nets
+  rails-scan-sim rails-equivalence rails-crossing-table rails-except-check rails-paths rails-nets rails-sinks
 
 rails-src: $(RAILS_SRC)/patched
 rails-synth: $(RAILS_BUILD)/synth/rre.v
@@ -147,6 +147,12 @@ rails-crossing-table:
 rails-signoff: $(RAILS_BUILD)/8_final.gds $(RAILS_BUILD)/synth/rre.v $(RAILS_BUILD)/design.json rails-picture rails-clock-report
 	signoff run $(RAILS_SIGNOFF_CONFIG) --out $(RAILS_BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+# the new sinks' insertion against their clocks and the new crossing's skew, from the routed clock report
+rails-sinks: $(RAILS_BUILD)/clock_report/report.txt
+	@mkdir -p $(RAILS_BUILD)/reports
+	@python3 scripts/eco_sinks.py $(RAILS_BUILD)/clock_report $(RAILS_BUILD)/cones.json u_output.beat_rails u_regs.rails_beat \
+	  > $(RAILS_BUILD)/reports/sinks.txt; status=$$?; cat $(RAILS_BUILD)/reports/sinks.txt; exit $$status
+
 # nets and layers that the ECO changed against the derivative's final DEF
 rails-nets: $(RAILS_BUILD)/8_final.odb
 	@mkdir -p $(RAILS_BUILD)/reports
@@ -171,7 +177,7 @@ rails-except-check: $(RAILS_BUILD)/1_eco.odb
 # the project's own checks of the revision
 rails-checks:
 	@status=0; for target in rails-except-check rails-scan-sim rails-reset-sim-netlist rails-equivalence rails-bench rails-bench-base rails-mutants \
-	  rails-crossing-table rails-paths rails-nets; do \
+	  rails-crossing-table rails-paths rails-nets rails-sinks; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 include eco/rails/bench.mk
