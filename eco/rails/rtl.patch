@@ -76,12 +76,13 @@ diff -ru a/rtl/rre_regs.sv b/rtl/rre_regs.sv
  
    localparam logic [2:0] CODE_OK = 3'd0;
    localparam logic [2:0] CODE_LENGTH = 3'd2;
-@@ -97,13 +99,17 @@
+@@ -97,13 +99,18 @@
    logic        write_sectors;
    logic [15:0] write_data;
    logic        drops_full;
 +  logic        write_rails;
 +  logic [2:0]  rails_beat;
++  logic [2:0]  rails_add;
 +  logic [16:0] rails_sum;
 +  logic [15:0] rails;
    logic        arm_wait;
@@ -95,7 +96,7 @@ diff -ru a/rtl/rre_regs.sv b/rtl/rre_regs.sv
    assign control_write = req_valid & is_write & (req_address == ADDR_CONTROL);
    assign soft_any = control_write & (req_data[2:0] != 3'b000);
  
-@@ -130,6 +136,7 @@
+@@ -130,6 +137,7 @@
        ADDR_PES_DROPS: read_value = pes_drops;
        ADDR_SECTORS: read_value = sectors;
        ADDR_LAST_LENGTH: read_value = last_length;
@@ -103,7 +104,7 @@ diff -ru a/rtl/rre_regs.sv b/rtl/rre_regs.sv
        default: read_value = '0;
      endcase
    end
-@@ -295,10 +302,12 @@
+@@ -295,10 +303,12 @@
        write_learn <= 1'b0;
        write_drops <= 1'b0;
        write_sectors <= 1'b0;
@@ -116,7 +117,7 @@ diff -ru a/rtl/rre_regs.sv b/rtl/rre_regs.sv
      end
    end
  
-@@ -344,6 +353,30 @@
+@@ -344,6 +354,31 @@
      end
    end
  
@@ -130,7 +131,8 @@ diff -ru a/rtl/rre_regs.sv b/rtl/rre_regs.sv
 +    end
 +  end
 +
-+  assign rails_sum = {1'b0, rails} + 17'(h_phase ? 3'd0 : rails_beat);
++  assign rails_add = h_phase ? 3'd0 : rails_beat;
++  assign rails_sum = {1'b0, rails} + 17'(rails_add);
 +
 +  always_ff @(posedge clk_eq) begin
 +    if (rst_main) begin
@@ -147,14 +149,14 @@ diff -ru a/rtl/rre_regs.sv b/rtl/rre_regs.sv
    // LAST_LENGTH
    always_ff @(posedge clk_eq) begin
      if (rst_main) begin
-@@ -353,6 +386,14 @@
+@@ -353,6 +388,14 @@
      end
    end
  
 +  // A write lands in an h_phase cycle and a beat's count in another, so the two never meet.
 +  always_ff @(posedge clk_eq) begin
 +    if (!rst_main) begin
-+      assert (!(write_rails && !h_phase && rails_beat != '0))
++      assert (!(write_rails && rails_add != '0))
 +        else $error("RAILS write met a beat's count");
 +    end
 +  end
