@@ -89,6 +89,36 @@ rre-m128-1g25,setup_slack_ns,0.045944
 rre-m128-1g25,synth_cells,32276
 rre-m128-1g25,timed_endpoints,36832
 rre-m128-1g25,wire_length_um,521484
+rre-m128-1g25-rails,bench_fill_cycles,62
+rre-m128-1g25-rails,bench_sector_cycles,18432
+rre-m128-1g25-rails,cell_area_um2,6525.79
+rre-m128-1g25-rails,core_area_um2,43145.1
+rre-m128-1g25-rails,die_area_um2,45072
+rre-m128-1g25-rails,excepted_endpoints,28
+rre-m128-1g25-rails,exceptions,10
+rre-m128-1g25-rails,hold_slack_ns,0.008518
+rre-m128-1g25-rails,max_delays_ns,0.8
+rre-m128-1g25-rails,period_ns,0.8
+rre-m128-1g25-rails,power_mw,100.229
+rre-m128-1g25-rails,setup_slack_ns,0.045944
+rre-m128-1g25-rails,synth_cells,32772
+rre-m128-1g25-rails,timed_endpoints,36924
+rre-m128-1g25-rails,wire_length_um,524059
+rre-m128-rails,bench_fill_cycles,62
+rre-m128-rails,bench_sector_cycles,18432
+rre-m128-rails,cell_area_um2,6298.06
+rre-m128-rails,core_area_um2,43145.1
+rre-m128-rails,die_area_um2,45072
+rre-m128-rails,excepted_endpoints,28
+rre-m128-rails,exceptions,10
+rre-m128-rails,hold_slack_ns,0.008052
+rre-m128-rails,max_delays_ns,0.889
+rre-m128-rails,period_ns,0.889
+rre-m128-rails,power_mw,90.329
+rre-m128-rails,setup_slack_ns,0.056118
+rre-m128-rails,synth_cells,31494
+rre-m128-rails,timed_endpoints,36924
+rre-m128-rails,wire_length_um,499724
 rre-scan-exit,bench_fill_cycles,62
 rre-scan-exit,bench_sector_cycles,18432
 rre-scan-exit,cell_area_um2,6762.61
