@@ -608,7 +608,7 @@ about the spec text, the tests and the netlist plan, plus one assertion in the R
        locked testbench that the revision shows.
      - rails test: REG_READ of 0x07 gets READ_DATA, REG_WRITE of 0x07 gets no answer, 0x08 gets ERROR 4, and the mixed
        draw starts at 0x08. The base run still expects ERROR 4 at 0x07.
-     - open
+     - done (eco/rails/tb.patch)
    * - 53
      - The model runs a sector to completion at its descriptor, so it cannot place a read or write of RAILS inside a
        sector. ``check_rails`` puts each REG_READ right after a descriptor, which the RTL would answer before the
@@ -618,31 +618,32 @@ about the spec text, the tests and the netlist plan, plus one assertion in the R
        H+2 rules to it. The model is compared only after each SECTOR_END. The model's docstring says so.
      - rails test: a REG_READ sent after each SECTOR_END matches the model's running total. Reads during a rails sector,
        with ``sts_ready`` held 1, match the testbench's count at H+2.
-     - open
+     - done (eco/rails/tb.patch)
    * - 54
      - The spec says that inside the block a write and a count never meet. No port test can check this, and none can
        tell which clk_eq edge adds a beat. A mutant that adds in the ``h_phase`` high cycles adds beat X at X+3. That
        lands on the write at Q+3, but the beat lost is one that the write replaces anyway, so every read, write and
        reset gives the same answer and the mutant survives.
      - minor
-     - The spec's subsection Rail count revision now gives the rule at the ports only: the beats that transferred up
-       to and at the edge Q of the write's data word are replaced, the beats from the next clk_h edge on count on top,
-       with an example, and Q moves only with the data word when the status stream stalls. Requests that meet has
-       a row for it, and the internal sentence is gone. The plan keeps the cycle-level statement and names the
-       immediate assertion in ``rre_regs`` (the add enable never high together with ``write_rails``) as its check.
-     - Assertion in eco/rails/rtl.patch, active in every run, which catches the phase mutant. rails test: a write
-       whose data word transfers at the clk_q edge of a beat with four rail positions expects W plus the beats from
-       Q+2.
-     - done (text); assertion in eco/rails/rtl.patch
+     - The spec's subsection Rail count revision now gives the rule at the ports only, with an example, and Q moves
+       only with the data word when the status stream stalls. Requests that meet has a row for it. The plan keeps the
+       cycle-level statement. The immediate assertion in rre_regs first restated the h_phase qualifier, so the phase
+       mutant still passed; it now checks the add's own operand (rails_add) against write_rails.
+     - eco/rails/mutants/h_phase_flip.patch, caught by that assertion in the rails test (make rails-mutants). rails
+       test: a write whose data word transfers at the clk_q edge of a beat with four rail positions expects W plus the
+       beats from Q+2.
+     - done: text, and the assertion reads the add's operand (5c6acbc)
    * - 55
      - Clearing ``rails_beat`` on ``rst_main`` (and ``write_rails`` likewise) has no effect at the ports.
        ``beat_rails`` is 0 from E4 and ``rails`` is held clear until E16, after ``rst_n`` and after a scan exit alike.
        A mutant that removes either clear is equivalent and cannot be caught.
      - minor
-     - The mutant list marks both as equivalent and gives this reason. Dropping the clear from rtl.patch would also
-       do.
-     - Mutant list of the revision: the entry, with its reason.
-     - open
+     - A random start showed that write_rails's clear matters (seed 5 of the reset run read RAILS as 0x2724 after
+       power-up without it), so only rails_beat's clear is listed as equivalent, in eco/rails/mutants/equivalent with
+       its reason.
+     - make rails-mutants: equivalent/rails_beat_no_reset passes as listed; make rails-reset-sim-netlist from random
+       starts.
+     - done: rails_beat's clear is listed as equivalent; write_rails's clear is not equivalent and stays
    * - 56
      - The ``rst_h`` term of ``beat_rails`` only matters in a soft reset with ``out_ready`` high. ``rst_h`` rises
        after edge Q+4 while ``out_valid_q`` stays 1, so at Q+6 the port shows no beat. Under ``rst_n``, ``rst_main``
@@ -652,7 +653,7 @@ about the spec text, the tests and the netlist plan, plus one assertion in the R
      - The revision's reset rounds run on a rails sector with ``out_ready`` held 1 across the reset.
      - rails test: each CONTROL bit mid-sector in the pinned sector, ``out_ready`` held 1. Expects the count of the beats
        seen to transfer, which catches ``beat_rails`` without ``rst_h``.
-     - open
+     - done (eco/rails/tb.patch)
    * - 57
      - The model test lacks the exact carry (0xfffc + 4 = 0x10000, low half 0), and the bench has no saturation
        points. Only the sector total can be seen, so "0xfffe plus a beat of four" needs a sector whose first rail beat
@@ -690,10 +691,13 @@ about the spec text, the tests and the netlist plan, plus one assertion in the R
        passes through the ``out_data`` port inverters (after the DFFHQN) and ``out_valid``'s AND3. The draft copied 25
        inverters and the AND3 (288 cells added), and only 59 of the 124 gates in the old cones were dead.
      - minor
-     - The plan lists the duplicated drivers and the part of the old cone that stays, and the cell goals count them.
-       The ``out_data`` flops gain a load.
-     - ECO run record: cells by kind, gates swept and kept, and east port slack before and after at both grades.
-     - open
+     - The plan gives the copied cells by kind, the out_data inverters and out_valid's AND3 that the cone of beat_rails
+       takes, and the part of the old cones that stays. The ECO's goals count the copied cells, two delay cells for
+       each new flop, the old cones' gates and every net that the edit can touch.
+     - ECO run record (runs/eco_rails.rst): cells by kind, gates swept and kept, and the worst slack of the new
+       register paths (``out_data`` flops to ``beat_rails`` among them) at both grades. The east ports' own slack
+       was not reported apart.
+     - done (plan section Rail count revision, runs/eco_rails.rst)
    * - 61
      - The plan covers the new pair with the 70 ps aim "at the tree stage" and 80 ps routed. The ECO has no tree stage
        (its sinks join routed leaves), so only 80 ps would be judged, while the new sinks must meet the 70 ps aim.

@@ -1226,8 +1226,8 @@ because the strobe always falls in a cycle with ``h_phase`` high (the request cy
 request assertion in ``rre_regs`` checks), while additions fall only in cycles with ``h_phase`` low. At the ports the
 rule shows only as its outcome, the beat at Q replaced and the beat at Q+2 counted on top (interface specification,
 section Rail count revision), and no port test can tell which clk_eq edge adds a beat. An immediate assertion in
-``rre_regs`` checks the rule itself in every simulation of the revision, that the add enable is never high together
-with ``write_rails``.
+``rre_regs`` checks the rule itself in every simulation of the revision: the add's operand ``rails_add`` is 0 whenever
+``write_rails`` is high. A count added one cycle late, in the ``h_phase`` cycle, trips it.
 
 ``rsp_data`` takes ``rails`` at the single edge that ends the request cycle, all 16 bits together, and the packet unit
 holds the answer until clk_q takes it, so a read never returns a mix of two counts. With room in the status queue, a
@@ -1247,15 +1247,30 @@ clocks stop in reset, so ``beat_rails`` may hold a count until the first clk_h e
 of their own clock domain, so a scan session overwrites the count. The exit asserts ``rst_main`` again while the clk_eq
 synchronizer restarts, and the ``rst_n`` pulse that the chip gives after every session clears the count once more.
 
-The draft synthesis of the patched RTL keeps the 23 registers of the table under their names. Their fan-in cones are the four 8-bit rail
+The synthesis of the patched RTL keeps the 23 registers of the table under their names. Their fan-in cones are the four 8-bit rail
 compares and a 3-bit sum on ``out_data``, gated by ``out_valid_q``, ``out_ready`` and ``rst_h``, and the 17-bit
 saturating adder with the write select. Two existing register groups change their cones: ``rsp_data[15:0]``, whose read
 mux takes ``rails`` at 0x07, and ``rsp_code``, whose mapped-address decode now runs to 0x07 (only bit 2, the unmapped
 code, depends on it). The ECO copies the fan-in cones of the new and changed registers into the routed database and
 sweeps the gates that are left dead, so the read data path's cone is removed and copied anew. ``out_data``,
 ``out_valid_q`` and the ``out_ready`` port gain loads, and ``out_ready``'s new path to ``beat_rails`` lies inside the
-port's clk_h budget (section Ports). Every other cell stays where it is, and the ECO's run record gives its cell
-figures.
+port's clk_h budget (section Ports). Every other cell stays where it is.
+
+========================================================  ==============  ================
+Netlist change (from the two syntheses)                   m128            m128 at 1.25 GHz
+========================================================  ==============  ================
+New registers, changed registers                          23, 17          23, 17
+Gates in the new and changed registers' cones             265             273
+of which inverters (``out_data`` and other QN loads)      111             114
+Gates of the changed registers' old cones                 119             121
+of which used by nothing else in the synthesis            58              59
+Nets into the copied cones from old cells and ports       138             138
+========================================================  ==============  ================
+
+Half of the old cones stays, because the address decode and the register outputs that the read mux takes also feed
+the write strobes and the sector fields. The copy duplicates that shared logic rather than reusing it, so the revision
+carries about 60 gates that a full synthesis would share. The ECO's run record (runs/eco_rails.rst) gives what the
+layouts gained and lost, and the goals that bound them.
 
 Sign-off
 ========

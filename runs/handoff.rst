@@ -385,3 +385,13 @@ shift FF    0.2 ps, ``out_ready`` hold, falling        8.2 ps, ``cmd_ready`` lat
 The arc that was 5.5 ps optimistic on C3a, the setup of a falling ``out_ready`` in func at SS, is 0.2 ps optimistic
 here (routed 53.6 ps, model 53.4 ps). Its cause on C3a was not found: the gap does not appear on this layout, and C3a's
 layout was not rebuilt to trace it.
+
+Release 1.7
+-----------
+
+The rail count revisions write their views from the ECO's routed layout (``make handoff handoff-check
+DERIVATIVE=m128-rails``, and ``m128-1g25-rails``), with the derivative's pins and outline. Both read back with
+``handoff-check: PASS, 10 parts``. Against the final stage the worst slacks agree within 0.1 ps, and of 782 model
+figures of each shift model none is unmatched or outside the allowances. The largest differences, all pessimistic or
+within the allowance, are +9.3 ps (``smp_valid`` setup, falling) on m128-rails and +8.2 ps (``cmd_ready`` late arrival)
+on m128-1g25-rails.

@@ -5,6 +5,37 @@ Each release of ``rre`` is signed off from one commit with ``make signoff``, and
 judged by the sign-off command's release bars (``--release``), in which nothing may be open. The sections below, newest
 first, give for each release what it added, the commit and runs of its sign-off, what it closed and its release bars.
 
+Release 1.7
+-----------
+
+Release 1.7 adds the register RAILS at 0x07, the count of output positions on the 8-bit rails, to both grades of the
+memory derivative as a functional ECO on their signed-off routed layouts, M7's and F3's (runs/eco_rails.rst, plan
+section Rail count revision). The revisions are ``rre-m128-rails`` and ``rre-m128-1g25-rails``. Their RTL and bench
+are patches in eco/rails, reviewed before the RTL was written (design review, findings 52 to 62). One ECO stage
+(flow/eco_functional.tcl) copies the new and changed registers' cones from the patched synthesis into a copy of each
+final database, sweeps the dead gates, legalizes the new cells around locked old ones, stitches the new flops into the
+nearest chain and hangs them on the nearest leaf, repairs hold on the new paths and routes the changed nets.
+
+From commit 5c6acbc and empty build folders, ``make signoff DERIVATIVE=m128-rails THREADS=8 SIGNOFF_JOBS=7
+SIGNOFF_ARGS=--record`` and the same for ``m128-1g25-rails`` (run X2, 44 minutes side by side, the bases built one
+after the other first) built the bases byte-identical to M7 and F3 and ended in SIGNOFF PASS on all four
+configurations with every project check passing. ``m128-rails``: setup +56.1 ps, hold +8.1 ps, 324 cells added, 58
+removed, none moved, 678 nets rerouted, 90.33 mW. ``m128-1g25-rails``: setup +45.9 ps, hold +8.5 ps, 319 added, 59
+removed, none moved, 620 nets rerouted, 100.23 mW. The first pair of runs (X1, 695a85d) failed ``m128-rails`` on its
+own nets_rerouted bound (678 against 668), which had left out the removed gates' nets; the bound is now counted from the
+synthesis (866 and 878). Their record rows were committed in e843036, and from that commit on the same build folders::
+
+    signoff run signoff/rre-m128-rails.toml --release --out build/rre-m128-rails/release -j 7
+    SIGNOFF PASS rre-m128-rails: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    signoff run signoff/rre-m128-1g25-rails.toml --release --out build/rre-m128-1g25-rails/release -j 7
+    SIGNOFF PASS rre-m128-1g25-rails: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The hand-off views of both revisions read back with ``handoff-check: PASS, 10 parts``. ``make scan-en-report`` measures
+``scan_en`` at every scan and clock gate enable on F3 (1,722 ps at SS against the 10 ns scan clock), which no mode
+times. CI gains the revisions' lock and design checks, the patched bench, the revision bench and its mutants; a dry run from a
+fresh clone of e843036 with an empty HOME passed 36 steps in 8.7 minutes.
+
 Release 1.6
 -----------
 

@@ -126,6 +126,17 @@ F2     same        m128 A,    sign-off     +45.9        0      +9.7      1      
                    1.25 GHz
 F3     4a5f053     m128 A,    sign-off     +45.9        0      +9.7      1         0      6,499     m128_1g25.rst
                    1.25 GHz
+X1     695a85d     m128 A,    sign-off     +56.1        0      +8.1      n/a       0      6,298     eco_rails.rst
+                   rails ECO  (FAIL:
+                              goals)
+X1     same        m128 A,    sign-off     +45.9        0      +8.5      n/a       0      6,526     eco_rails.rst
+                   1.25 GHz,
+                   rails ECO
+X2     5c6acbc     m128 A,    sign-off     +56.1        0      +8.1      n/a       0      6,298     eco_rails.rst
+                   rails ECO
+X2     same        m128 A,    sign-off     +45.9        0      +8.5      n/a       0      6,526     eco_rails.rst
+                   1.25 GHz,
+                   rails ECO
 =====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
 
 R3 was also run again on this machine from commit f675f7f for the floorplan comparison, with the same figures at
@@ -170,3 +181,9 @@ F1 to F3 are release 1.6, the memory derivative at the 1.25 GHz grade (runs/m128
 sample banks. F2 added the grade's two settings, SRAM hold delay at the SRAM pins and held port buffers, and passed
 every check but the record, which had no rows yet. F3 ran from commit 4a5f053 with an empty build folder and ended in
 SIGNOFF PASS, with F2's layout.
+
+X1 and X2 are release 1.7, the rail count revision as a functional ECO on M7's and F3's layouts (runs/eco_rails.rst).
+Each ran ``make signoff`` of both revisions from empty build folders, the bases built one after the other and
+byte-identical to M7 and F3, then both sign-offs side by side. X1 failed m128-rails on its own nets_rerouted bound,
+which had left out the removed gates' nets; X2 ran with the bound counted from the synthesis, the equivalence run in
+two steps and the assertion reading the add's operand. The ECO has no global route, so overflow is n/a.
