@@ -41,6 +41,8 @@ DERIVATIVE_RTL := $(shell tclsh flow/derivatives.tcl rtl $(DERIVATIVE))
 DERIVATIVE_RTL_OUT := $(shell tclsh flow/derivatives.tcl rtl_out $(DERIVATIVE))
 DERIVATIVE_MODELS := $(shell tclsh flow/derivatives.tcl models $(DERIVATIVE))
 DERIVATIVE_MACROS := $(shell tclsh flow/derivatives.tcl macros $(DERIVATIVE))
+DERIVATIVE_PATCHES := $(shell tclsh flow/derivatives.tcl patches $(DERIVATIVE))
+DERIVATIVE_BENCH := $(shell tclsh flow/derivatives.tcl bench $(DERIVATIVE))
 else ifeq ($(GRADE),1g125)
 BUILD ?= build/rre
 SIGNOFF_CONFIG ?= signoff/rre.toml
@@ -232,12 +234,12 @@ ifeq ($(DERIVATIVE),)
 SIGNOFF_CHECKS = reset-sim divider-sim handoff-sim crossing-table vt-share utilization
 SIGNOFF_THEN = eco-signoff $(ECO_CHECKS)
 else
-SIGNOFF_CHECKS = reset-sim-netlist $(ECO_CHECKS) handoff-sim crossing-table vt-share utilization \
+SIGNOFF_CHECKS = reset-sim-netlist $(ECO_CHECKS) $(REVISION_BENCH_CHECKS) handoff-sim crossing-table vt-share utilization \
   $(if $(filter-out 0,$(POWER_GATES)),gate-mutants gate-test-mutants)
 SIGNOFF_THEN = $(REVISION_SIGNOFF)
 endif
 
-signoff: gds picture clock_report check scan-sim $(if $(DERIVATIVE),$(BUILD)/design.json)
+signoff: gds picture clock_report check scan-sim $(if $(DERIVATIVE),$(BUILD)/design.json) $(if $(HANDOFF_VIEWS_DIR),views)
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) $(SIGNOFF_CHECKS) || status=1; \
 	  $(foreach target,$(SIGNOFF_THEN),$(MAKE) $(target) || status=1;) \

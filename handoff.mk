@@ -120,3 +120,33 @@ handoff-check: $(foreach part,$(HANDOFF_PARTS),$(HANDOFF_CHECK)/$(part).verdict)
 	  grep -qx pass $(HANDOFF_CHECK)/$$part.verdict || failed="$$failed $$part"; done; \
 	  if [ -n "$$failed" ]; then echo "handoff-check: FAIL in$$failed, logs in $(HANDOFF_CHECK)"; exit 1; fi; \
 	  echo "handoff-check: PASS, $(words $(HANDOFF_PARTS)) parts, logs in $(HANDOFF_CHECK)"
+
+# Revision B commits its abstract and Liberty models in views/rre-NAME, each under a header of its
+# generator in place of the writer's line, and sign-off compares them ([[rebuilt]]) with the ones that
+# make views writes from the layout just built. A revision on top would hand off its own layout, so
+# it gets none.
+ifneq ($(DERIVATIVE_PATCHES),)
+ifeq ($(REVISION),)
+HANDOFF_VIEWS_DIR = views/rre-$(DERIVATIVE)
+endif
+endif
+VIEWS_BUILT = $(BUILD)/views
+VIEWS_NAMES = rre.lef $(notdir $(HANDOFF_LIBS))
+VIEWS_TOOL_NAMES = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL)
+
+.PHONY: views views-update
+
+ifneq ($(HANDOFF_VIEWS_DIR),)
+views: $(addprefix $(VIEWS_BUILT)/,$(VIEWS_NAMES))
+
+$(VIEWS_BUILT)/%: $(HANDOFF)/% scripts/handoff_views.py
+	@python3 scripts/handoff_views.py --config $(SIGNOFF_CONFIG) --tools "$(VIEWS_TOOL_NAMES)" --out $(@D) $<
+
+views-update: views
+	@mkdir -p $(HANDOFF_VIEWS_DIR)
+	@cp $(addprefix $(VIEWS_BUILT)/,$(VIEWS_NAMES)) $(HANDOFF_VIEWS_DIR)/
+	@echo "views-update: $(words $(VIEWS_NAMES)) views of $(VIEWS_BUILT) in $(HANDOFF_VIEWS_DIR)"
+else
+views views-update:
+	@echo "$@: only revision B's derivatives commit their views (DERIVATIVE=m128b or m128b-1g25)"; exit 1
+endif

@@ -489,3 +489,65 @@ the top must time them under the same 5% late and early derate on cell and net d
 of the func model is given against ``clk_eq``, also for the clk_h and clk_q ports, because those clocks are made inside
 the block, so the top needs multicycle paths of 2 and 4 on those ports, with ``div_phase`` giving the phase. And the
 abstract blocks every routing layer over the whole die, so the top routes nothing across the block.
+
+Committed views of revision B
+=============================
+
+Revision B of release 1.8 is the memory derivative at both grades with the rail count patches synthesized from the
+start, ``m128b`` at 1.125 GHz and ``m128b-1g25`` at 1.25 GHz (build folders build/rre-m128b and build/rre-m128b-1g25,
+judged by signoff/rre-m128b.toml and signoff/rre-m128b-1g25.toml). Its LEF abstract and its four Liberty models are
+committed, one folder for each grade, so that a top can take them from a checkout without running the layout.
+
+=================================  ==================================================================================
+File                               Contents
+=================================  ==================================================================================
+views/rre-m128b/rre.lef            abstract of the block (CLASS BLOCK): the 300.24 x 150.12 um outline, the shapes of
+                                   the 200 signal pins (M4 on the west and east edges, M5 on the north and south),
+                                   VDD and VSS straps on M8 and M9, and M1 to M9 and the threshold layers blocked over
+                                   the whole die
+views/rre-m128b/rre_func_SS.lib    func mode at SS (0.63 V, 100 C)
+views/rre-m128b/rre_func_FF.lib    func mode at FF (0.77 V, 0 C)
+views/rre-m128b/rre_shift_SS.lib   shift mode at SS
+views/rre-m128b/rre_shift_FF.lib   shift mode at FF
+=================================  ==================================================================================
+
+views/rre-m128b-1g25/ holds the same five files for the faster grade. Each Liberty model is one cell, ``rre``, with the
+capacitance of every pin and the arcs below, in ps and fF. The functional inputs are ``smp_*``, ``out_ready``,
+``pes_*``, ``cmd_data``, ``cmd_valid``, ``sts_ready`` and ``rst_n``, and the functional outputs ``out_data``,
+``out_valid``, ``cmd_ready``, ``sts_*`` and ``div_phase``. Setup and hold are tables over the clock's and the data pin's
+transition, and clock-to-output over the clock's transition and the output load. Every output has a late and an early
+clock-to-output group, and the early one is the group with an ``sdf_cond``, as the model's own comment says.
+
+======================  ==============================================  ==============================================
+Pins                    func model                                      shift model
+======================  ==============================================  ==============================================
+functional inputs       setup and hold against the rising edge of       setup and hold against the rising edge of
+                        ``clk_eq``                                      ``scan_clk``
+functional outputs      clock-to-output from ``clk_eq``                 clock-to-output from ``scan_clk``
+``scan_in``             no arc                                          setup and hold against ``scan_clk``
+``scan_out``            clock-to-output from ``clk_eq``                 clock-to-output from ``scan_clk``
+``clk_eq``              earliest and latest insertion to the block's    as in func
+                        clock pins on both edges, minimum pulse width
+                        and minimum period
+``scan_clk``            no arc                                          earliest and latest insertion, minimum pulse
+                                                                        width and minimum period
+``scan_mode``           no arc                                          no arc
+``scan_en``             no arc                                          no arc
+======================  ==============================================  ==============================================
+
+What the section Hand-off says of the models holds for these too: the 5% derate is left out of the arcs, and the func
+arcs of the clk_h and clk_q ports are given against ``clk_eq``.
+
+``make views DERIVATIVE=m128b`` (or ``m128b-1g25``) writes the views of ``make handoff`` into the build folder's
+views/ with the writer's first line replaced by two comment lines of scripts/handoff_views.py. These name the block,
+the view's mode and corner, the generator and the configuration, and nothing that changes from one build to the next,
+so a rebuild from a later commit compares equal, and the sign-off record gives the commit that the views were built
+from. The script fails, and writes nothing, on a view that does not start with the writer's line, that is cut short,
+or that carries a date, a path, a hash or the name of a tool anywhere in its body. ``make views-update`` copies the
+built views over the committed folder. ``make signoff`` writes them before the sign-off run, and its rebuilt check
+compares each committed view with the one just built: the LEF must be equal, and the Liberty figures within 1% or
+0.5 ps.
+
+The GDS, the DEF, the SPEF of both corners, both netlists and the routed database stay build outputs of ``make
+handoff``, and the sign-off run record gives their checksums. The hand-off constraints of both modes are written from
+constraints/ by ``make handoff``, as for every other layout.

@@ -1272,6 +1272,120 @@ the write strobes and the sector fields. The copy duplicates that shared logic r
 carries about 60 gates that a full synthesis would share. The ECO's run record (runs/eco_rails.rst) gives what the
 layouts gained and lost, and the goals that bound them.
 
+Revision B
+==========
+
+Revision B is the all-layer spin of the memory derivative. The rail count register of release 1.7 goes into the
+netlist from synthesis on, both grades are laid out afresh on m128's outline, floorplan A, macro list, clock gates,
+spare set and scan architecture, and the findings that the first layouts left open are fixed where they arise. The
+release is 1.8.
+
+=============  =======  ===========================  ==========================  ===========================
+Derivative     Grade    Configuration                Build folder                Power goal
+=============  =======  ===========================  ==========================  ===========================
+``m128b``      1g125    signoff/rre-m128b.toml       build/rre-m128b             100 mW
+``m128b-1g25`` 1g25     signoff/rre-m128b-1g25.toml  build/rre-m128b-1g25        111 mW
+=============  =======  ===========================  ==========================  ===========================
+
+Both are entries of flow/derivatives.tcl on top of ``m128``. The entry names the rail count patches
+(``eco/rails/rtl.patch`` and ``tb.patch``), which derivative.mk applies to the patched copy after the scan exit
+revision's, so synthesis, the equivalence check and every simulation read the revision's RTL and bench. The design
+description takes the rail count revision's bench runs and cases (``eco/rails/bench.json``) and the grade's period,
+0.8 ns at 1.25 GHz. The make targets of the rail count bench (``rails-bench``, ``rails-bench-base``,
+``rails-mutants``, ``rails-reset-sim-netlist``) run on the derivative's own folder and join ``make signoff``.
+Release 1.7 and earlier are untouched. Every setting below defaults to the old behaviour, and only the revision B
+entries set them, so ``m128``, ``m128-1g25`` and their rail count ECOs must still give the final DEFs of runs M7, F3
+and X2.
+
+The netlist
+-----------
+
+Synthesis of the patched RTL shares what the ECO had to copy. The ECO copied the fan-in cones of the 23 new and 17
+changed registers into the routed layout and kept the old ones wherever another register still used them, so the
+read data path carried two copies of the address decode and of the register outputs that the read mux takes, about
+60 gates (section Rail count revision). In revision B the read mux is mapped once. The run record counts the gates
+of the read path's cone (the fan-in of ``rsp_data`` and ``rsp_code``) in X2's netlist and in revision B's, and how
+many of them serve more than one bit. The 23 new registers are ordinary scan flops of their domains, so scan
+stitching puts them on the chains by location with the rest, and the chains' lengths come out of the same
+balancing as m128's (runs/m128.rst). ``beat_rails`` to ``rails_beat`` is a register-to-register path of the clk_h to
+clk_eq row of the crossing table, as in X2, and the tree stage now holds it to the 70 ps aim with every other pair.
+
+Hold at the SRAM inputs
+-----------------------
+
+One capture register bit drives the same write data pin of all seven sample banks. Hold repair after the tree puts
+its delay where one buffer serves every failing load, which for the near bank is the shared trunk, and the far banks
+then carry that delay in their setup path. At 1.25 GHz that was the worst path of run F1 (+9.1 ps at sign-off), and
+``sram_hold_at_pins`` took it to +45.9 ps (F2) by giving each SRAM input its own delay cells in front of its pin,
+held dont_touch, before the general hold repair. At 1.125 GHz m128 kept the old repair (runs M7, X2), where the far
+banks' setup has about 90 ps more room and nothing failed. Revision B sets ``sram_hold_at_pins`` and
+``port_buffers_held`` on both grades, so that the write data trunk stays fast on both and no port buffer can be taken
+out by repair. The figure that shows it is the capture-to-SRAM write class (capture registers into the sample banks'
+write data and control pins): its worst setup at SS and worst hold at FF on both grades, beside M7's and F3's. The
+cost is area: the first layouts put 2,748 and 2,356 delay cells at SRAM inputs at the tree stage (1.125 and 1.25
+GHz), which the run record counts against M7's and F3's hold cells.
+
+SRAM clock leads
+----------------
+
+Each SRAM clock pin is hung on its register tree 30 ps ahead of the tree's mean register arrival at SS, within 8 ps
+(``sram_lead``, ``sram_tolerance``), so that its inputs need little hold delay. Three pins missed that in m128
+(design review, finding 47). The runout macro, on clk_q and about 170 um north of the root, arrived after its
+registers, and the tap banks came late at the first hang. The cause is the branch itself. The clock timing of
+revision B's first layout at the tree stage (SS, late arrivals) shows where the runout's time goes:
+
+==========================================================  ============  =============================
+Stage of the runout macro's clock branch                    m128 setting  revision B setting
+==========================================================  ============  =============================
+clk_q mux output                                            191.5 ps      200.7 ps
+feed buffer beside the root, into about 28 fF of wire       BUFx4, 47.5   BUFx16f, 28.3
+pin buffer beside the gate, with the wire's slew            79.6          72.2
+the macro's clock gate, into the pin's 25 fF                ICGx3, 54.4   ICGx5, 43.4
+arrival at the pin                                          375.0         346.9
+clk_q registers' mean late arrival                          about 361     about 362
+==========================================================  ============  =============================
+
+From its mux the branch took 183.5 ps, where the clk_q tree reaches its registers in about 170, so even the root net
+could not feed it early. Revision B feeds every SRAM branch from a BUFx16f (``sram_clock_buffers``), sizes the
+SRAMs' own clock gates to ICGx5 (``sram_gate_size``, with ``sram_gate_delay`` at 43 ps, the new gate's delay into
+the pin), and the branch then takes about 146 ps. Repeaters every 60 um on the branch were tried as well and made
+the runout 17 ps later, since each buffer costs more than the wire it saves at this length, so the branches have none.
+
+The balancing of the trees can leave a pin late that was hung in time: the clk_eq mux takes delay buffers to meet
+the divided trees, and the targets move with the registers' new mean. ``sram_retarget`` only adds delay to an early
+pin. Revision B's ``sram_rehang`` takes the delay buffers out of a late pin's branch and, if it is still late,
+tries its feed buffer on the tree nets ahead of the old feed, nearest first, and keeps the one that comes nearest
+without being late. ``sram_lead_check`` then stops the stage if any of the 17 pins ends more than 8 ps from its
+target, so a layout that misses a lead does not reach routing. In the first 1.25 GHz trial with the new branch
+three halves were late after the balancing (by up to 11 ps) and came within 3 ps of their targets when fed again.
+
+The lead is set at the tree stage on the stage's placement estimate. Routed and extracted, the mean register arrival
+of clk_eq falls by 20 to 30 ps and a sample half's branch by less, so the halves' routed leads come out 5 to 15 ps
+under the stage's figure, the far banks (0, 1 and 6) most. Aiming the stage at a 40 ps lead to make up for that was
+tried and broke the 70 ps crossing aim at the tree (77.6 ps between a capture register and bank 3), so the stage
+keeps the 30 ps of the plan. The run record gives each SRAM's lead at SS at the tree and routed, against its
+clock's register mean and against the registers that drive and read it, and each SRAM's worst input hold at FF.
+
+Hold aims
+---------
+
+The flow repairs hold to +10 ps at its own estimate after the tree and after global routing (``hold_margin``), the
+SRAM inputs to +20 ps at their pins (``sram_hold_margin``), and the ECO on the routed layout repairs what the flow's
+extraction reads under +5 ps (``eco_hold_guard`` and ``eco_hold_margin``). The sign-off command's extraction reads a
+few ps less than the flow's, so the signed-off figures sit between 5 and 10 ps (X2: +8.1 and +8.5 ps). The run
+record gives the worst hold at FF of each mode by path class on both grades beside X2's.
+
+Committed hand-off views
+------------------------
+
+The LEF abstract and the four Liberty models (func and shift, SS and FF) of each grade are committed under
+views/rre-m128b and views/rre-m128b-1g25. A generator writes them from the hand-off views of the build with a header
+of its own that names it and the configuration, and holds nothing that changes from build to build. Each
+configuration lists them under ``[[rebuilt]]``, so that sign-off compares the committed views with those that
+``make signoff`` has just built, Liberty figures within 1% or 0.5 ps. The views are the layout's, and the layout
+repeats exactly only at a fixed thread count, so the release builds at 8 threads and the views are built so.
+GDS, DEF, SPEF, the netlist and the database stay build outputs, and the run record gives their checksums.
+
 Sign-off
 ========
 

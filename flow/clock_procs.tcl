@@ -153,6 +153,67 @@ proc hang_on_tree {sram root target masters {gate ""}} {
     $delays [get_property $sta_pin arrival_max_rise] $target]
 }
 
+# Once the trees are balanced, an SRAM pin that ends late of its target first loses the delay buffers
+# of its branch, and then its feed buffer is tried on the tree nets that lead the old feed, nearest
+# first. The feed that comes nearest without being late is kept, the old one included.
+proc rehang_sram {sram root target gate} {
+  set block [ord::get_db_block]
+  set name clock_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]
+  set sta_pin [get_pins [$sram getName]/clk]
+  if {[get_property $sta_pin arrival_max_rise] <= $target + $::sram_tolerance} return
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_delay* [$inst getName]] || [string match ${name}_late* [$inst getName]]} { lappend delays [$inst getName] }
+  }
+  if {[llength $delays]} {
+    remove_buffers $delays
+    estimate_parasitics -placement
+  }
+  set arrival [get_property $sta_pin arrival_max_rise]
+  if {$arrival <= $target + $::sram_tolerance} {
+    puts [format "clock: %s late after balancing, %d delay buffers taken out, arrival %.1f for %.1f ps" [$sram getName] \
+      [llength $delays] $arrival $target]
+    return
+  }
+
+  set far [$block findInst ${name}_feed]
+  set input [lindex [pins_of $far in] 0]
+  set old [$input getNet]
+  set old_arrival [get_property [sta_output [driver_of $old]] arrival_max_rise]
+  lassign [center [$block findInst ${name}_pin]] x y
+  set ranked {}
+  foreach net [tree_nets $root 0] {
+    set driver [driver_of $net]
+    if {$driver eq "" || $net in $::sram_branches || $net eq $old} continue
+    if {[get_property [sta_output $driver] arrival_max_rise] >= $old_arrival} continue
+    lassign [center $driver] driver_x driver_y
+    lappend ranked [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
+  }
+  set best $old
+  set best_score [expr {$arrival - $target > $::sram_tolerance ? 1e6 + $arrival - $target : $target - $arrival}]
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$::sram_feed_tries - 1}]] {
+    set feed [lindex $item 1]
+    $input disconnect
+    $far setLocation {*}[center [driver_of $feed]]
+    detailed_placement
+    $input connect $feed
+    estimate_parasitics -placement
+    set early [expr {$target - [get_property $sta_pin arrival_max_rise]}]
+    set score [expr {$early < -$::sram_tolerance ? 1e6 - $early : abs($early)}]
+    if {$score < $best_score} {
+      set best $feed
+      set best_score $score
+    }
+  }
+  $input disconnect
+  $far setLocation {*}[center [driver_of $best]]
+  detailed_placement
+  $input connect $best
+  estimate_parasitics -placement
+  puts [format "clock: %s late after balancing, %d delay buffers taken out, fed again from %s, arrival %.1f for %.1f ps" \
+    [$sram getName] [llength $delays] [$best getName] [get_property $sta_pin arrival_max_rise] $target]
+}
+
 # Once the trees are balanced, an SRAM pin that ends early of its target takes a delay buffer ahead
 # of its pin buffer, in the flavour that brings it nearest the target, as long as that is nearer
 # than before. A late one is only reported.

@@ -88,7 +88,8 @@ foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { swap_flavor $inst $clock_flavor }
 }
 foreach inst [concat $gates [dict values $sram_gates]] {
-  $inst swapMaster [[ord::get_db] findMaster [regsub {^ICGx\d+} [[$inst getMaster] getName] $clock_gate_size]]
+  set size [expr {$inst in $gates || $sram_gate_size eq "" ? $clock_gate_size : $sram_gate_size}]
+  $inst swapMaster [[ord::get_db] findMaster [regsub {^ICGx\d+} [[$inst getMaster] getName] $size]]
 }
 set root_cells [lsort -unique $root_cells]
 
@@ -203,12 +204,31 @@ puts "clock: $delays delay buffers ahead of the clk_eq mux"
 # The balancing moves the registers' mean, so each SRAM is held to its lead again
 if {$sram_retarget} {
   foreach root $roots { dict set targets $root [expr {[lindex [tree_arrivals $root] 0] - $sram_lead}] }
-  foreach item $srams {
-    lassign $item sram root gate
-    retarget_sram $sram [dict get $targets $root]
+  # A feed buffer loads the tree net that it hangs on, so feeding one pin again can make another late:
+  # with sram_rehang the pins are gone through again while any is out of its tolerance.
+  set passes [expr {$sram_rehang ? 4 : 1}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    foreach item $srams {
+      lassign $item sram root gate
+      if {$sram_rehang} { rehang_sram $sram $root [dict get $targets $root] $gate }
+      retarget_sram $sram [dict get $targets $root]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set missed {}
+    foreach item $srams {
+      lassign $item sram root
+      set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
+      if {abs($arrival - [dict get $targets $root]) > $sram_tolerance} {
+        lappend missed [format "%s at %.1f ps for %.1f" [$sram getName] $arrival [dict get $targets $root]]
+      }
+    }
+    if {![llength $missed]} break
   }
-  detailed_placement
-  estimate_parasitics -placement
+  if {$sram_lead_check} {
+    if {[llength $missed]} { error "clock: SRAM clock pins outside $sram_tolerance ps of their targets: [join $missed {, }]" }
+    puts "clock: every SRAM clock pin within $sram_tolerance ps of its target after $pass passes"
+  }
 }
 
 # arrivals on the balanced trees

@@ -9,6 +9,8 @@
 #   tclsh flow/derivatives.tcl rtl NAME      prints the RTL files that those add
 #   tclsh flow/derivatives.tcl rtl_out NAME  prints the RTL files that they leave out
 #   tclsh flow/derivatives.tcl models NAME   prints the simulation models of its own macros
+#   tclsh flow/derivatives.tcl patches NAME  prints the patches that it adds to the scan exit revision's
+#   tclsh flow/derivatives.tcl bench NAME    prints its bench runs and cases beside the base's
 #   tclsh flow/derivatives.tcl macros NAME   prints its macros, if they are not the base's
 #   tclsh flow/derivatives.tcl revision NAME prints a revision's derivative and ECO, if NAME is one
 #
@@ -187,6 +189,26 @@ set m128_1g25 {
 dict set derivatives m128-1g25 [dict replace [dict get $derivatives m128] grade 1g25 \
   settings [dict merge [dict get $derivatives m128 settings] $m128_1g25]]
 
+# Revision B of the memory derivative (release 1.8): the rail count patches of release 1.7 go into its
+# patched copy and are synthesized from the start, its bench takes the rail count cases, and both grades are
+# laid out afresh on m128's outline and floorplan. Both grades put the SRAM inputs' hold delay at the pins
+# and hold the port buffers. Each SRAM clock branch starts at a BUFx16f and ends at an ICGx5, so that the
+# runout macro on clk_q can lead its registers, a pin that the balancing leaves late is fed again from an
+# earlier net, and the clock tree stage stops if a pin misses its lead (doc/plan.rst, Revision B).
+set m128b_common {
+  port_buffers_held 1
+  sram_hold_at_pins 1
+  sram_clock_buffers {BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+  sram_gate_size ICGx5
+  sram_gate_delay 43.0
+  sram_rehang 1
+  sram_lead_check 1
+}
+dict set derivatives m128b [dict replace [dict get $derivatives m128] \
+  patches {eco/rails/rtl.patch eco/rails/tb.patch} bench eco/rails/bench.json \
+  settings [dict merge [dict get $derivatives m128 settings] $m128b_common]]
+dict set derivatives m128b-1g25 [dict replace [dict get $derivatives m128b] grade 1g25]
+
 # Revisions: a functional ECO (eco/NAME) on the routed layout of a derivative, judged beside it.
 # The rail count revision of release 1.7 (doc/plan.rst, Rail count revision) stands on both grades
 # of the memory derivative.
@@ -208,7 +230,7 @@ if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
   switch -- $what {
     grade { puts [dict get $derivatives $name grade] }
     power { puts [dict get $derivatives $name power_gates] }
-    defines - rtl - rtl_out - models {
+    defines - rtl - rtl_out - models - patches - bench {
       if {[dict exists $derivatives $name $what]} { puts [dict get $derivatives $name $what] }
     }
     macros {
@@ -219,11 +241,11 @@ if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
       puts "derivative $name"
       puts "grade [dict get $derivatives $name grade]"
       puts "power_gates [dict get $derivatives $name power_gates]"
-      foreach key {defines rtl rtl_out models} {
+      foreach key {defines rtl rtl_out models patches bench} {
         if {[dict exists $derivatives $name $key]} { puts "$key {[dict get $derivatives $name $key]}" }
       }
       foreach {key value} [dict get $derivatives $name settings] { puts "$key {$value}" }
     }
-    default { puts stderr "usage: tclsh flow/derivatives.tcl show|grade|power|defines|rtl|rtl_out|models|macros|revision NAME"; exit 1 }
+    default { puts stderr "usage: tclsh flow/derivatives.tcl show|grade|power|defines|rtl|rtl_out|models|patches|bench|macros|revision NAME"; exit 1 }
   }
 }

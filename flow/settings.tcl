@@ -117,9 +117,15 @@ set sram_delays_max 8
 # ICGx3 in SLVT into the pin's 25 fF and its wire), so its feed is tried from tree nets that lead the
 # target by that much more.
 set sram_gate_delay 53.0
+# An SRAM's own gate may take another size than the register gates (empty: clock_gate_size).
+set sram_gate_size ""
 # With this set, each SRAM pin is held to its lead again after the trees are balanced, and one that
 # ended early takes more delay buffers.
 set sram_retarget 0
+# With these set, a pin that is late after the balancing is fed again from an earlier tree net, and
+# the stage stops if any pin ends outside its tolerance.
+set sram_rehang 0
+set sram_lead_check 0
 set sram_retarget_flavors {L R SL}
 
 # Timing repair after the tree and after global routing. Slews are repaired with a margin, since

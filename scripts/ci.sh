@@ -110,7 +110,19 @@ lane_m128_1g25() {
   rails_steps m128-1g25
 }
 
-order="function base 1g25 compact m128 m128_1g25"
+# Revision B of the memory derivative (release 1.8): its patched copy with the rail count patches, its
+# configuration's lock, design and bench checks (the rail count cases among the bench runs), its own synthesis
+# and placement at 1.125 GHz, the floorplan check and the early checks. The 1.25 GHz grade shares its RTL and
+# bench, and its configuration's lock and design checks run.
+lane_m128b() {
+  step config-m128b bash -c 'make build/rre-m128b/design.json DERIVATIVE=m128b && signoff run signoff/rre-m128b.toml --only lock,design,bench --out build/ci/config-m128b'
+  step config-m128b-1g25 bash -c 'make build/rre-m128b-1g25/design.json DERIVATIVE=m128b-1g25 && signoff run signoff/rre-m128b-1g25.toml --only lock,design --out build/ci/config-m128b-1g25'
+  step place-m128b make place DERIVATIVE=m128b
+  step floorplan-m128b make check DERIVATIVE=m128b
+  step early-m128b signoff run signoff/rre-m128b.toml --early build/rre-m128b/4_place.def --out build/ci/early-m128b -j "$jobs"
+}
+
+order="function base 1g25 compact m128 m128_1g25 m128b"
 for lane in $order; do
   while [ "$(jobs -rp | wc -l)" -ge "$lanes" ]; do wait -n; done
   ( "lane_$lane" > "$results/$lane.log" 2>&1 ) &
