@@ -241,6 +241,6 @@ endif
 
 signoff: gds picture clock_report check scan-sim $(if $(DERIVATIVE),$(BUILD)/design.json) $(if $(HANDOFF_VIEWS_DIR),views)
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) $(SIGNOFF_CHECKS) || status=1; \
+	  $(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	  $(foreach target,$(SIGNOFF_THEN),$(MAKE) $(target) || status=1;) \
 	  exit $${status:-0}

@@ -84,12 +84,13 @@ scan-sim: $(BUILD)/4_place.odb
 # the bench's PASS line and no error line.
 HANDOFF_TESTS ?= workload replay stalls packets resets lengths angles
 HANDOFF_RTL ?= $(RTL_FILES)
+HANDOFF_BENCH ?= tb/rre_tb_pkg.sv tb/rre_tb.sv
 handoff-sim:
 	@mkdir -p $(SIM_DIR)/handoff
 	@failed=0; \
 	for test in $(HANDOFF_TESTS); do \
 	  log=$(SIM_DIR)/handoff/$$test.log; start=$$(date +%s); \
-	  if $(call SIM_RUN,rre_tb,1) $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_MODELS) $(HANDOFF_RTL) tb/rre_tb_pkg.sv tb/rre_tb.sv \
+	  if $(call SIM_RUN,rre_tb,1) $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_MODELS) $(HANDOFF_RTL) $(HANDOFF_BENCH) \
 	    tb/rre_handoff_checks.sv +test=$$test > $$log 2>&1 && grep -q '^BENCH PASS' $$log && ! grep -qiE '^(%?error|fatal)|changed from' $$log; \
 	  then verdict=passed; else verdict=failed; failed=1; grep -iE 'changed from|^BENCH (PASS|FAIL)' $$log | head -3; fi; \
 	  echo "handoff-sim $$test $$verdict in $$(( $$(date +%s) - start )) s, log $$log"; \

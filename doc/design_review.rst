@@ -716,3 +716,159 @@ about the spec text, the tests and the netlist plan, plus one assertion in the R
        revision remains to say the same.
      - None (text).
      - done
+
+Review of revision B
+====================
+
+The plan of release 1.8's revision B (plan, section Revision B) was reviewed against the specification by a reader
+who had no part in it, on the flow, configurations and committed views of commits 05a9a6f and 96c540e. The review read
+the derivative entries, the settings, the clock tree stage and its procedures, the SRAM hold repair, the placement,
+global route and ECO stages, derivative.mk, the Makefile, handoff.mk, scripts/handoff_views.py and both
+configurations. It read the stage logs, chains and clock reports of the layouts of ``m128b`` and ``m128b-1g25`` whose
+final DEFs are 79956af8da7c7795 and 8ed70c04a11cc09b (the layouts that the committed views come from), of the first
+layouts of both grades with the old SRAM clock branches (eb38588f21ecd053 and 71b2d61afe4c21e3), of the 40 ps lead
+trial, and of M7, F3 and X2. The new layouts have no sign-off parasitics, so the review timed every final DEF in
+sessions of its own, one corner each, on the flow's extraction (8_final.spef), and X2 on the sign-off parasitics as
+well. It built ``m128b`` once more at 4 threads in a folder of its own, wrote that layout's views at 4 and at 2
+threads, ran the floorplan and scan check on it, and compared the four configurations of release 1.7 at commit 936cb9c
+and at 96c540e by their settings, derivative entries, make variables and design descriptions. Figures at SRAM pins
+rest on the macros' typical view and are estimates. No sign-off run and no simulation was made. The bench, the
+mutants, the scan shift simulation, power, drop, shift mode beyond its hold at FF by path class, the read path's gate
+count and a build on another machine were not checked, and M7, F3 and X2 were not rebuilt with the new flow.
+
+.. list-table:: Findings of revision B's review
+   :header-rows: 1
+   :widths: 3 30 7 30 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 63
+     - None found for the SRAM pin hold delay at 1.125 GHz. The capture word registers sit at about x = 56 um, beside
+       banks 0 and 1, so banks 5 and 6 are the far ones. On the ``m128b`` layout the far halves' worst write setup at SS
+       is +151.2 to +247.3 ps (M7: +109.2 to +113.8), bank 4's is +158.2, and the worst of these paths carries no
+       general hold cell. The halves of banks 0 and 1 hold +39.8 to +40.8 ps at FF (M7: +17.4 to +38.9). The capture to
+       SRAM write data class reads +151.2 ps of setup at SS, +29.1 ps of hold at FF in func and +11.2 ps in shift (M7 on
+       the same extraction: +109.2, +15.6 and +10.0, and X2 on sign-off parasitics +108.8 and +12.5 in func).
+     - none
+     - None. The cost is 2,833 delay cells at SRAM pins and 2,476 other hold cells, 5,309 in all against M7's 3,355, and
+       41,373 placed cells of 6,424 um2 against 38,922 of 6,271 um2.
+     - Worst slack by path class and at each SRAM's inputs (setup at SS, hold at FF, func and shift) on the final DEFs
+       with 8_final.spef, and the worst setup path into every sample bank write data pin with its hold cells.
+     - no finding (flow extraction only)
+   * - 64
+     - The write data trunk is not kept fast, because only the tree stage and global route repair SRAM inputs at their
+       pins. On the ``m128b-1g25`` layout the class's setup falls to +84.1 ps (bank 6 half 0, ``wd_in[55]``) against
+       F3's +98.2, and banks 4 to 6 read +106.8, +90.4 and +84.1 ps (F3: +113.3, +109.7 and +98.2). That path carries
+       hold15141 and hold14695, 82 ps, on the net of ``word_slots[55]`` that feeds half 0 of every bank. The ECO put
+       them there: its second round found 7 hold endpoints under its 5 ps guard (the first bank 2 half 1 ``wd_in[40]``
+       at +0.5 ps) and inserted 551 hold buffers, which are 118 of the 203 general hold cells on the worst write paths
+       of banks 4 to 6. After it the halves on that net hold +43.7 ps and more at FF. The placement stage's setup repair
+       adds hold cells there too, with ideal clocks (87 in 4_place.log, the first at a bank's ``wd_in[121]``). On the
+       first ``m128b`` layout two of its cells and two of the tree stage's (hold6017, hold6018, hold6637, hold6638,
+       143.6 ps) sit on ``word_slots[40]``'s net, bank 6 reads +80.2 ps against M7's +109.6, and bank 0 then holds +50.5
+       ps.
+     - moderate
+     - The ECO repairs SRAM inputs at their pins before its general hold repair, under a setting that only revision B
+       sets, so that m128-1g25's ECO stays that of F3. The nets from the capture registers to the pins' own delay cells
+       are dont_touch during every other hold repair, the placement stage's included. The run record gives the class
+       figure beside M7's and F3's and the general hold cells on the far banks' write paths.
+     - Both grades rebuilt: class setup at SS no worse than M7's and F3's, and no general hold cell on the worst write
+       path of banks 4 to 6.
+     - open
+   * - 65
+     - The plan's cost figures, 2,748 and 2,356 delay cells at SRAM inputs at the tree stage, are those of the first
+       layouts with the old clock branches. The layouts of the plan's settings put 2,814 and 2,641 there, and end with
+       2,833 and 2,682 at the pins and 2,476 and 3,248 other hold cells (M7: 3,355 hold cells in all, F3: 2,022 at the
+       pins and 2,959 others).
+     - minor
+     - Plan text: the figures of the layouts that the views come from, with the totals beside M7's and F3's.
+     - None (text).
+     - open (plan text)
+   * - 66
+     - None found in the SRAM clock leads. The runout macro's branch, BUFx16f feed and ICGx5 gate, reaches its pin at
+       336.5 ps for a target of 332.0 at the tree stage (M7: 371.3 for 332.6) and 110.7 ps after the clk_q mux on the
+       routed layout at SS (M7: 156.5). By the clock report it leads the clk_q registers' mean by 23.3 ps at the tree
+       and 26.9 ps routed (M7: 12.2 and 25.2 ps late), and by 30.5 and 33.1 ps at 1.25 GHz (F3: 11.6 and 1.0 ps late).
+       The tap banks lead by 30.5 and 31.1 ps at the tree and 25.0 and 24.7 ps routed (M7: 25.8 and 29.0, 30.5 and
+       25.6). Routed, the clk_h and clk_q to clk_eq skews are 46.2 and 38.6 ps. The runout's worst input hold at FF is
+       +24.0 ps with 132 delay cells on its 74 inputs' worst hold paths (M7: +23.6 with 162), and +26.5 ps with 97 at
+       1.25 GHz (F3: +26.5 with 220). The tap banks hold +29.3 and +25.6 ps (M7: +28.6 and +26.0), with 1,118 and 1,115
+       delay cells on their inputs' hold paths against M7's 911 and 906.
+     - none
+     - None.
+     - Stage logs, clock reports at the tree and routed, a session on the runout's clock path at SS, and each SRAM's
+       worst input hold at FF with the delay cells on its paths.
+     - no finding
+   * - 67
+     - The SRAM tolerance leaves 2.9 ps of the 70 ps crossing aim at the tree. The stage accepts every pin within 8 ps
+       of its target, and the halves of banks 3 and 4, nearest the root, end 5.9 to 7.5 ps early (314.2 to 315.8 ps for
+       321.7). With the clk_h registers later than the clk_eq mean, ``u_capture.word_slots[212]`` to bank 3 half 1 sets
+       the clk_h to clk_eq skew at 67.1 ps at the tree (M7: 49.2 ps), and clk_q to clk_eq rises to 49.4 ps (M7: 31.5).
+       The 40 ps lead trial moved the same pair to 77.6 ps and its clock report failed, so a layout that the stage
+       passes can still stop at the clock report.
+     - minor
+     - ``retarget_sram`` pulls an early pin to within 4 ps of its target while the late side keeps 8 ps, or the lead
+       check also stops the stage when the worst clk_h or clk_q to SRAM pair is over the aim. The plan gives the 67.1
+       ps.
+     - Clock report at the tree, SS: clk_h to clk_eq and clk_q to clk_eq at most 70 ps on both grades.
+     - open
+   * - 68
+     - The plan's table of the runout branch (375.0 ps at the pin with m128's setting and 346.9 ps with revision B's, a
+       branch of 183.5 ps and then about 146) matches no stage log or clock report of the layouts. M7's stage log gives
+       371.3 ps, the ``m128b`` layout's 336.5 ps, and its clock report 331.5 ps at the tree and 303.0 ps routed. The
+       plan also leaves out that the stage goes through the pins up to four times. On ``m128b-1g25`` it took two passes
+       and fed five halves of banks 1, 2 and 5 again from clk_eq register leaf nets (``clknet_leaf_9`` to
+       ``clknet_leaf_11``), and the targets are not computed again after that load.
+     - minor
+     - Plan text: the table from a named layout and session, and the passes with the ``m128b-1g25`` figures.
+     - None (text).
+     - open (plan text)
+   * - 69
+     - None found for the rail count registers in synthesis. The 23 new registers (``beat_rails[2:0]`` on clk_h,
+       ``rails[15:0]``, ``rails_beat[2:0]`` and ``write_rails`` on clk_eq) are SDFHx1 scan flops. Stitching puts the
+       three clk_h ones on chain 0 (961 flops) and the clk_eq ones on chains 5 and 6, and the six clk_eq chains come out
+       at 1,002 flops each, where X2 had 1,019 on chain 5 beside 998 and 999. The ``beat_rails`` to ``rails_beat`` skew
+       is 12.2 ps at the tree and 1.2 ps routed at SS (5.3 and 16.5 ps the other way at 1.25 GHz), with +528.9 ps of
+       setup at SS and +61.6 ps of hold at FF (+480.4 and +44.3 at 1.25 GHz, X2 on sign-off parasitics +596.2 and
+       +18.3). The clk_h to clk_eq row gains these three endpoints, 7 against M7's 4, and reads +274.3 ps of setup and
+       +46.2 ps of hold (M7: +280.6 and +33.3).
+     - none
+     - None.
+     - 3_global_place.chains. ``make check`` on the 4 thread layout: scan_chains passes with 0:clk_h:961, 1 to
+       6:clk_eq:1002 and 7:clk_q:939. Clock report sinks, sessions at SS and FF. The scan shift simulation was not run.
+     - no finding
+   * - 70
+     - The plan says that the layout repeats exactly only at a fixed thread count, so the release builds at 8 threads.
+       Nothing holds THREADS at 8 (the Makefile takes 4 unless told, and no stage input records it), but nothing needs
+       to. The ``m128b`` layout built at 4 threads has the same final DEF, SPEF and netlist byte for byte as the one
+       built at 7 (79956af8da7c7795, the DEF that the committed views come from), every stage DEF and the chains
+       included, and its views written at 4 and at 2 threads are byte-identical to views/rre-m128b. runs/m128.rst
+       already shows a base at 8 threads equal to one at 4. Any change of the layout changes the Liberty tables'
+       templates and not only their figures (the first ``m128b`` layout's models have other index lengths), and a build
+       on another machine was not tried.
+     - minor
+     - Plan text: the views repeat at any thread count with the recorded tools on this machine. The run record gives the
+       tools' versions and the final DEF checksum that the views come from, so that a failing rebuilt check is traced to
+       the layout first.
+     - A build of ``m128b``'s settings at 4 threads in a folder of its own and ``make views`` at 4 and 2 threads,
+       compared with cmp.
+     - open (plan text)
+   * - 71
+     - None found for release 1.7's configurations by reading and a dry run. Against commit 936cb9c, ``m128``,
+       ``m128-1g25``, ``m128-rails`` and ``m128-1g25-rails`` keep their derivative entries, their resolved settings
+       apart from the three new ones at their defaults (``sram_gate_size`` empty, ``sram_rehang`` and
+       ``sram_lead_check`` 0), their design descriptions byte for byte and the prerequisites of ``make signoff``. Their
+       make variables differ only by a trailing space in ``SIGNOFF_CHECKS`` and ``ECO_PATCHES``. At these defaults the
+       SRAM gates keep ``clock_gate_size`` and the retarget loop runs once with the commands of before. The stage inputs
+       change (flow/settings.tcl, flow/clock_tree.tcl, flow/clock_procs.tcl), so the release rebuilds all four from the
+       floorplan, and the byte-identical rebuild that commit 05a9a6f states is in no run record yet.
+     - none
+     - None in the flow. The release record gives the rebuilt final DEFs' checksums beside 7b2ad16793d2956a (M7),
+       7b87353efc99446d (F3), 3de849fadd3a0198 and 0605635dd9f935e0 (X2).
+     - Settings, derivative entries, make variables, design descriptions and ``make signoff`` prerequisites at 936cb9c
+       and 96c540e, compared. The rebuild was not run.
+     - no finding (rebuild to be recorded)

@@ -1321,9 +1321,18 @@ held dont_touch, before the general hold repair. At 1.125 GHz m128 kept the old 
 banks' setup has about 90 ps more room and nothing failed. Revision B sets ``sram_hold_at_pins`` and
 ``port_buffers_held`` on both grades, so that the write data trunk stays fast on both and no port buffer can be taken
 out by repair. The figure that shows it is the capture-to-SRAM write class (capture registers into the sample banks'
-write data and control pins): its worst setup at SS and worst hold at FF on both grades, beside M7's and F3's. The
-cost is area: the first layouts put 2,748 and 2,356 delay cells at SRAM inputs at the tree stage (1.125 and 1.25
-GHz), which the run record counts against M7's and F3's hold cells.
+write data pins): its worst setup at SS and worst hold at FF on both grades, beside M7's and F3's.
+
+The stages that repair hold on placement estimates (the tree stage and global route) do this, and the ECO on the
+routed layout does too (``eco_sram_hold_at_pins``, set by revision B alone, so that F3's ECO stays as it was). Before
+its general hold repair, the ECO gives each SRAM input under its guard and margin, 10 ps, its own delay cells at the
+pin. Without that, the ECO of the first ``m128b-1g25`` layout found 7 hold endpoints under its guard, the first a
+sample half's ``wd_in[40]`` at +0.5 ps, and its general repair inserted 551 hold buffers, among them two of 82 ps on
+the net of ``word_slots[55]``, which took the class to +84.1 ps against F3's +98.2 (design review, finding 64). The
+placement stage's setup repair still adds a few hold cells on ideal clocks, 87 on that layout, which no setting here
+reaches. The cost is area: the layouts with these settings end with about 2,800 delay cells at SRAM pins and 2,500 to
+3,200 other hold cells, against M7's 3,355 and F3's 4,981 hold cells in all (design review, finding 65). The run
+record gives the final counts.
 
 SRAM clock leads
 ----------------
@@ -1331,8 +1340,10 @@ SRAM clock leads
 Each SRAM clock pin is hung on its register tree 30 ps ahead of the tree's mean register arrival at SS, within 8 ps
 (``sram_lead``, ``sram_tolerance``), so that its inputs need little hold delay. Three pins missed that in m128
 (design review, finding 47). The runout macro, on clk_q and about 170 um north of the root, arrived after its
-registers, and the tap banks came late at the first hang. The cause is the branch itself. The clock timing of
-revision B's first layout at the tree stage (SS, late arrivals) shows where the runout's time goes:
+registers, and the tap banks came late at the first hang. The cause is the branch itself. A timing session of the tree
+stage's DEF in the open timer, with the stage's wire estimate (SS, late arrivals of the capture clock), shows where the
+runout's time goes, on revision B's first layout with m128's branch and on the layout with revision B's. The layout
+tool's own estimate in the stage log puts the pin at 363.6 and 336.5 ps.
 
 ==========================================================  ============  =============================
 Stage of the runout macro's clock branch                    m128 setting  revision B setting
@@ -1345,7 +1356,7 @@ arrival at the pin                                          375.0         346.9
 clk_q registers' mean late arrival                          about 361     about 362
 ==========================================================  ============  =============================
 
-From its mux the branch took 183.5 ps, where the clk_q tree reaches its registers in about 170, so even the root net
+In that session the branch took 183.5 ps from its mux, where the clk_q tree reaches its registers in about 170, so even the root net
 could not feed it early. Revision B feeds every SRAM branch from a BUFx16f (``sram_clock_buffers``), sizes the
 SRAMs' own clock gates to ICGx5 (``sram_gate_size``, with ``sram_gate_delay`` at 43 ps, the new gate's delay into
 the pin), and the branch then takes about 146 ps. Repeaters every 60 um on the branch were tried as well and made
@@ -1355,9 +1366,18 @@ The balancing of the trees can leave a pin late that was hung in time: the clk_e
 the divided trees, and the targets move with the registers' new mean. ``sram_retarget`` only adds delay to an early
 pin. Revision B's ``sram_rehang`` takes the delay buffers out of a late pin's branch and, if it is still late,
 tries its feed buffer on the tree nets ahead of the old feed, nearest first, and keeps the one that comes nearest
-without being late. ``sram_lead_check`` then stops the stage if any of the 17 pins ends more than 8 ps from its
-target, so a layout that misses a lead does not reach routing. In the first 1.25 GHz trial with the new branch
-three halves were late after the balancing (by up to 11 ps) and came within 3 ps of their targets when fed again.
+without being late. A feed buffer loads the net that it hangs on, so a pin fed again can make another pin on that net
+late, and the stage goes through all 17 pins again, up to four times, while any is out of its tolerance.
+``sram_lead_check`` then stops the stage if any pin still ends more than 8 ps from its target, so a layout that misses
+a lead does not reach routing. On ``m128b-1g25`` the first pass fed four halves of banks 2 and 5 again, which made
+bank 1's half 0 late, and the second pass fed that one again too, from clk_eq register leaf nets. Every pin then lies
+within its tolerance. The targets are not computed again after that load.
+
+The tolerance lets a pin end up to 8 ps early, and the halves of banks 3 and 4, nearest the root, end 6 to 7 ps early
+at 1.125 GHz. With the clk_h registers later than the clk_eq mean, that sets the clk_h to clk_eq crossing at 67.1 ps at
+the tree, against the aim of 70 (design review, finding 67). A tighter early side cannot be had from the retarget,
+whose smallest delay cell adds 10 to 20 ps, more than the 6 ps it would correct. The clock report fails a layout over
+the aim, so a draw that misses it stops before sign-off, and the small margin is listed as open.
 
 The lead is set at the tree stage on the stage's placement estimate. Routed and extracted, the mean register arrival
 of clk_eq falls by 20 to 30 ps and a sample half's branch by less, so the halves' routed leads come out 5 to 15 ps
@@ -1382,8 +1402,11 @@ The LEF abstract and the four Liberty models (func and shift, SS and FF) of each
 views/rre-m128b and views/rre-m128b-1g25. A generator writes them from the hand-off views of the build with a header
 of its own that names it and the configuration, and holds nothing that changes from build to build. Each
 configuration lists them under ``[[rebuilt]]``, so that sign-off compares the committed views with those that
-``make signoff`` has just built, Liberty figures within 1% or 0.5 ps. The views are the layout's, and the layout
-repeats exactly only at a fixed thread count, so the release builds at 8 threads and the views are built so.
+``make signoff`` has just built, Liberty figures within 1% or 0.5 ps. The layout of ``m128b``
+came out byte-identical at 4, 7 and 8 threads, and its views at 2, 4 and 8 (design review, finding 70), so on this
+machine and with the tool versions of tools/README.rst the views do not depend on the thread count. Any change of the
+layout changes the Liberty tables' templates as well as their figures, so the run record gives the final DEF checksum
+that the views come from.
 GDS, DEF, SPEF, the netlist and the database stay build outputs, and the run record gives their checksums.
 
 Sign-off

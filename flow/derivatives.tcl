@@ -191,10 +191,11 @@ dict set derivatives m128-1g25 [dict replace [dict get $derivatives m128] grade 
 
 # Revision B of the memory derivative (release 1.8): the rail count patches of release 1.7 go into its
 # patched copy and are synthesized from the start, its bench takes the rail count cases, and both grades are
-# laid out afresh on m128's outline and floorplan. Both grades put the SRAM inputs' hold delay at the pins
-# and hold the port buffers. Each SRAM clock branch starts at a BUFx16f and ends at an ICGx5, so that the
-# runout macro on clk_q can lead its registers, a pin that the balancing leaves late is fed again from an
-# earlier net, and the clock tree stage stops if a pin misses its lead (doc/plan.rst, Revision B).
+# laid out afresh on m128's outline and floorplan. Both grades put the SRAM inputs' hold delay at the pins,
+# in the ECO on the routed layout too, and hold the port buffers. Each SRAM clock branch starts at a BUFx16f
+# and ends at an ICGx5, so that the runout macro on clk_q can lead its registers, a pin that the balancing
+# leaves late is fed again from an earlier net, and the clock tree stage stops if a pin misses its lead
+# (doc/plan.rst, Revision B).
 set m128b_common {
   port_buffers_held 1
   sram_hold_at_pins 1
@@ -203,6 +204,7 @@ set m128b_common {
   sram_gate_delay 43.0
   sram_rehang 1
   sram_lead_check 1
+  eco_sram_hold_at_pins 1
 }
 dict set derivatives m128b [dict replace [dict get $derivatives m128] \
   patches {eco/rails/rtl.patch eco/rails/tb.patch} bench eco/rails/bench.json \

@@ -108,7 +108,13 @@ for {set round 1} {$round <= $eco_rounds && [violated $after]} {incr round} {
     repair_design {*}$repair_design_options -slew_margin $eco_slew_margin
   }
   if {[dict get $after setup]} { repair_timing -setup -setup_margin $eco_setup_margin }
-  if {[dict get $after hold]} { repair_timing -hold -hold_margin $eco_hold_margin }
+  if {[dict get $after hold]} {
+    if {$eco_sram_hold_at_pins} {
+      source flow/sram_hold.tcl
+      repair_sram_hold [expr {$eco_hold_guard + $eco_hold_margin}] $sram_hold_cell $sram_hold_rounds {}
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
 
   # Repair may also shift cells that it leaves as they were. They go back to their places, and
   # every unchanged cell is locked while new and resized cells are legalized around it.

@@ -155,6 +155,9 @@ set eco_slew_margin $slew_margin
 # slew limit in ps, slews over it count as broken. The sign-off command extracts its own wires, and
 # on the compact derivative it saw up to 10 ps less hold and 8% more slew than this stage.
 set eco_hold_guard 0.0
+# With this set, the ECO gives SRAM inputs under the hold guard and margin their own delay cells at
+# the pins before its general hold repair, as the tree and global route stages do with sram_hold_at_pins.
+set eco_sram_hold_at_pins 0
 set eco_slew_limit 0
 set eco_rounds 3
 set eco_route_attempts 3
