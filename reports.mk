@@ -1,4 +1,5 @@
-# Tables of a routed layout beside sign-off: crossing slack, SLVT share and utilization
+# Tables of a routed layout beside sign-off: crossing slack, SLVT share, utilization, path classes,
+# SRAM clock leads and the read path's gates
 
 BUILD ?= build/rre
 REPORTS = $(BUILD)/reports
@@ -7,7 +8,7 @@ SDC_FUNC ?= constraints/rre_func.sdc
 SDC_SHIFT ?= constraints/rre_shift.sdc
 SCAN_EN_CORNERS ?= SS FF
 
-.PHONY: crossing-table vt-share utilization scan-en-report
+.PHONY: crossing-table vt-share utilization scan-en-report path-classes sram-leads read-path-gates
 
 # worst setup and hold slack of each ratio crossing at SS and FF; SPEF_DIR= extracts the wires instead
 crossing-table:
@@ -39,3 +40,39 @@ scan-en-report:
 	    && cat $(REPORTS)/scan_en_$$corner.txt >> $(REPORTS)/scan_en.txt && tail -1 $$log \
 	    || { tail -5 $$log; echo "scan-en-report: $$corner failed, see $$log"; status=1; }; \
 	done; [ $$status -eq 0 ] || rm -f $(REPORTS)/scan_en.txt; exit $$status
+
+# The tables below read the layout in REPORT_BUILD: the build folder, or a revision's own
+# (DERIVATIVE=m128-rails, say), with sign-off's parasitics unless others are named.
+REPORT_BUILD ?= $(if $(REVISION),$(RAILS_BUILD),$(BUILD))
+PARASITICS_SS ?= $(REPORT_BUILD)/signoff/parasitics/SS.spef
+PARASITICS_FF ?= $(REPORT_BUILD)/signoff/parasitics/FF.spef
+REPORT_JOBS ?= 2
+
+# Worst setup at SS and hold at FF by path class, in both modes, on sign-off's parasitics, one
+# corner a session, with the layout's hold buffers
+path-classes:
+	@mkdir -p $(REPORT_BUILD)/reports
+	python3 scripts/path_classes.py --def $(REPORT_BUILD)/8_final.def --spef-ss $(PARASITICS_SS) --spef-ff $(PARASITICS_FF) \
+	  --sdc-func $(SDC_FUNC) --sdc-shift $(SDC_SHIFT) --reports $(REPORT_BUILD)/reports --jobs $(REPORT_JOBS) \
+	  --threads $(THREADS) --out $(REPORT_BUILD)/reports/path_classes.rst --csv $(REPORT_BUILD)/reports/path_classes.csv
+
+# Each SRAM clock pin's lead over its own clock's registers and over the registers beside it, from
+# the clock report's sinks at the tree and routed, and the worst hold into its inputs at FF
+SRAM_LEAD = $(shell GRADE=$(GRADE) DERIVATIVE=$(DERIVATIVE) tclsh flow/settings_value.tcl sram_lead)
+SRAM_TOLERANCE = $(shell GRADE=$(GRADE) DERIVATIVE=$(DERIVATIVE) tclsh flow/settings_value.tcl sram_tolerance)
+sram-leads:
+	@mkdir -p $(REPORT_BUILD)/reports
+	python3 scripts/sram_leads.py --clock-report $(REPORT_BUILD)/clock_report --netlist $(REPORT_BUILD)/8_final.v \
+	  --lead $(SRAM_LEAD) --tolerance $(SRAM_TOLERANCE) --def $(REPORT_BUILD)/8_final.def \
+	  --spef-ff $(PARASITICS_FF) --sdc-func $(SDC_FUNC) --sdc-shift $(SDC_SHIFT) \
+	  --reports $(REPORT_BUILD)/reports --threads $(THREADS) --out $(REPORT_BUILD)/reports/sram_leads.rst \
+	  --csv $(REPORT_BUILD)/reports/sram_leads.csv
+
+# Gates in front of the read data registers, in the synthesized and the routed netlist, or in those
+# that READ_PATH_NETLISTS names (LABEL=PATH each)
+READ_PATH_NETLISTS ?= synthesis=$(REPORT_BUILD)/synth/rre.v layout=$(REPORT_BUILD)/8_final.v
+READ_PATH_LIBERTY = $(foreach flavor,LVT RVT SLVT,"$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib.gz")
+read-path-gates:
+	@mkdir -p $(REPORT_BUILD)/reports
+	python3 scripts/read_path_gates.py $(addprefix --netlist ,$(READ_PATH_NETLISTS)) --liberty $(READ_PATH_LIBERTY) \
+	  --out $(REPORT_BUILD)/reports/read_path_gates.rst --csv $(REPORT_BUILD)/reports/read_path_gates.csv
