@@ -56,6 +56,6 @@ RAILS_RTL = $(RTL_FILES)
 SIM_MODELS_RAILS = $(addprefix $(ECO_SRC)/,$(wildcard tb/models/*.sv) $(DERIVATIVE_MODELS))
 include eco/rails/bench.mk
 REVISION_BENCH_CHECKS = rails-bench rails-bench-base rails-mutants rails-reset-sim-netlist
-# the hand-off checks bound inside the design run with the patched bench, which maps RAILS
-HANDOFF_BENCH = $(ECO_SRC)/tb/rre_tb_pkg.sv $(ECO_SRC)/tb/rre_tb.sv
+# the hand-off checks, the grid blend test and the gate mutants run the patched bench, which maps RAILS
+SIM_BENCH = $(ECO_SRC)/tb/rre_tb_pkg.sv $(ECO_SRC)/tb/rre_tb.sv
 endif

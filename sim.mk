@@ -8,6 +8,8 @@ SIM_DIR = $(BUILD)/sim
 SIM_CELL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 SIM_CELLS = $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_*_RVT_*.v) $(SIM_CELL_DIR)/empty.v
 SIM_MODELS = $(wildcard tb/models/*.sv) $(DERIVATIVE_MODELS)
+# the bench of the project's own runs; a derivative with the rail count patches takes its patched copy
+SIM_BENCH ?= tb/rre_tb_pkg.sv tb/rre_tb.sv
 SIM_RTL = $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_MODELS) $(RTL_FILES)
 RESET_SEEDS ?= 1 2 3
 DIVIDER_SEEDS ?= 1 2
@@ -84,13 +86,12 @@ scan-sim: $(BUILD)/4_place.odb
 # the bench's PASS line and no error line.
 HANDOFF_TESTS ?= workload replay stalls packets resets lengths angles
 HANDOFF_RTL ?= $(RTL_FILES)
-HANDOFF_BENCH ?= tb/rre_tb_pkg.sv tb/rre_tb.sv
 handoff-sim:
 	@mkdir -p $(SIM_DIR)/handoff
 	@failed=0; \
 	for test in $(HANDOFF_TESTS); do \
 	  log=$(SIM_DIR)/handoff/$$test.log; start=$$(date +%s); \
-	  if $(call SIM_RUN,rre_tb,1) $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_MODELS) $(HANDOFF_RTL) $(HANDOFF_BENCH) \
+	  if $(call SIM_RUN,rre_tb,1) $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_MODELS) $(HANDOFF_RTL) $(SIM_BENCH) \
 	    tb/rre_handoff_checks.sv +test=$$test > $$log 2>&1 && grep -q '^BENCH PASS' $$log && ! grep -qiE '^(%?error|fatal)|changed from' $$log; \
 	  then verdict=passed; else verdict=failed; failed=1; grep -iE 'changed from|^BENCH (PASS|FAIL)' $$log | head -3; fi; \
 	  echo "handoff-sim $$test $$verdict in $$(( $$(date +%s) - start )) s, log $$log"; \
@@ -105,7 +106,7 @@ GRID_BLEND_FILES = sim/rre_grid_blend_test.sv +test=$(GRID_BLEND_TEST)
 grid-blend-sim:
 	@mkdir -p $(SIM_DIR)/grid-blend
 	@log=$(SIM_DIR)/grid-blend/$(GRID_BLEND_TEST).log; start=$$(date +%s); \
-	if $(call SIM_RUN,rre_tb,1) $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_MODELS) $(RTL_FILES) tb/rre_tb_pkg.sv tb/rre_tb.sv \
+	if $(call SIM_RUN,rre_tb,1) $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_MODELS) $(RTL_FILES) $(SIM_BENCH) \
 	  $(GRID_BLEND_FILES) > $$log 2>&1 && grep -q '^BENCH PASS' $$log && grep -q '^grid-blend: .* grid writes' $$log \
 	  && ! grep -qiE '^(%?error|fatal)' $$log; \
 	then verdict=passed; failed=0; else verdict=failed; failed=1; fi; \
@@ -148,7 +149,7 @@ $(GATE_MUTANT_DIR)/runs/%.status:
 	@mkdir -p $(@D)
 	@start=$$(date +%s%3N); \
 	timeout $(GATE_MUTANT_TIMEOUT) $(call SIM_RUN,rre_tb,1) $(call SIM_LIBRARY,$(SIM_CELLS)) $(SIM_MODELS) \
-	  $$(cat $(GATE_MUTANT_DIR)/rtl/$(*D)/files) tb/rre_tb_pkg.sv tb/rre_tb.sv \
+	  $$(cat $(GATE_MUTANT_DIR)/rtl/$(*D)/files) $(SIM_BENCH) \
 	  $(call gate_mutant_test,$(*F)) +period_ns=$(GATE_MUTANT_PERIOD) > $(GATE_MUTANT_DIR)/runs/$*.log 2>&1; \
 	echo "$$? $$(( $$(date +%s%3N) - start ))" > $@
 
