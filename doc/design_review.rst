@@ -778,7 +778,9 @@ count and a build on another machine were not checked, and M7, F3 and X2 were no
        figure beside M7's and F3's and the general hold cells on the far banks' write paths.
      - Both grades rebuilt: class setup at SS no worse than M7's and F3's, and no general hold cell on the worst write
        path of banks 4 to 6.
-     - open
+     - partly done: the ECO repairs SRAM inputs at the pins (``eco_sram_hold_at_pins``, trial T7 and runs B2, B3);
+       the class reads +160.1 ps at 1.125 GHz (M7 +108.8) and +141.7 ps at 1.25 GHz (F3 +103.8) on sign-off's
+       parasitics. The trunk nets are not held dont_touch, and the placement stage's hold cells stay (listed open)
    * - 65
      - The plan's cost figures, 2,748 and 2,356 delay cells at SRAM inputs at the tree stage, are those of the first
        layouts with the old clock branches. The layouts of the plan's settings put 2,814 and 2,641 there, and end with
@@ -787,7 +789,7 @@ count and a build on another machine were not checked, and M7, F3 and X2 were no
      - minor
      - Plan text: the figures of the layouts that the views come from, with the totals beside M7's and F3's.
      - None (text).
-     - open (plan text)
+     - done (plan section Revision B; final counts in runs/m128b.rst)
    * - 66
      - None found in the SRAM clock leads. The runout macro's branch, BUFx16f feed and ICGx5 gate, reaches its pin at
        336.5 ps for a target of 332.0 at the tree stage (M7: 371.3 for 332.6) and 110.7 ps after the clk_q mux on the
@@ -815,7 +817,8 @@ count and a build on another machine were not checked, and M7, F3 and X2 were no
        check also stops the stage when the worst clk_h or clk_q to SRAM pair is over the aim. The plan gives the 67.1
        ps.
      - Clock report at the tree, SS: clk_h to clk_eq and clk_q to clk_eq at most 70 ps on both grades.
-     - open
+     - open (listed): the retarget's smallest delay cell adds 10 to 20 ps, more than the 6 ps early side it would
+       correct, so the tolerance stays; the clock report stops a layout over the aim (B3: 67.1 and 38.0 ps)
    * - 68
      - The plan's table of the runout branch (375.0 ps at the pin with m128's setting and 346.9 ps with revision B's, a
        branch of 183.5 ps and then about 146) matches no stage log or clock report of the layouts. M7's stage log gives
@@ -826,7 +829,7 @@ count and a build on another machine were not checked, and M7, F3 and X2 were no
      - minor
      - Plan text: the table from a named layout and session, and the passes with the ``m128b-1g25`` figures.
      - None (text).
-     - open (plan text)
+     - done (plan section Revision B)
    * - 69
      - None found for the rail count registers in synthesis. The 23 new registers (``beat_rails[2:0]`` on clk_h,
        ``rails[15:0]``, ``rails_beat[2:0]`` and ``write_rails`` on clk_eq) are SDFHx1 scan flops. Stitching puts the
@@ -856,7 +859,7 @@ count and a build on another machine were not checked, and M7, F3 and X2 were no
        the layout first.
      - A build of ``m128b``'s settings at 4 threads in a folder of its own and ``make views`` at 4 and 2 threads,
        compared with cmp.
-     - open (plan text)
+     - done (plan section Revision B; checksums in runs/m128b.rst)
    * - 71
      - None found for release 1.7's configurations by reading and a dry run. Against commit 936cb9c, ``m128``,
        ``m128-1g25``, ``m128-rails`` and ``m128-1g25-rails`` keep their derivative entries, their resolved settings
@@ -871,4 +874,4 @@ count and a build on another machine were not checked, and M7, F3 and X2 were no
        7b87353efc99446d (F3), 3de849fadd3a0198 and 0605635dd9f935e0 (X2).
      - Settings, derivative entries, make variables, design descriptions and ``make signoff`` prerequisites at 936cb9c
        and 96c540e, compared. The rebuild was not run.
-     - no finding (rebuild to be recorded)
+     - no finding; run R1 rebuilt all four byte-identical from fb05786 (runs/m128b.rst)

@@ -1280,12 +1280,12 @@ netlist from synthesis on, both grades are laid out afresh on m128's outline, fl
 spare set and scan architecture, and the findings that the first layouts left open are fixed where they arise. The
 release is 1.8.
 
-=============  =======  ===========================  ==========================  ===========================
-Derivative     Grade    Configuration                Build folder                Power goal
-=============  =======  ===========================  ==========================  ===========================
-``m128b``      1g125    signoff/rre-m128b.toml       build/rre-m128b             100 mW
-``m128b-1g25`` 1g25     signoff/rre-m128b-1g25.toml  build/rre-m128b-1g25        111 mW
-=============  =======  ===========================  ==========================  ===========================
+==============  =======  ===========================  ==========================  ==========
+Derivative      Grade    Configuration                Build folder                Power goal
+==============  =======  ===========================  ==========================  ==========
+``m128b``       1g125    signoff/rre-m128b.toml       build/rre-m128b             100 mW
+``m128b-1g25``  1g25     signoff/rre-m128b-1g25.toml  build/rre-m128b-1g25        111 mW
+==============  =======  ===========================  ==========================  ==========
 
 Both are entries of flow/derivatives.tcl on top of ``m128``. The entry names the rail count patches
 (``eco/rails/rtl.patch`` and ``tb.patch``), which derivative.mk applies to the patched copy after the scan exit
@@ -1329,8 +1329,8 @@ its general hold repair, the ECO gives each SRAM input under its guard and margi
 pin. Without that, the ECO of the first ``m128b-1g25`` layout found 7 hold endpoints under its guard, the first a
 sample half's ``wd_in[40]`` at +0.5 ps, and its general repair inserted 551 hold buffers, among them two of 82 ps on
 the net of ``word_slots[55]``, which took the class to +84.1 ps against F3's +98.2 (design review, finding 64). The
-placement stage's setup repair still adds a few hold cells on ideal clocks, 87 on that layout, which no setting here
-reaches. The cost is area: the layouts with these settings end with about 2,800 delay cells at SRAM pins and 2,500 to
+placement stage's setup repair still adds a few hold cells on ideal clocks, 87 and 36 on the two grades, which no
+setting here reaches. The cost is area: the layouts with these settings end with about 2,800 delay cells at SRAM pins and 2,500 to
 3,200 other hold cells, against M7's 3,355 and F3's 4,981 hold cells in all (design review, finding 65). The run
 record gives the final counts.
 

@@ -5,6 +5,44 @@ Each release of ``rre`` is signed off from one commit with ``make signoff``, and
 judged by the sign-off command's release bars (``--release``), in which nothing may be open. The sections below, newest
 first, give for each release what it added, the commit and runs of its sign-off, what it closed and its release bars.
 
+Release 1.8
+-----------
+
+Release 1.8 is revision B of the memory derivative, ``rre-m128b`` at 1.125 GHz and ``rre-m128b-1g25`` at 1.25 GHz
+(runs/m128b.rst, plan section Revision B). The rail count patches of release 1.7 are in the patched RTL from synthesis
+on, and both grades are laid out afresh on m128's outline and floorplan. Both grades put SRAM input hold delay at the
+pins, the post-route ECO included, and hold the port buffers; every SRAM clock branch has a BUFx16f feed and an ICGx5
+gate, a pin left late by the balancing is fed again, and the clock tree stage stops if a pin misses its lead. The LEF
+abstract and the four Liberty models of each grade are committed in views/ and judged under ``[[rebuilt]]``. The plan
+section was reviewed before the release runs (design review, findings 63 to 71).
+
+From commit dc22f36 and empty build folders, ``make signoff DERIVATIVE=m128b THREADS=8 SIGNOFF_JOBS=7
+SIGNOFF_ARGS=--record`` and the same for ``m128b-1g25`` (run B3, the second started once the first had reached its
+GDS) ended in SIGNOFF PASS on both with every project check passing. ``m128b``: setup +44.7 ps, hold +9.1 ps,
+90.30 mW, drop 1.32%. ``m128b-1g25``: setup +35.3 ps, hold +9.5 ps, 100.34 mW, drop 1.46%. The rebuilt check found
+the committed views equal to those just built on both. Run B1 (96c540e) had passed
+sign-off on m128b and failed the hand-off simulation, and B2 (fb05786) passed sign-off on both and failed the gate
+mutants, both on the locked bench, which reads RAILS as unmapped; the project's own bench runs now take the patched
+bench. Their record rows were committed in 1ef92f7, and from that commit on the same build folders::
+
+    signoff run signoff/rre-m128b.toml --release --out build/rre-m128b/release -j 7
+    PASS  rebuilt      5 of 5 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS rre-m128b: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff run signoff/rre-m128b-1g25.toml --release --out build/rre-m128b-1g25/release -j 6
+    PASS  rebuilt      5 of 5 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS rre-m128b-1g25: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The hand-off views of both grades read back with ``handoff-check: PASS, 10 parts``.
+
+Release 1.7's configurations are unchanged: from commit fb05786, whose layout inputs dc22f36 keeps, ``make
+rails-layout`` of ``m128-rails`` and ``m128-1g25-rails`` in an empty build folder (run R1, 4 threads) gave the final
+DEFs of M7 (7b2ad16793d2956a), F3 (7b87353efc99446d) and X2 (3de849fadd3a0198 and 0605635dd9f935e0), and the
+netlists d03779c21ecfd94a and b0059b4c6f1f0baf. CI gains a lane for revision B; a dry run from a fresh clone of
+1ef92f7 with an empty HOME passed 41 steps in 10.0 minutes.
+
 Release 1.7
 -----------
 

@@ -137,6 +137,27 @@ X2     5c6acbc     m128 A,    sign-off     +56.1        0      +8.1      n/a    
 X2     same        m128 A,    sign-off     +45.9        0      +8.5      n/a       0      6,526     eco_rails.rst
                    1.25 GHz,
                    rails ECO
+T6     05a9a6f     m128 A,    global       +37/+376/    0      +10.0     2         n/a    n/a       m128b.rst
+                   rev. B     route        +402
+T6     same        m128 A,    global       +34/+217/    0      +10.0     1         n/a    n/a       m128b.rst
+                   rev. B,    route        +351
+                   1.25 GHz
+B1     96c540e     m128 A,    sign-off     +44.7        0      +9.1      2         0      6,424     m128b.rst
+                   rev. B     (handoff-
+                              sim FAIL)
+B2     fb05786     m128 A,    sign-off     +44.7        0      +9.1      2         0      6,424     m128b.rst
+                   rev. B     (gate
+                              mutants
+                              FAIL)
+B2     same        m128 A,    sign-off     +35.3        0      +9.5      1         0      6,608     m128b.rst
+                   rev. B,    (gate
+                   1.25 GHz   mutants
+                              FAIL)
+B3     dc22f36     m128 A,    sign-off     +44.7        0      +9.1      2         0      6,424     m128b.rst
+                   rev. B
+B3     same        m128 A,    sign-off     +35.3        0      +9.5      1         0      6,608     m128b.rst
+                   rev. B,
+                   1.25 GHz
 =====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
 
 R3 was also run again on this machine from commit f675f7f for the floorplan comparison, with the same figures at
@@ -187,3 +208,10 @@ Each ran ``make signoff`` of both revisions from empty build folders, the bases 
 byte-identical to M7 and F3, then both sign-offs side by side. X1 failed m128-rails on its own nets_rerouted bound,
 which had left out the removed gates' nets; X2 ran with the bound counted from the synthesis, the equivalence run in
 two steps and the assertion reading the add's operand. The ECO has no global route, so overflow is n/a.
+
+B0 to B3, T1 to T7 and R1 are release 1.8, revision B of the memory derivative on both grades (runs/m128b.rst). The
+trials T1 to T7 changed the SRAM clock branches, the clock tree stage's handling of late SRAM pins and the ECO's hold
+repair at SRAM pins, each laid out again from the floorplan; T6's rows are the settings of the first sign-off runs at
+global route. B1 and B2 passed the sign-off command and failed a project check each (the hand-off simulation, then the
+gate mutants) on the locked bench, which reads the new register as unmapped. B3 ran from dc22f36 with the layouts of
+B2. R1 built release 1.7's four configurations again from fb05786 and gave the released final DEFs byte for byte.
