@@ -133,8 +133,8 @@ At 1.125 GHz the near banks' hold at FF and the far banks' setup at SS both gain
 51 ps and its hold by 15 ps, for 1,955 more hold cells in all (5,310 against 3,355). At 1.25 GHz the class gains
 38 ps of setup over F3, the ECO's share of finding 64: T6's ECO had put two general hold buffers of 82 ps on the
 net of ``word_slots[55]`` and left +84.1 ps on the flow's extraction, and T7's pins took it to +138.5. The placement
-stage's setup repair still adds hold cells on ideal clocks before the tree (87 at 1.125 GHz and 36 at 1.25 GHz in B3), which no setting
-reaches.
+stage's setup repair still adds hold cells on ideal clocks before the tree (87 at 1.125 GHz and 36 at 1.25 GHz in B3),
+which no setting reaches.
 
 The flow repairs hold to +10 ps at its estimate after the tree and after global routing, the SRAM inputs to +20 ps,
 and the ECO what the flow's extraction reads under +5 ps, with SRAM inputs under +10 ps at their pins. The worst
@@ -169,7 +169,7 @@ Sign-off
 --------
 
 ``make signoff DERIVATIVE=m128b THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--record`` from commit dc22f36 and an empty build
-folder (run B3, 40 minutes for the layout, sign-off and project checks), m128b-1g25 the same beside it:
+folder (run B3, 35 minutes for the layout, sign-off and project checks), m128b-1g25 the same beside it (38 minutes):
 
 .. code-block:: text
 
@@ -270,9 +270,9 @@ at 1.25 GHz, and the extra hold cells 0.05 and 0.03 mW; the totals stay within 0
 Revision B lost 11.4 and 10.6 ps of setup against X2 on its worst clk_eq path, ``u_window.window[56]`` into
 ``u_equalizer.g_lane[0].product[15][15]`` at 1.125 GHz, the window-to-lane cone of runs/m128.rst. Repair after the
 tree and at global route aims 25 ps past zero at 1.125 GHz and 30 ps at 1.25 GHz (``setup_margin``), and what it
-leaves above the aim depends on the draw of placement and netlist: at 1.125 GHz B2 placed at +28.1 ps against M7's +35.8 and
-left global route at +37.2 against +35.2, and at 1.25 GHz at +24.3 and +34.1 against F3's +27.1 and +47.7. Both stay above the repair's aim
-at sign-off, and no setting was changed for them.
+leaves above the aim depends on the draw of placement and netlist: at 1.125 GHz B2 placed at +28.1 ps against M7's
++35.8 and left global route at +37.2 against +35.2, and at 1.25 GHz at +24.3 and +34.1 against F3's +27.1 and +47.7.
+Both stay above the repair's aim at sign-off, and no setting was changed for them.
 
 Read path
 ---------
