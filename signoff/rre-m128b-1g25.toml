@@ -2,7 +2,7 @@
 # rail count patches in its patched copy, synthesized and laid out afresh on m128's outline and
 # floorplan with clk_eq at 800 ps. Its bench adds the rail count cases. Its limits are the grade's, and
 # its record rows are its own.
-include = ["signoff/rre-m128-1g25.limits.toml", "signoff/rre.common.toml"]
+include = ["signoff/rre-m128b-1g25.limits.toml", "signoff/rre.common.toml"]
 design = "$build/design.json"
 
 # -D build=FOLDER judges another build of the derivative
@@ -29,6 +29,70 @@ vars = { CLK_EQ_PERIOD = "800" }
 name = "shift"
 sdc = ["constraints/rre_shift.sdc"]
 vars = { CLK_EQ_PERIOD = "800" }
+
+# stuck-at capture: scan_mode high, scan_en low, one scan_clk pulse between load and unload
+[[mode]]
+name = "capture"
+sdc = ["constraints/rre_capture.sdc"]
+vars = { CLK_EQ_PERIOD = "800" }
+
+# In capture the clk_eq pin is held at 0 and scan_mode holds the scan exit register and the synchronizers
+# cleared, so the dividers and their start registers never move and every crossing between them and the
+# scan-clocked registers carries a constant.
+[[crossing]]
+scheme = "static"
+modes = ["capture"]
+from = ["u_resets.scan_exit_done", "u_resets.u_sync_eq.stage2_reg", "u_clocks.div_h_reg", "u_clocks.div_q_reg", "u_clocks.div_run_reg"]
+reason = "held in capture: clk_eq at 0, scan exit register and synchronizers cleared by scan_mode"
+
+# In capture the tester holds the inputs and strobes the outputs on scan_clk, on the scan budget.
+[[timing.port]]
+name = "smp_*"
+modes = ["capture"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "out_*"
+modes = ["capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "pes_*"
+modes = ["capture"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "div_phase*"
+modes = ["capture"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["capture"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
+output_ns = [0.0, 3.0]
 
 # power and drop on the bench's workload run at the grade's period
 [power]
