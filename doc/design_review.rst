@@ -875,3 +875,153 @@ count and a build on another machine were not checked, and M7, F3 and X2 were no
      - Settings, derivative entries, make variables, design descriptions and ``make signoff`` prerequisites at 936cb9c
        and 96c540e, compared. The rebuild was not run.
      - no finding; run R1 rebuilt all four byte-identical from fb05786 (runs/m128b.rst)
+
+Review of the stuck-at test
+===========================
+
+The plan of release 1.9's stuck-at test (plan, section Stuck-at test) was reviewed against the specification by a
+reader who had no part in it, before the capture runs and the pattern generation. The review read the plan section
+with its sections Modes, Resets, Scan exit revision and Revision B, the capture, shift and func constraints, the clock
+tree stage, the clock and reset RTL with the scan exit patch, and the shared design of the generator and the pattern
+simulation. It timed the B3 layouts of both grades in capture on the sign-off parasitics (hold at FF, setup and hold
+at SS, and every register's and SRAM's clock arrival in func and capture at FF), estimated structurally which pin
+faults can reach an observation point under the test mode on the hand-off netlists, traced the cone of every SRAM
+read data pin, and simulated the scan exit register and a synchronizer in four and two states. The structural
+estimate ignores reconvergence, so its fault counts are optimistic. The generator, the pattern simulation and the
+fault injection were in progress during the review and were read in part, not run.
+
+.. list-table:: Findings of the stuck-at test's review
+   :header-rows: 1
+   :widths: 3 30 7 30 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 72
+     - None found for hold across the bypassed trees. In capture the clk_eq tree loses its 3 delay buffers (4 at
+       1.25 GHz) and the divided trees the divider register, so at FF the clk_h and clk_q registers arrive about 22 ps
+       before the clk_eq registers, 21 ps (1.125 GHz) and 9 ps (1.25 GHz) earlier than in func. Every capture path
+       holds: the worst is a scan input (+9.1 and +9.5 ps), the worst SRAM input bank 2 half 0's ``wd_in[43]``
+       (+11.1 ps, 1.25 GHz bank 0 +19.6 ps). At SS the least hold is +28.8 and +30.3 ps. Each capture figure equals
+       the shift figure of its class, because shift times the D pins on the same clocks.
+     - none
+     - None. A balancing fix would only restore func's margins, with about 21 and 9 ps of delay on the scan inputs of
+       the clk_h and clk_q muxes.
+     - Sign-off's capture mode at SS, TT and FF on both grades, and the path classes in capture in the run record.
+     - open until the release runs
+   * - 73
+     - The plan's first capture figures (+27.9 ps clk_h to clk_eq, +23.2 ps clk_q to clk_eq) are register-only
+       classes. Counted as the crossing table counts them, with the SRAM inputs, they are +11.1 ps (bank 2's
+       ``wd_in[43]``) and +17.2 ps (the even tap bank's ``wd_in[208]``), and the 1.25 GHz grade had no figures.
+     - minor
+     - The plan gives capture's worst hold by class on both grades, with the SRAM inputs, and names the capture to
+       sample bank write class as the tightest.
+     - Path classes in capture on both grades (run record).
+     - done (plan section Stuck-at test, Capture clocking)
+   * - 74
+     - The held clk_h and clk_q resets block more than their registers. 98 clk_h and clk_q registers and 16 clk_eq
+       registers of the reset sequencer capture constants, and the same resets hold ``cmd_ready``, ``sts_valid`` and
+       ``out_valid`` at 0, so the 60 input bits of the north port (``cmd_*``, ``pes_*``, ``sts_ready``) reach no
+       observation point. About 3,900 to 4,400 uncollapsed faults, 1.8% of those outside the SRAM shadow, are lost.
+     - moderate
+     - The plan and the integration notes state the registers, the faults and the untested ports, and name the cure for
+       a later RTL revision: a test term that keeps the domain resets released while ``scan_mode`` is high.
+     - The generator's report by unit lists them as ATPG untestable. Port buffer faults of ``cmd_data`` and
+       ``pes_value`` are in the injection set and stay undetected in the pattern simulation.
+     - open until the release runs
+   * - 75
+     - As the plan worded it, the search without constraints would still see the cleared synchronizers as constants and
+       the X sources as X, so the faults of finding 74 would come out redundant or blocked and leave the test coverage's
+       denominator, lifting it by about 1.8 points.
+     - minor
+     - A register with an asynchronous clear is modeled from its netlist clear, and the search without constraints
+       frees every X source as well. Only cells tied in the netlist make a fault tied or blocked.
+     - A fault in the ``blocks_left`` reset cone must come out AU, and the redundant case of tests/cases/atpg UR.
+     - open until the release runs
+   * - 76
+     - None found for the unknowns. SRAM read data reaches 2,476 scan cells' D inputs and nothing else (no gate enable,
+       output or SRAM input), so at most that many unload bits are masked a pattern. The dividers' unknown states are
+       masked at the bypass muxes and by the cleared ``divider_release``. The scan exit register and the synchronizers
+       came up cleared before the first scan_clk edge in every simulation, so no initialization pulse is needed.
+     - none
+     - None.
+     - The pattern simulation at two random start seeds, with identical verdicts.
+     - open until the release runs
+   * - 77
+     - None found for the clock gates. The 27 register gates clock 4,252 of the 7,912 scan cells, and every enable comes
+       from loaded state and held inputs, so each can be opened or closed by a pattern. The enables hold by +105.1 ps
+       (+87.5 ps at 1.25 GHz) at FF and have over 8.7 ns of setup at SS.
+     - none
+     - None.
+     - Sign-off's capture mode (clock gating checks), and gate enable faults in the injection set.
+     - open until the release runs
+   * - 78
+     - ``scan_en`` is held by case analysis in every mode, so its fall before the capture edge and its rise after it are
+       never timed, and the protocol gave it no spacing. Its latest arrival at SS was 1,722 ps on F3.
+     - minor
+     - The protocol lets ``scan_en`` change only while scan_clk is low, at the falling edges before and after the
+       capture edge, 5 ns either side, and the integration notes give the measured arrival.
+     - ``make scan-en-report`` on both grades of revision B.
+     - open until the release runs
+   * - 79
+     - The chain-test class (DI) rests on a flush that the pattern file could not express, so the tester would never
+       run the test that the class counts on.
+     - minor
+     - Every pattern file starts with a chain test record (a 0011 flush and its expected unload, no capture), which
+       the pattern simulation applies and the integration notes list.
+     - The pattern simulation runs the chain test. Faults of the chain-test class in the injection set must fail it.
+     - open until the release runs
+   * - 80
+     - Forcing a fault on a net makes every branch faulty, while the fault list holds pin faults. On ``m128b``,
+       ``_59422_/A`` stuck-at-1 is undetectable under the test mode, but forcing its net ``_00003_`` shows at
+       ``out_data[0]`` at once.
+     - minor
+     - Each fault is switched at its own pin in a copy of the netlist, not forced on its net.
+     - Branch faults on nets with fanout in the injection set, each agreeing with the generator.
+     - open until the release runs
+   * - 81
+     - The two grades' chains differ (chains 1 to 6 share 482 to 838 of their 1,002 cells), so one grade's patterns
+       mismatch on the other's netlist from the first unload, and nothing stopped such a run.
+     - minor
+     - Each grade has its own patterns. The file carries the configuration and the SHA-256 of 8_final.v, and the
+       pattern simulation stops on a difference.
+     - The pattern simulation of one grade given the other's file must stop on the checksum.
+     - open until the release runs
+   * - 82
+     - The plan and the capture constraints put the synchronizers on the clk_eq pin, but in the layout all six stages
+       hang on the mux trees and only their clears hold them. A fault on the clear path frees them, and the event
+       simulation may then detect a fault that a constant model calls untestable.
+     - minor
+     - The plan and the constraints' comment are corrected, and the generator models each such register from its
+       netlist clear (X when the clear is inactive).
+     - Clear path faults in the injection set, with their expected verdicts.
+     - open until the release runs
+   * - 83
+     - None found for the functional clock branch. The clk_eq input buffer, the delay buffers, the divider and arming
+       registers and the muxes' functional inputs carry nothing in scan, and the plan counts a clock fault as detected
+       by the chain test only where the flush shows it, so these come out untestable.
+     - none
+     - None. The report names them.
+     - A delay buffer and a divider register fault in the injection set, undetected.
+     - open until the release runs
+   * - 84
+     - None found for the layout, since no capture fix is needed. The views still change in release 1.9 (capture
+       Liberty, and the two clock pins' USE in the LEF), which the plan did not say, nor how a capture fix would have
+       reached the layout.
+     - minor
+     - The plan says that 1.9 keeps B3's layouts and final DEFs, that only the LEF's two USE lines and the capture files
+       change, and that a fix would be a revision B setting with new layouts.
+     - ``make views`` with the changed abstract: func and shift Liberty byte-identical, the LEF differing in two lines,
+       the rebuilt check passing on both grades.
+     - open until the release runs
+   * - 85
+     - The pattern file was promised identical only at the same thread count, while the flow's thread count varies
+       between runs (release 1.8 was built at 8 threads, its views at 7).
+     - minor
+     - The generator runs at 4 threads whatever the flow's count, and the pattern file is listed under ``[[rebuilt]]``
+       with a byte comparison.
+     - Patterns at 2 and 4 threads and under ``THREADS=8``, compared, and the rebuilt check on both grades.
+     - open until the release runs

@@ -126,6 +126,114 @@ two E0s, the release's and the exit's. The same holds at power-up, where the rev
 either state: ``rst_n`` must stay low for one running clk_eq cycle, as the integration notes (section Reset) ask of any
 reset pulse.
 
+Scan test
+=========
+
+The block has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``. Every register is on a chain except the four
+divider registers, the three reset synchronizers (two stages each) and the scan exit register of the revisions. The
+chain lengths and the order of the cells are those of each layout and are given with its patterns. A scan cell's output
+is inverted, so a chain inverts its data at every cell, and the pattern files give the values at the pins, with that
+taken into account.
+
+Test session
+------------
+
+The tester holds these pins for the whole session:
+
+=============  =====  ===========================================================================================
+Pin            Value  Why
+=============  =====  ===========================================================================================
+``scan_mode``  1      the bypass muxes take scan_clk, the dividers and synchronizers stay in reset
+``clk_eq``     0      it clocks only the dividers and synchronizers, which must not move
+``rst_n``      1      it reaches only the synchronizers' clear in scan mode, and stays out of the patterns
+=============  =====  ===========================================================================================
+
+A pattern runs in three phases on scan_clk at up to 100 MHz:
+
+1. Load. ``scan_en`` is 1 and scan_clk gives L rising edges, where L is the longest chain. Each ``scan_in[k]`` is set
+   up before each edge. A chain of length n takes its data on the last n edges; what it takes before that falls out
+   of its end.
+2. Capture. The tester applies the held inputs (every input port but the four above and ``scan_en``), strobes the
+   outputs, sets ``scan_en`` to 0 and gives one scan_clk rising edge. ``scan_en`` returns to 1 before the next edge.
+3. Unload. With ``scan_en`` at 1 the tester strobes every ``scan_out[k]`` before each of the next L edges, which are
+   also the next pattern's load. After the last pattern one more window of L edges unloads it.
+
+The inputs do not move between the start of the load and the capture edge, and ``scan_en`` changes only while scan_clk
+is low.
+
+What the block does in capture
+------------------------------
+
+Every scan cell is clocked from scan_clk through the bypass muxes, so the capture edge reaches all three domains at
+once and each register takes what its logic computes from the loaded state and the held inputs. A clock gate takes
+``scan_en`` as its test enable, so in capture it follows its functional enable: its registers take their D input if
+the enable computed from the loaded state is 1, and keep their loaded value otherwise. During load and unload every
+gate is open.
+
+The clk_eq reset synchronizer and the scan exit register are cleared by ``scan_mode``, so ``rst_n`` has no effect, the
+dividers stay stopped and ``div_phase`` reads 0. The clk_eq resets (``rst_main`` and the unit resets) are scan cells
+and take the loaded values. The clk_h and clk_q synchronizers are cleared too, so the clk_h and clk_q domain resets
+stay asserted, and every clk_h and clk_q register with a synchronous reset captures its reset value.
+
+The SRAMs are clocked through their gates like the registers. Their read data is not defined for a pattern (their
+contents are whatever the last write left), so every register that captures SRAM read data, and every output that
+depends on it, is unknown and masked in the pattern file. A capture edge with a write enable set writes the SRAM, and
+the test leaves the SRAM contents undefined after a session. The SRAMs are not tested by these patterns.
+
+After a session the chip pulses ``rst_n``, as the section Leaving scan mode asks, and reloads the registers.
+
+Faults and patterns
+-------------------
+
+The patterns target single stuck-at-0 and stuck-at-1 faults on every pin of every logic cell of the routed netlist.
+Tap, fill, decap and spare cells are left out, and the SRAMs are black boxes. Equivalent faults are counted once
+(collapsed) and the figures give both counts. Each fault falls into one class:
+
+=====  ===========================  ===================================================================================
+Class  Name                         Meaning
+=====  ===========================  ===================================================================================
+DT     detected                     a pattern shows it at a strobed output or in an unloaded cell
+DI     detected by the chain test   a fault on the scan path, a scan enable or a clock that a flush pattern shows
+UT     tied                         the pin is tied to the stuck value
+UU     unused                       no path from the pin to an output, a scan cell or an SRAM input
+UB     blocked                      every path is blocked by tied logic
+UR     redundant                    the generator proves that no test exists, with the test pins left free
+AU     ATPG untestable              a test exists only with the test pins free, or only through unknown values
+AU-S   SRAM shadow                  AU because the pin is observed only at an SRAM input or set only by SRAM data
+AB     aborted                      the generator stopped at its backtrack limit
+ND     not detected                 none of the above
+=====  ===========================  ===================================================================================
+
+UT, UU, UB and UR are undetectable. Fault coverage is (DT + DI) over all faults, test coverage (DT + DI) over all faults
+but the undetectable ones.
+
+Pattern file
+------------
+
+The patterns of a layout are one text file, compressed with gzip, with one record a line:
+
+=================================  ====================================================================================
+Record                             Meaning
+=================================  ====================================================================================
+``generator NAME VERSION``         the generator that wrote the file
+``configuration NAME``             the sign-off configuration of the layout
+``netlist FILE sha256 HASH``       the routed netlist's file name and the first 16 hex digits of its SHA-256
+``chains COUNT shift L``           the number of chains and the load and unload window in edges
+``chain K length N in P out Q``    one chain, its scan-in and scan-out ports
+``inputs COUNT NAME ...``          the held inputs, bit by bit, in the order of ``force``
+``outputs COUNT NAME ...``         the strobed outputs, bit by bit, in the order of ``expect``
+``constant PIN VALUE``             a pin held for the whole session
+``pattern P``                      starts pattern P, from 0
+``load K BITS``                    L characters, ``scan_in[K]`` before load edge t for character t
+``force BITS``                     the held inputs
+``expect BITS``                    the outputs strobed before the capture edge, ``X`` not compared
+``unload K BITS``                  L characters, ``scan_out[K]`` before unload edge t, ``X`` not compared
+``end``                            ends the pattern
+=================================  ====================================================================================
+
+Lines that start with ``#`` are comments. A shorter chain's load starts with L - N zeros and its unload ends with
+L - N ``X``.
+
 Samples
 =======
 

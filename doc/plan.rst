@@ -1409,6 +1409,130 @@ layout changes the Liberty tables' templates as well as their figures, so the ru
 that the views come from.
 GDS, DEF, SPEF, the netlist and the database stay build outputs, and the run record gives their checksums.
 
+Stuck-at test
+=============
+
+Release 1.9 adds the stuck-at test of revision B on both grades: a third mode, ``capture``, timed at sign-off, stuck-at
+patterns from a generator of the project's own with their coverage, and a simulation of those patterns through the
+ports of the routed netlist. The RTL, the chains and the layouts of release 1.8 stay as they are unless the capture
+timing needs a fix.
+
+Capture protocol
+----------------
+
+A scan session holds ``scan_mode`` at 1, ``rst_n`` at 1 and the clk_eq pin at 0 throughout. Each pattern is loaded
+into the eight chains by scan_clk with ``scan_en`` at 1, the tester applies the functional inputs and strobes the
+outputs, ``scan_en`` falls, one scan_clk pulse captures, and ``scan_en`` rises again for the unload, which overlaps the
+next pattern's load. The chains are 939 to 1,002 cells long on ``m128b``, so a pattern takes L + 1 = 1,003 scan_clk
+cycles, 10.03 us at 100 MHz. ``scan_en`` changes only while scan_clk is low: it falls at the falling edge before the
+capture edge and rises at the falling edge after it, which leaves it 5 ns either way, against the 1.2 ns (1.4 ns at
+1.25 GHz) that it takes to reach the last scan enable at SS on run B3's layouts (``make scan-en-report``). Every
+pattern file starts with a chain test, a flush of 0011 through every
+chain with no capture, which the tester runs first and which the chain-test class of faults rests on.
+
+In capture every register but the dividers and the synchronizers is clocked from scan_clk through the three bypass
+muxes, so the crossings between clk_eq, clk_h and clk_q become paths on one clock. The clock gates take ``scan_en`` as
+their test enable, so in capture each follows its functional enable and a closed gate leaves its registers holding
+the loaded value. The synchronizers are cleared by ``scan_mode``, so ``rst_main`` and the clk_eq unit resets are scan
+registers that the pattern sets, but the clk_h and clk_q domain resets (``rst_h``, ``rst_cap_h``, ``rst_main_q``,
+``rst_learn_q``, ``rst_offset_q``) are held asserted by the cleared ``h_running`` and ``q_running``. Every clk_h and
+clk_q register with a synchronous reset therefore captures its reset value, and the logic that only feeds such
+registers is observed nowhere else than at the crossings. The same resets hold ``cmd_ready``, ``sts_valid`` and
+``out_valid`` at 0, so no command word or PES beat is taken in capture, and the 60 input bits of the north port
+(``cmd_data``, ``cmd_valid``, ``pes_*``, ``sts_ready``) reach no observation point. On ``m128b`` that holds 98 clk_h
+and clk_q registers, and the cleared clk_eq synchronizer 16 clk_eq registers of the reset sequencer, at constants. A
+structural estimate puts the loss at about 4,000 uncollapsed faults, 1.8% of those outside the SRAM shadow (design
+review, finding 74). The cure, for a later RTL revision, is a test term that keeps the domain resets released while
+``scan_mode`` is high, which shift does not notice because it ignores synchronous resets.
+
+Capture clocking
+----------------
+
+In func the divided clocks pass the divider register (about 75 ps at SS) ahead of their muxes, and the tree stage
+balances that with delay buffers on the functional input of the clk_eq mux. In capture neither is in the path: the
+three muxes take scan_clk from one point, and the trees differ by their own latencies, as in shift. The crossings are
+now timed as hold on one clock, so the skew between the clk_h or clk_q registers and the clk_eq registers that they
+feed, and between the registers and the SRAM clock pins, decides the margin. On run B3's layouts the clk_h and clk_q
+registers arrive about 22 ps before the clk_eq registers at FF in capture, 21 ps (1.125 GHz) and 9 ps (1.25 GHz)
+earlier than in func, since the clk_eq tree loses its three or four delay buffers and the divided trees the divider.
+Every capture path still holds:
+
+=========================================  ================  ================
+Worst hold at FF in capture, B3 layouts    ``m128b``         ``m128b-1g25``
+=========================================  ================  ================
+scan inputs (every path)                   +9.1 ps           +9.5 ps
+capture registers to sample bank wd_in     +11.1 ps          +19.6 ps
+clk_q registers to the tap banks' wd_in    +17.2 ps          +21.8 ps
+clk_h to clk_eq registers                  +27.9 ps          +37.1 ps
+clk_q to clk_eq registers                  +23.2 ps          +36.6 ps
+=========================================  ================  ================
+
+The second and third rows are the crossings into clk_eq's SRAMs, which the crossing table counts with the crossings.
+Each capture figure equals the shift figure of the same class, because shift already times the D pins on the same
+clocks. So release 1.9 keeps B3's layouts and final DEFs, and its func and shift views. Had a grade missed hold in
+capture, the fix would have gone into the clock network, as a setting of the revision B derivatives with new layouts
+and a new run record: delay cells on the scan inputs of the clk_h and clk_q muxes, about 21 ps at 1.125 GHz, which
+move only the scan-clocked arrivals and leave func alone, rather than hold buffers on every crossing path.
+
+Constraints
+-----------
+
+``constraints/rre_capture.sdc`` follows the shift constraints: scan_clk at 10 ns with 10 ps of hold and 300 ps of setup
+uncertainty, clk_eq defined for the dividers and their arming registers, which alone run on the clk_eq pin, with their
+crossings bounded to one clk_eq period as in shift (the synchronizers and the scan exit register hang on the mux
+trees and are held by their clears), ``scan_mode`` held at 1 and ``scan_en`` at 0, and the tester's 3 ns budgets on every port against the mean
+scan_clk arrival. The clock gates then time their enables against scan_clk.
+
+Pattern generation
+------------------
+
+The generator is the project's own (``atpg/``): a Python front end that reads the routed netlist, the kit's Liberty
+and the chains, and a C++ engine. The front end builds the capture frame as one combinational model. Held inputs and
+loaded scan cells are its inputs, the strobed outputs and the captured values are its observe points, a scan cell
+behind a gate captures its D input only when the gate's enable is 1, SRAM read data and the non-scan registers are
+unknown (X), and a register with an asynchronous clear is its clear value while the clear, computed from the netlist,
+is active, and X otherwise. The fault list holds stuck-at-0 and stuck-at-1
+on every pin of every logic cell of the routed netlist, collapsed by equivalence. Tap, fill, decap and spare cells are
+left out and counted. The SRAMs are black boxes.
+
+The engine runs random patterns with 64-bit parallel-pattern fault simulation and fault dropping, then PODEM on every
+fault left, with a backtrack limit, compacts the test cubes and fills them from a fixed seed. A fault whose search is
+exhausted is untestable. The search runs once under the test constraints and once without them, with the X sources
+(SRAM read data and the non-scan registers) freed as well, so that a redundant fault can be told from one that only
+the test mode or an unknown blocks. Only cells tied in the netlist make a fault tied or blocked. Faults on the clock network, the scan path and the scan
+enable are counted as detected by the chain test only where a simulation of the flush pattern shows that they change
+what leaves ``scan_out``. The front end recomputes every expected value with a simulator of its own, and the pattern
+file is written only if the two agree. The generator runs at a fixed seed and four threads whatever the flow's thread
+count, and its file names the configuration and the SHA-256 of the routed netlist (8_final.v) that it was made from.
+
+Coverage aim and limits
+-----------------------
+
+The aim is a test coverage of at least 95% of the faults outside the SRAM shadow, the faults that are observable only
+through an SRAM input or controllable only from SRAM read data. Overall test coverage and fault coverage are given
+beside it. The SRAM write data, address and enable logic and the read data registers' inputs form most of the shadow.
+The second limit is the reset held in the clk_h and clk_q domains, whose faults behind a synchronous reset are ATPG
+untestable in this release. Observe and bypass logic at the SRAM ports (a compressor of the inputs into a scan cell
+and a mux from the write data to the read data) would move most of the shadow into the detectable classes. The RTL
+stays as it is in this release, so the run record gives that as an estimate only.
+
+Pattern simulation
+------------------
+
+A testbench applies the pattern file to the routed netlist through the ports, with the kit's cell models and the
+project's SRAM models, and compares every unload and strobe that is not X. It stops if the file's configuration or
+netlist checksum is not that of the netlist it reads. At least 100 faults drawn across classes and units are each
+switched at their own pin in a copy of the netlist (a branch, not the whole net), and the simulation's verdict is held
+against the generator's class for each.
+
+Hand-off
+--------
+
+The committed views of each grade gain the Liberty of capture at SS and FF and the pattern file. The LEF abstract marks
+``clk_eq`` and ``scan_clk`` as clock pins, which changes only those two pins' USE lines, and the func and shift Liberty
+stay byte-identical to release 1.8's, since the layout is B3's. The integration notes give the test pins, the protocol, the chain lengths,
+the pattern file's format, the coverage and the tester time.
+
 Sign-off
 ========
 
