@@ -6,6 +6,12 @@ HANDOFF = $(HANDOFF_SOURCE)/handoff
 HANDOFF_WORK = $(HANDOFF_SOURCE)/handoff_work
 HANDOFF_CORNERS = SS FF
 HANDOFF_MODES = func shift
+# revision B's own layouts are also timed in the stuck-at capture mode
+ifneq ($(DERIVATIVE_PATCHES),)
+ifeq ($(REVISION),)
+HANDOFF_MODES += capture
+endif
+endif
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rre_$(mode)_$(corner).lib))
 HANDOFF_VIEWS = $(HANDOFF)/rre.odb $(HANDOFF)/rre.def $(HANDOFF)/rre.gds $(HANDOFF)/rre.lef $(HANDOFF)/rre.v \
   $(HANDOFF)/rre_physical.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rre_$(corner).spef) $(HANDOFF_LIBS) \

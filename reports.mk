@@ -53,7 +53,7 @@ REPORT_JOBS ?= 2
 path-classes:
 	@mkdir -p $(REPORT_BUILD)/reports
 	python3 scripts/path_classes.py --def $(REPORT_BUILD)/8_final.def --spef-ss $(PARASITICS_SS) --spef-ff $(PARASITICS_FF) \
-	  --sdc-func $(SDC_FUNC) --sdc-shift $(SDC_SHIFT) --reports $(REPORT_BUILD)/reports --jobs $(REPORT_JOBS) \
+	  --sdc-func $(SDC_FUNC) --sdc-shift $(SDC_SHIFT) $(if $(filter capture,$(HANDOFF_MODES)),--sdc-capture constraints/rre_capture.sdc) --reports $(REPORT_BUILD)/reports --jobs $(REPORT_JOBS) \
 	  --threads $(THREADS) --out $(REPORT_BUILD)/reports/path_classes.rst --csv $(REPORT_BUILD)/reports/path_classes.csv
 
 # Each SRAM clock pin's lead over its own clock's registers and over the registers beside it, from

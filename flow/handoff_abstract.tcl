@@ -4,6 +4,13 @@ source flow/settings.tcl
 source flow/load.tcl
 read_db $::env(IN).odb
 
+# The clock pins are written as clock pins, so that the top's tree and timer take them as such.
+foreach name {clk_eq scan_clk} {
+  set term [[ord::get_db_block] findBTerm $name]
+  if {$term eq "NULL"} { error "abstract: no pin $name" }
+  $term setSigType CLOCK
+}
+
 # Blocking every used layer whole keeps the top's router off the block's own wiring, and its
 # pins stay open at the die edge.
 write_abstract_lef -bloat_occupied_layers $::env(OUT)/rre.lef

@@ -153,6 +153,31 @@ else:
     if not blocked:
         fail("lef: no obstructions")
 
+# pin uses in the LEF text: the clock pins as clocks, the supplies as power and ground, the rest as signals
+CLOCKS = ("clk_eq", "scan_clk")
+uses = {}
+with open(lef) as source:
+    pin = None
+    for line in source:
+        found = re.match(r"\s*PIN\s+(\S+)", line)
+        if found:
+            pin = found.group(1).replace("\\", "")
+            continue
+        found = re.match(r"\s*USE\s+(\w+)\s*;", line)
+        if found and pin is not None:
+            uses[pin] = found.group(1)
+            pin = None
+if not uses:
+    fail("lef: no pin with a USE")
+for name in list(expected) + list(SUPPLIES):
+    want = "CLOCK" if name in CLOCKS else "POWER" if name == "VDD" else "GROUND" if name == "VSS" else "SIGNAL"
+    if name not in uses:
+        fail(f"lef: pin {name} has no USE")
+    elif uses[name] != want:
+        fail(f"lef: pin {name} is USE {uses[name]}, not {want}")
+if uses:
+    print("lef: USE " + ", ".join(f"{use} {sum(1 for value in uses.values() if value == use)}" for use in sorted(set(uses.values()))))
+
 # GDS: layer names from the platform's layer map, the die on its DIEAREA layer
 names = {}
 with open(lyt) as source:

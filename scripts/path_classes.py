@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst setup at SS and worst hold at FF by path class, in both modes, on sign-off's parasitics.
+"""Worst setup at SS and worst hold at FF by path class, in each mode, on sign-off's parasitics.
 
 Runs scripts/path_classes.tcl once for each corner and mode (one corner a session), then writes the
 classes' worst slack as reStructuredText and CSV, with the hold buffers that the layout holds.
@@ -17,6 +17,7 @@ import subprocess
 import sys
 
 SESSIONS = (("SS", "func"), ("SS", "shift"), ("FF", "func"), ("FF", "shift"))
+CAPTURE_SESSIONS = (("SS", "capture"), ("FF", "capture"))
 CHECK = {"SS": "setup", "FF": "hold"}
 
 # class, starts, ends
@@ -42,7 +43,7 @@ CLASSES = (
 )
 # the plan has no path between clk_h and clk_q, and every other pair of groups is expected empty
 MAY_BE_EMPTY = {"clk_h -> clk_q", "clk_q -> clk_h", "other"}
-ROW = re.compile(r"^([^,]+),(func|shift),(SS|FF),(setup|hold),(\d+),(-?\d+\.\d)?,([^,]*),([^,]*)$")
+ROW = re.compile(r"^([^,]+),(func|shift|capture),(SS|FF),(setup|hold),(\d+),(-?\d+\.\d)?,([^,]*),([^,]*)$")
 HOLD_CELLS = (("hold", re.compile(r"^hold\d+$")), ("sram_hold", re.compile(r"^sram_hold\d+$")),
               ("ECO hold", re.compile(r"^eco_\w+_hold\d+$")))
 
@@ -106,15 +107,20 @@ def main():
     parser.add_argument("--spef-ff", required=True, help="parasitics for FF, the sign-off command's FF.spef")
     parser.add_argument("--sdc-func", required=True)
     parser.add_argument("--sdc-shift", required=True)
+    parser.add_argument("--sdc-capture", help="capture constraints, for a layout that has the mode")
     parser.add_argument("--reports", required=True, help="folder for the sessions' logs and tables")
     parser.add_argument("--out", required=True, help="reStructuredText table")
     parser.add_argument("--csv", required=True, help="CSV table")
     parser.add_argument("--jobs", type=int, default=2, help="sessions side by side")
     parser.add_argument("--threads", type=int, default=4, help="threads of each session")
     arguments = parser.parse_args()
+    global SESSIONS
+    if arguments.sdc_capture:
+        SESSIONS = SESSIONS + CAPTURE_SESSIONS
 
     failures = []
-    for path in (arguments.definition, arguments.sdc_func, arguments.sdc_shift, arguments.spef_ss, arguments.spef_ff):
+    for path in (arguments.definition, arguments.sdc_func, arguments.sdc_shift, arguments.sdc_capture or arguments.sdc_func,
+                 arguments.spef_ss, arguments.spef_ff):
         if not os.path.isfile(path):
             failures.append(f"missing input {path}")
     if failures:
@@ -193,11 +199,13 @@ def main():
         return "no paths" if figures["slack"] is None else f"{figures['slack']:.1f}"
 
     definitions = [["Class", "Starts", "Ends"]] + [list(item) for item in CLASSES]
-    slacks = [["Class", "Func ends", "Func setup SS", "Func hold FF", "Shift ends", "Shift setup SS", "Shift hold FF"]]
+    modes = ["func", "shift"] + (["capture"] if arguments.sdc_capture else [])
+    slacks = [["Class"] + [f"{mode.capitalize()} {column}" for mode in modes for column in ("ends", "setup SS", "hold FF")]]
     for name, _, _ in CLASSES:
-        slacks.append([name, cell(name, "func", "hold", "endpoints"), cell(name, "func", "setup", "slack"),
-                       cell(name, "func", "hold", "slack"), cell(name, "shift", "hold", "endpoints"),
-                       cell(name, "shift", "setup", "slack"), cell(name, "shift", "hold", "slack")])
+        row = [name]
+        for mode in modes:
+            row += [cell(name, mode, "hold", "endpoints"), cell(name, mode, "setup", "slack"), cell(name, mode, "hold", "slack")]
+        slacks.append(row)
     paths = [["Class", "Mode", "Check", "Slack ps", "Start", "End"]]
     for name, _, _ in CLASSES:
         for corner, mode in SESSIONS:
@@ -209,7 +217,7 @@ def main():
     with open(arguments.out, "w") as text:
         text.write(f"Worst slack (ps) by path class of {os.path.abspath(arguments.definition)}, with the parasitics\n"
                    f"{os.path.abspath(arguments.spef_ss)} at SS and {os.path.abspath(arguments.spef_ff)} at FF,\n"
-                   f"the constraints {arguments.sdc_func} and {arguments.sdc_shift} and propagated clocks. A register's clock is the tree that reaches its clock pin, in both modes. Shift\n"
+                   f"the constraints {', '.join(path for path in (arguments.sdc_func, arguments.sdc_shift, arguments.sdc_capture) if path)} and propagated clocks. A register's clock is the tree that reaches its clock pin, in every mode. Shift\n"
                    "opens the clock gates where the settings do (shift_gates_open). Ends counts the endpoints at FF.\n"
                    "The constraints choose each port budget's reference register while the gates are still closed,\n"
                    "so in shift the paths from and to ports can differ from sign-off's by a few ps.\n\n")

@@ -75,15 +75,15 @@ read_sdc $::env(SDC)
 # everything behind a gate (the SRAMs among it) would go untimed. Where the settings open the gates,
 # shift is timed as the layout times it: the case sits on the scan flops' own enables, and scan_en
 # is freed and changes at the scan_clk edge. The shift constraints bound the dividers' crossings
-# with scan_clk by a maximum delay, so the timer's note that the two clocks share no period is
-# expected there.
+# with scan_clk by a maximum delay, as do the capture constraints, so the timer's note that the two
+# clocks share no period is expected in both.
 if {$mode eq "shift" && $shift_gates_open} {
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter {ref_name =~ SDF*}] -filter {lib_pin_name == SE}]
   set_input_delay 0 -clock scan_clk [get_ports scan_en]
   set_false_path -to [get_pins -of_objects [get_cells -filter {ref_name =~ ICG*}] -filter {lib_pin_name == SE}]
 }
-if {$mode eq "shift"} { suppress_message STA 1010 }
+if {$mode in {shift capture}} { suppress_message STA 1010 }
 set_propagated_clock [all_clocks]
 
 # Names of the layout database keep the DEF's escapes, which the timer's names do not.
