@@ -80,9 +80,10 @@ if {$mode eq "shift"} {
   # scan_clk and clk_eq share no period, and their crossings are bounded by set_max_delay alone
   suppress_msg 1010
 }
+if {$mode eq "capture"} { suppress_msg 1010 }
 
-# In shift this timer's search for register clocks goes through the bypass muxes that scan_mode
-# holds, and lists clk_eq as a second clock. Such a pin passes if its arrivals carry one clock. The
+# In shift and capture this timer's search for register clocks goes through the bypass muxes that
+# scan_mode holds, and lists clk_eq as a second clock. Such a pin passes if its arrivals carry one clock. The
 # spare flops have their clocks tied, so they are the only registers that may be unclocked.
 with_output_to_variable gaps { check_setup -verbose }
 set sections [regexp -all -inline -line {^Warning: .*$} $gaps]
@@ -97,7 +98,7 @@ foreach section $sections {
       } elseif {[string trim $line] ne ""} break
     }
     puts "constraints: $spares spare flop clock pins tied"
-  } elseif {$mode eq "shift" && [regexp {register/latch pins with multiple clocks} $section]} {
+  } elseif {$mode in {shift capture} && [regexp {register/latch pins with multiple clocks} $section]} {
     set start [expr {[string first $section $gaps] + [string length $section]}]
     set pins {}
     foreach line [split [string range $gaps $start end] \n] {
@@ -139,16 +140,19 @@ puts "constraints: $::env(SDC) read, check_setup clean"
 # The 8 ps covers the choice among a cell's state-dependent arcs (Liberty 'when' groups),
 # which the two timers make differently with the same SPEF, slew and load: on the worst clk_eq path of
 # the 1.25 GHz grade one AO33x2 arc read 68.7 ps in the layout tool and 63.4 ps here, 5.5 ps on the path.
+# The layout does not time capture, so there the worst slack must only not be negative.
 if {$::env(CHECK) eq "constraints"} {
-  set scene [dict get {func,SS slow func,FF fast shift,SS shift_slow shift,FF shift_fast} $mode,$corner]
   set final {}
-  set file [open $::env(FINAL_LOG)]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^scene: (\S+)\s+(\S+)\s+(setup|hold)\s+worst\s+(\S+) ps} $line -> name group check value] && $name eq $scene} {
-      dict set final $group $check $value
+  if {$mode ne "capture"} {
+    set scene [dict get {func,SS slow func,FF fast shift,SS shift_slow shift,FF shift_fast} $mode,$corner]
+    set file [open $::env(FINAL_LOG)]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^scene: (\S+)\s+(\S+)\s+(setup|hold)\s+worst\s+(\S+) ps} $line -> name group check value] && $name eq $scene} {
+        dict set final $group $check $value
+      }
     }
+    close $file
   }
-  close $file
   set inputs [all_inputs -no_clocks]
 
   # the reference pin of each output port's late output delay
@@ -283,6 +287,13 @@ if {$::env(CHECK) eq "constraints"} {
         puts [format "slack: %-6s %-5s ends at %s: reference late less early %.1f ps, shared to %s %.1f ps" \
           $group $check [lindex $worst 2] $reference_spread $common $common_spread]
       }
+      if {$mode eq "capture"} {
+        if {$slack < 0} { incr failed }
+        puts $out [format "%s,%s,%s,%s,%.1f,%.1f,%.1f,,," $mode $corner $group $check $slack $credit $layout_view]
+        puts [format "slack: %-6s %-5s worst %8.1f ps (port credit %5.1f), as the layout tool counts %8.1f ps, not timed by the layout" \
+          $group $check $slack $credit $layout_view]
+        continue
+      }
       if {![dict exists $final $group $check]} { fail "no $scene $group $check line in $::env(FINAL_LOG)" }
       set flow [dict get $final $group $check]
       set difference [expr {$layout_view - $flow}]
@@ -320,7 +331,7 @@ puts $out "port,direction,figure,value_ps,paths"
 foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
   set direction [get_property [get_ports $port] direction]
   puts $out "$port,$direction,port,,"
-  if {$port in $clock_ports || $mode eq "shift" && $port eq "scan_en"} continue
+  if {$port in $clock_ports || $mode in {shift capture} && $port eq "scan_en"} continue
   set figures {}
   foreach edge {rise fall} {
     if {$direction eq "input"} {
