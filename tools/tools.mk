@@ -9,6 +9,9 @@ TOOLS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) poppy openroad klayout signof
 SYNTHESIZE = env TOP=rre RTL_FILES="$(abspath $(RTL_FILES))" RTL_DEFINES="$(RTL_DEFINES)" SDC=$(SDC_FUNC) SYNTH_OUT=$(SYNTH_DIR) \
   MACROS="$(MACROS)" DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
   $(SYNTH_TOOL) tools/synth.tcl
+# one unit alone, without macros or defines: top, RTL files, SDC, output folder
+SYNTHESIZE_UNIT = env TOP=$(1) RTL_FILES="$(abspath $(2))" RTL_DEFINES= SDC=$(3) SYNTH_OUT=$(abspath $(4)) MACROS= \
+  DONT_USE="$(DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_TOOL) tools/synth.tcl
 
 # one layout stage: a Tcl script of flow/ on OpenROAD's commands, with the options that only this
 # tool takes passed by name (repair_design also buffers the nets of ports under case analysis)
