@@ -1,0 +1,17 @@
+// The scan input of c1 comes through an AND gate, so the chain cannot be traced
+module broken_chain (scan_clk, scan_en, scan_in, scan_out, a, y);
+ input scan_clk;
+ input scan_en;
+ input [0:0] scan_in;
+ output [0:0] scan_out;
+ input a;
+ output y;
+
+ wire q0, q1, si1;
+
+ SDFHx1_ASAP7_75t_L c0 (.CLK(scan_clk), .D(a), .SE(scan_en), .SI(scan_in[0]), .QN(q0));
+ AND2x2_ASAP7_75t_R g0 (.A(q0), .B(a), .Y(si1));
+ SDFHx1_ASAP7_75t_L c1 (.CLK(scan_clk), .D(q0), .SE(scan_en), .SI(si1), .QN(q1));
+ BUFx2_ASAP7_75t_R o0 (.A(q1), .Y(scan_out[0]));
+ INVx1_ASAP7_75t_R g1 (.A(q1), .Y(y));
+endmodule
