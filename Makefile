@@ -213,6 +213,7 @@ endif
 ifneq ($(REVISION),)
 include eco/$(REVISION_ECO)/eco.mk
 endif
+include atpg.mk
 include handoff.mk
 
 # every EDA tool that the checks call must be on the path
@@ -229,13 +230,14 @@ ci:
 # and its reset simulation runs on its netlist too: on the patched RTL a synchronizer whose clear starts
 # low sees no falling edge of it and keeps its start contents, which the kit's cells do not.
 # A derivative with power gates also runs the mutants of their enables and of their test enables.
+# Revision B also simulates its stuck-at patterns on the routed netlist, with faults switched in.
 SIGNOFF_JOBS ?= 8
 ifeq ($(DERIVATIVE),)
 SIGNOFF_CHECKS = reset-sim divider-sim handoff-sim crossing-table vt-share utilization
 SIGNOFF_THEN = eco-signoff $(ECO_CHECKS)
 else
 SIGNOFF_CHECKS = reset-sim-netlist $(ECO_CHECKS) $(REVISION_BENCH_CHECKS) handoff-sim crossing-table vt-share utilization \
-  $(if $(filter-out 0,$(POWER_GATES)),gate-mutants gate-test-mutants)
+  $(if $(filter-out 0,$(POWER_GATES)),gate-mutants gate-test-mutants) $(if $(HANDOFF_VIEWS_DIR),pattern-sim pattern-faults)
 SIGNOFF_THEN = $(REVISION_SIGNOFF)
 endif
 

@@ -137,7 +137,7 @@ HANDOFF_VIEWS_DIR = views/rre-$(DERIVATIVE)
 endif
 endif
 VIEWS_BUILT = $(BUILD)/views
-VIEWS_NAMES = rre.lef $(notdir $(HANDOFF_LIBS))
+VIEWS_NAMES = rre.lef $(notdir $(HANDOFF_LIBS)) $(if $(HANDOFF_VIEWS_DIR),rre_patterns.txt.gz)
 VIEWS_TOOL_NAMES = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL)
 
 .PHONY: views views-update
@@ -147,6 +147,12 @@ views: $(addprefix $(VIEWS_BUILT)/,$(VIEWS_NAMES))
 
 $(VIEWS_BUILT)/%: $(HANDOFF)/% scripts/handoff_views.py
 	@python3 scripts/handoff_views.py --config $(SIGNOFF_CONFIG) --tools "$(VIEWS_TOOL_NAMES)" --out $(@D) $<
+
+# the stuck-at patterns go into the views as the generator wrote them
+$(VIEWS_BUILT)/rre_patterns.txt.gz: $(ATPG_PATTERNS)
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "views: $@"
 
 views-update: views
 	@mkdir -p $(HANDOFF_VIEWS_DIR)

@@ -223,6 +223,8 @@ Record                             Meaning
 ``inputs COUNT NAME ...``          the held inputs, bit by bit, in the order of ``force``
 ``outputs COUNT NAME ...``         the strobed outputs, bit by bit, in the order of ``expect``
 ``constant PIN VALUE``             a pin held for the whole session
+``chaintest``                      starts the chain test, which comes before pattern 0
+``shift K BITS``                   L characters, ``scan_in[K]`` on the second window of the chain test
 ``pattern P``                      starts pattern P, from 0
 ``load K BITS``                    L characters, ``scan_in[K]`` before load edge t for character t
 ``force BITS``                     the held inputs
@@ -233,6 +235,12 @@ Record                             Meaning
 
 Lines that start with ``#`` are comments. A shorter chain's load starts with L - N zeros and its unload ends with
 L - N ``X``.
+
+The chain test comes first. Its ``force`` holds every input at 0, and ``scan_en`` stays at 1 for 2L edges with no
+capture: the ``load`` lines give ``scan_in`` on the first L edges (the flush 0011 repeated), the ``shift`` lines on the
+next L, and the ``unload`` lines the ``scan_out`` values strobed before each of those next L edges. Pattern 0's load
+starts after them. A chain test fails on a broken chain, a stuck clock or scan enable, and on every fault that the
+class DI counts.
 
 Samples
 =======

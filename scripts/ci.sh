@@ -122,7 +122,16 @@ lane_m128b() {
   step early-m128b signoff run signoff/rre-m128b.toml --early build/rre-m128b/4_place.def --out build/ci/early-m128b -j "$jobs"
 }
 
-order="function base 1g25 compact m128 m128_1g25 m128b"
+# Stuck-at test (release 1.9): the generator's own tests on the small netlists of tests/cases/atpg (a
+# known redundant and a known undetected fault among them) and the engine's on its models, then a short
+# pattern generation and pattern simulation on the packet unit's synthesized netlist with two chains.
+# The capture constraints' early checks run in lane m128b, whose configuration has the mode.
+lane_stuck_at() {
+  step atpg-test make atpg-test
+  step atpg-unit make atpg-unit
+}
+
+order="function base 1g25 compact m128 m128_1g25 m128b stuck_at"
 for lane in $order; do
   while [ "$(jobs -rp | wc -l)" -ge "$lanes" ]; do wait -n; done
   ( "lane_$lane" > "$results/$lane.log" 2>&1 ) &

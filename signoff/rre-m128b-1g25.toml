@@ -107,6 +107,11 @@ built = "$build/views/rre.lef"
 committed = "views/rre-m128b-1g25/*.lib"
 built = "$build/views/*.lib"
 
+# the stuck-at patterns, byte for byte
+[[rebuilt]]
+committed = "views/rre-m128b-1g25/rre_patterns.txt.gz"
+built = "$build/views/rre_patterns.txt.gz"
+
 # the outline of the compact derivative, at most 80% of release 1.2's die
 [[goal]]
 figure = "die_area_um2"
