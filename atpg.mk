@@ -9,7 +9,7 @@ ATPG_FAULTS ?= $(ATPG_DIR)/faults.txt
 ATPG_SEED ?= 1
 ATPG_THREADS ?= 4
 ATPG_BACKTRACKS ?= 1000
-ATPG_ENGINE ?= build/atpg/atpg-engine
+ATPG_ENGINE ?= $(BUILD)/atpg-engine/atpg-engine
 PATTERN_NETLIST ?= $(BUILD)/8_final.v
 PATTERN_SCAN_CLOCK ?= scan_clk
 
