@@ -911,7 +911,7 @@ fault injection were in progress during the review and were read in part, not ru
      - None. A balancing fix would only restore func's margins, with about 21 and 9 ps of delay on the scan inputs of
        the clk_h and clk_q muxes.
      - Sign-off's capture mode at SS, TT and FF on both grades, and the path classes in capture in the run record.
-     - open until the release runs
+     - no finding; A1 timed capture at SS, TT and FF on both grades (runs/stuck_at.rst)
    * - 73
      - The plan's first capture figures (+27.9 ps clk_h to clk_eq, +23.2 ps clk_q to clk_eq) are register-only
        classes. Counted as the crossing table counts them, with the SRAM inputs, they are +11.1 ps (bank 2's
@@ -931,7 +931,7 @@ fault injection were in progress during the review and were read in part, not ru
        a later RTL revision: a test term that keeps the domain resets released while ``scan_mode`` is high.
      - The generator's report by unit lists them as ATPG untestable. Port buffer faults of ``cmd_data`` and
        ``pes_value`` are in the injection set and stay undetected in the pattern simulation.
-     - open until the release runs
+     - done (plan, integration notes); AU in the generator's report (runs/stuck_at.rst)
    * - 75
      - As the plan worded it, the search without constraints would still see the cleared synchronizers as constants and
        the X sources as X, so the faults of finding 74 would come out redundant or blocked and leave the test coverage's
@@ -940,7 +940,7 @@ fault injection were in progress during the review and were read in part, not ru
      - A register with an asynchronous clear is modeled from its netlist clear, and the search without constraints
        frees every X source as well. Only cells tied in the netlist make a fault tied or blocked.
      - A fault in the ``blocks_left`` reset cone must come out AU, and the redundant case of tests/cases/atpg UR.
-     - open until the release runs
+     - done (generator frees X sources and constraints in its second search)
    * - 76
      - None found for the unknowns. SRAM read data reaches 2,476 scan cells' D inputs and nothing else (no gate enable,
        output or SRAM input), so at most that many unload bits are masked a pattern. The dividers' unknown states are
@@ -949,7 +949,7 @@ fault injection were in progress during the review and were read in part, not ru
      - none
      - None.
      - The pattern simulation at two random start seeds, with identical verdicts.
-     - open until the release runs
+     - no finding; pattern simulation passes on both grades (A1)
    * - 77
      - None found for the clock gates. The 27 register gates clock 4,252 of the 7,912 scan cells, and every enable comes
        from loaded state and held inputs, so each can be opened or closed by a pattern. The enables hold by +105.1 ps
@@ -957,7 +957,7 @@ fault injection were in progress during the review and were read in part, not ru
      - none
      - None.
      - Sign-off's capture mode (clock gating checks), and gate enable faults in the injection set.
-     - open until the release runs
+     - no finding; capture clock gating checks pass (A1)
    * - 78
      - ``scan_en`` is held by case analysis in every mode, so its fall before the capture edge and its rise after it are
        never timed, and the protocol gave it no spacing. Its latest arrival at SS was 1,722 ps on F3.
@@ -965,7 +965,7 @@ fault injection were in progress during the review and were read in part, not ru
      - The protocol lets ``scan_en`` change only while scan_clk is low, at the falling edges before and after the
        capture edge, 5 ns either side, and the integration notes give the measured arrival.
      - ``make scan-en-report`` on both grades of revision B.
-     - open until the release runs
+     - done (plan, specification); scan-en-report 1.15 and 1.43 ns at SS
    * - 79
      - The chain-test class (DI) rests on a flush that the pattern file could not express, so the tester would never
        run the test that the class counts on.
@@ -973,7 +973,7 @@ fault injection were in progress during the review and were read in part, not ru
      - Every pattern file starts with a chain test record (a 0011 flush and its expected unload, no capture), which
        the pattern simulation applies and the integration notes list.
      - The pattern simulation runs the chain test. Faults of the chain-test class in the injection set must fail it.
-     - open until the release runs
+     - done (chain test in every pattern file, applied by the pattern simulation)
    * - 80
      - Forcing a fault on a net makes every branch faulty, while the fault list holds pin faults. On ``m128b``,
        ``_59422_/A`` stuck-at-1 is undetectable under the test mode, but forcing its net ``_00003_`` shows at
@@ -981,7 +981,7 @@ fault injection were in progress during the review and were read in part, not ru
      - minor
      - Each fault is switched at its own pin in a copy of the netlist, not forced on its net.
      - Branch faults on nets with fanout in the injection set, each agreeing with the generator.
-     - open until the release runs
+     - done (pin switches in a netlist copy)
    * - 81
      - The two grades' chains differ (chains 1 to 6 share 482 to 838 of their 1,002 cells), so one grade's patterns
        mismatch on the other's netlist from the first unload, and nothing stopped such a run.
@@ -989,7 +989,7 @@ fault injection were in progress during the review and were read in part, not ru
      - Each grade has its own patterns. The file carries the configuration and the SHA-256 of 8_final.v, and the
        pattern simulation stops on a difference.
      - The pattern simulation of one grade given the other's file must stop on the checksum.
-     - open until the release runs
+     - done (the bench stops on another netlist's checksum)
    * - 82
      - The plan and the capture constraints put the synchronizers on the clk_eq pin, but in the layout all six stages
        hang on the mux trees and only their clears hold them. A fault on the clear path frees them, and the event
@@ -998,7 +998,7 @@ fault injection were in progress during the review and were read in part, not ru
      - The plan and the constraints' comment are corrected, and the generator models each such register from its
        netlist clear (X when the clear is inactive).
      - Clear path faults in the injection set, with their expected verdicts.
-     - open until the release runs
+     - done (plan and constraints' comment; clears modeled from the netlist)
    * - 83
      - None found for the functional clock branch. The clk_eq input buffer, the delay buffers, the divider and arming
        registers and the muxes' functional inputs carry nothing in scan, and the plan counts a clock fault as detected
@@ -1006,7 +1006,7 @@ fault injection were in progress during the review and were read in part, not ru
      - none
      - None. The report names them.
      - A delay buffer and a divider register fault in the injection set, undetected.
-     - open until the release runs
+     - no finding
    * - 84
      - None found for the layout, since no capture fix is needed. The views still change in release 1.9 (capture
        Liberty, and the two clock pins' USE in the LEF), which the plan did not say, nor how a capture fix would have
@@ -1016,7 +1016,7 @@ fault injection were in progress during the review and were read in part, not ru
        change, and that a fix would be a revision B setting with new layouts.
      - ``make views`` with the changed abstract: func and shift Liberty byte-identical, the LEF differing in two lines,
        the rebuilt check passing on both grades.
-     - open until the release runs
+     - done (views of 1.9: LEF two lines, capture Liberty, patterns; rebuilt 8 of 8 in A1)
    * - 85
      - The pattern file was promised identical only at the same thread count, while the flow's thread count varies
        between runs (release 1.8 was built at 8 threads, its views at 7).
@@ -1024,4 +1024,4 @@ fault injection were in progress during the review and were read in part, not ru
      - The generator runs at 4 threads whatever the flow's count, and the pattern file is listed under ``[[rebuilt]]``
        with a byte comparison.
      - Patterns at 2 and 4 threads and under ``THREADS=8``, compared, and the rebuilt check on both grades.
-     - open until the release runs
+     - done (four threads fixed; patterns under [[rebuilt]], equal in A1)

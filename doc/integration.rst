@@ -551,3 +551,48 @@ compares each committed view with the one just built: the LEF must be equal, and
 The GDS, the DEF, the SPEF of both corners, both netlists and the routed database stay build outputs of ``make
 handoff``, and the sign-off run record gives their checksums. The hand-off constraints of both modes are written from
 constraints/ by ``make handoff``, as for every other layout.
+
+Stuck-at test of revision B
+===========================
+
+Release 1.9 adds stuck-at patterns for both grades of revision B, committed beside the views as
+views/rre-m128b/rre_patterns.txt.gz and views/rre-m128b-1g25/rre_patterns.txt.gz. The interface specification gives the
+session, what the block does in capture and the file's format (section Scan test). A scan session for these patterns
+runs as the section Scan sessions above says, with these pins:
+
+=============  ===========================================================================================
+Pin            During the session
+=============  ===========================================================================================
+``scan_mode``  1 from before the first edge to after the last
+``clk_eq``     0, so that the dividers do not move (the patterns assume it)
+``rst_n``      1
+``scan_en``    1 for load and unload, 0 for the capture edge, changed only while scan_clk is low
+``scan_clk``   up to 100 MHz, one capture edge a pattern
+inputs         the file's ``force`` values from the start of each load to the capture edge
+=============  ===========================================================================================
+
+``scan_en`` reaches its last scan cell 1.15 ns after it changes at SS (1.43 ns at 1.25 GHz), so at
+100 MHz it is changed at the falling scan_clk edge before the capture edge and at the falling edge after it. After the
+session the chip pulses ``rst_n`` (step 4 of Scan sessions), and the SRAM contents are undefined.
+
+==========================  =====================================  =====================================
+Figure                      ``m128b``                              ``m128b-1g25``
+==========================  =====================================  =====================================
+Chains                      961, 1,002 (six), 939                  eight, longest 1,002
+Patterns                    389                                    365
+Tester cycles at 100 MHz    393,173 (3.93 ms)                      369,101 (3.69 ms)
+Test coverage               90.06%                                 90.12%
+Outside the SRAM shadow     94.57% (aim 95%)                       94.71% (aim 95%)
+Fault coverage              85.27%                                 85.45%
+==========================  =====================================  =====================================
+
+The coverages are over collapsed stuck-at faults of the routed netlist (runs/stuck_at.rst gives the uncollapsed ones,
+the classes and the units). Each file is for its own grade's netlist only: its header carries the configuration and
+the checksum of the routed netlist, and the two grades' chains differ. The cycles count the chain test (2L), each
+pattern's load and capture (L + 1) and the last unload (L).
+
+The patterns do not test the north port. In capture the cleared synchronizers hold the clk_h and clk_q domain resets,
+which force ``cmd_ready``, ``sts_valid`` and ``out_valid`` to 0, so ``cmd_data``, ``cmd_valid``, ``pes_*`` and
+``sts_ready`` reach no scan cell, and those three outputs are strobed only at 0. The chip's test plan must cover that
+interconnect some other way. The SRAMs are not tested by the patterns either, and the logic seen only through them
+(the SRAM shadow) is counted apart.

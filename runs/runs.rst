@@ -158,6 +158,12 @@ B3     dc22f36     m128 A,    sign-off     +44.7        0      +9.1      2      
 B3     same        m128 A,    sign-off     +35.3        0      +9.5      1         0      6,608     m128b.rst
                    rev. B,
                    1.25 GHz
+A1     44f388b     m128 A,    sign-off     +44.7        0      +9.1      2         0      6,424     stuck_at.rst
+                   rev. B
+A1     same        m128 A,    sign-off     +35.3        0      +9.5      1         0      6,608     stuck_at.rst
+                   rev. B,    (pattern
+                   1.25 GHz   faults
+                              FAIL)
 =====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
 
 R3 was also run again on this machine from commit f675f7f for the floorplan comparison, with the same figures at
@@ -215,3 +221,7 @@ repair at SRAM pins, each laid out again from the floorplan; T6's rows are the s
 global route. B1 and B2 passed the sign-off command and failed a project check each (the hand-off simulation, then the
 gate mutants) on the locked bench, which reads the new register as unmapped. B3 ran from dc22f36 with the layouts of
 B2. R1 built release 1.7's four configurations again from fb05786 and gave the released final DEFs byte for byte.
+
+A1 is release 1.9, the stuck-at test of revision B, on B3's layouts rebuilt byte for byte (runs/stuck_at.rst). Its
+1.25 GHz fault injection was killed for memory. R2 built release 1.7's configurations again from b4d562b, byte for
+byte.
