@@ -293,6 +293,13 @@ def rails_cases(taps):
     return [rails_case(taps)]
 
 
+# Folders of tests/cases that hold other test inputs than the bench's stimulus; --check names them
+# and leaves them to the tests that read them.
+OTHER_FOLDERS = {
+    "atpg": "small netlists of the stuck-at generator's tests, read by make atpg-test",
+}
+
+
 def all_cases(taps):
     return [
         workload_case(taps),
@@ -473,7 +480,14 @@ def main():
             arguments.out = os.path.join(root, "tests", "cases")
 
     if arguments.check:
-        names = sorted(name for name in os.listdir(arguments.out) if os.path.isdir(os.path.join(arguments.out, name)))
+        names = []
+        for name in sorted(os.listdir(arguments.out)):
+            if not os.path.isdir(os.path.join(arguments.out, name)):
+                continue
+            if arguments.revision is None and name in OTHER_FOLDERS:
+                print(f"not a stimulus case: {name} ({OTHER_FOLDERS[name]})")
+                continue
+            names.append(name)
     else:
         names = []
         cases = rails_cases(arguments.taps) if arguments.revision == model.RAILS else all_cases(arguments.taps)
