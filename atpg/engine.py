@@ -22,6 +22,20 @@ def run(binary, model_path, out_dir, backtracks, seed, threads, log_path, extra=
     return command
 
 
+def run_shift(binary, model_path, test_path, out_dir, threads, log_path):
+    """The engine's sequential simulation of the chain test (shift.txt in out_dir)."""
+    if not os.path.isfile(binary) or not os.access(binary, os.X_OK):
+        raise EngineError(f"engine {binary} not found; build it with make first")
+    command = [binary, "--model", model_path, "--out", out_dir, "--shift", test_path, "--threads", str(threads)]
+    with open(log_path, "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        with open(log_path) as log:
+            tail = log.read()[-2000:]
+        raise EngineError(f"engine exited with {result.returncode} in the shift simulation:\n{tail}")
+    return command
+
+
 def read_patterns(path, model):
     inputs = observes = None
     patterns, good = [], []

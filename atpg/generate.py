@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import engine  # noqa: E402
 import patterns  # noqa: E402
 import report  # noqa: E402
+import shift  # noqa: E402
 from design import Design, DesignError  # noqa: E402
 from faults import CLASSES, FaultList  # noqa: E402
 from liberty import LibertyError  # noqa: E402
@@ -137,6 +138,11 @@ def main(argv):
         state, detail = states[f"f{number}"]
         results[number] = engine_result(state, detail, len(engine_patterns))
     fault_list.apply(results, chosen)
+
+    # scan enable faults that the chain test shows, from a simulation of its every shift edge
+    step = time.time()
+    shifted = shift.credit(design, fault_list, options.engine, os.path.join(options.out, "shift"), options.threads)
+    times["chain test shift simulation (engine)"] = time.time() - step
     fault_list.attribute_constraints()
 
     # outputs
@@ -181,6 +187,7 @@ def main(argv):
                   "faults_searched": len(chosen), "x_sources": {key: len(value) for key, value in
                                                                 design.x_sources.items()}},
         "clock_effects": fault_list.clock_effects,
+        "shift_simulation": shifted,
         "held_cells": fault_list.held_cells(),
         "equivalence_groups_with_mixed_classes": fault_list.disagreements(),
         "engine": engine_summary,
@@ -204,6 +211,7 @@ def main(argv):
 if __name__ == "__main__":
     try:
         sys.exit(main(sys.argv[1:]))
-    except (DesignError, NetlistError, LibertyError, engine.EngineError, GenerateError, RuntimeError) as error:
+    except (DesignError, NetlistError, LibertyError, engine.EngineError, shift.ShiftError, GenerateError,
+            RuntimeError) as error:
         print(f"generate: error: {error}", file=sys.stderr)
         sys.exit(1)

@@ -125,6 +125,13 @@ def write_report(path, summary, units):
         ["Scan-capable flip-flops on no chain", summary["scan_flops_off_chain"]],
         ["Tester cycles at 100 MHz", f"{summary['tester_cycles']} ({summary['tester_time_ms']:.3f} ms)"],
     ]
+    shifted = summary.get("shift_simulation")
+    if shifted:
+        rows.append(["Scan enable faults stuck inactive, chain test shift simulation",
+                     f"{shifted['credited']} of the {shifted['candidates']} that the flush analysis left are shown "
+                     f"({shifted['candidates_without_node']} without a model node); "
+                     f"{shifted['flush_credits_withdrawn']} of its {shifted['flush_credited']} credits are not "
+                     f"shown and count as AU"])
     for view in ("collapsed", "uncollapsed"):
         figures = summary["coverage"][view]
         rows.append([f"Fault coverage, {view}", f"{figures['fault_coverage']:.3f} %"])

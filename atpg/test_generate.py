@@ -23,9 +23,12 @@ PARSED = {}
 
 
 def engine_binary(scratch):
-    """The engine from the build folder, or a private build of its sources."""
-    built = os.path.join(REPOSITORY, "build", "atpg", "atpg-engine")
-    if os.path.isfile(built):
+    """The engine that ATPG_TEST_ENGINE names (make atpg-test passes the one that its engine tests have
+    just built from these sources), or a private build of the sources."""
+    built = os.environ.get("ATPG_TEST_ENGINE")
+    if built:
+        if not os.path.isfile(built):
+            raise SystemExit(f"ATPG_TEST_ENGINE names no file: {built}")
         return built
     binary = os.path.join(scratch, "atpg-engine")
     sources = sorted(glob.glob(os.path.join(HERE, "engine", "*.cpp")))

@@ -193,7 +193,7 @@ Tap, fill, decap and spare cells are left out, and the SRAMs are black boxes. Eq
 Class  Name                         Meaning
 =====  ===========================  ===================================================================================
 DT     detected                     a pattern shows it at a strobed output or in an unloaded cell
-DI     detected by the chain test   a fault on the scan path, a scan enable or a clock that a flush pattern shows
+DI     detected by the chain test   a fault on the scan path, a scan enable or a clock that the chain test shows
 UT     tied                         the pin is tied to the stuck value
 UU     unused                       no path from the pin to an output, a scan cell or an SRAM input
 UB     blocked                      every path is blocked by tied logic

@@ -1499,9 +1499,11 @@ The engine runs random patterns with 64-bit parallel-pattern fault simulation an
 fault left, with a backtrack limit, compacts the test cubes and fills them from a fixed seed. A fault whose search is
 exhausted is untestable. The search runs once under the test constraints and once without them, with the X sources
 (SRAM read data and the non-scan registers) freed as well, so that a redundant fault can be told from one that only
-the test mode or an unknown blocks. Only cells tied in the netlist make a fault tied or blocked. Faults on the clock network, the scan path and the scan
-enable are counted as detected by the chain test only where a simulation of the flush pattern shows that they change
-what leaves ``scan_out``. The front end recomputes every expected value with a simulator of its own, and the pattern
+the test mode or an unknown blocks. Only cells tied in the netlist make a fault tied or blocked. Faults on the clock network and the scan path are counted as
+detected by the chain test only where a simulation of the flush pattern shows that they change what leaves
+``scan_out``. A scan enable stuck at its inactive value is counted only where a simulation of every shift edge of
+the chain test, from unknown states and with the start values of the cells that the fault stops enumerated, shows it
+at a strobed ``scan_out`` bit for every start value. The front end recomputes every expected value with a simulator of its own, and the pattern
 file is written only if the two agree. The generator runs at a fixed seed and four threads whatever the flow's thread
 count, and its file names the configuration and the SHA-256 of the routed netlist (8_final.v) that it was made from.
 

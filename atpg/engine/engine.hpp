@@ -159,6 +159,9 @@ void parallelFor(int threads, int count, int chunk, Fn fn)
         th.join();
 }
 
+// sequential fault simulation of the chain test (shift.cpp); writes DIR/shift.txt
+int runShift(const Model& model, const std::string& shiftPath, const std::string& dir, int threads);
+
 // good machine, 64 patterns a word
 void simulateGood(const Model& model, const std::vector<Word>& inputWords, std::vector<Word>& good);
 

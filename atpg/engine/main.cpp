@@ -15,7 +15,7 @@ enum Status : uint8_t { ND, DT, UT, UR, AB };
 const char* const statusNames[] = {"ND", "DT", "UT", "UR", "AB"};
 
 struct Options {
-    std::string model, out, simulate;
+    std::string model, out, simulate, shift;
     int threads = 1;
     uint64_t seed = 1;
     int backtracks = -1;
@@ -52,7 +52,8 @@ double seconds(std::chrono::steady_clock::time_point since)
                  "                   [--random-share F] [--random-batches N] [--round N]\n"
                  "                   [--compact-faults N] [--compact-backtracks N] [--sat-conflicts N]\n"
                  "                   [--sat-nodes N] [--random-only] [--no-reverse]\n"
-                 "       atpg-engine --model FILE --out DIR --simulate PATTERNS [--threads N]\n");
+                 "       atpg-engine --model FILE --out DIR --simulate PATTERNS [--threads N]\n"
+                 "       atpg-engine --model FILE --out DIR --shift TEST [--threads N]\n");
     std::exit(1);
 }
 
@@ -84,6 +85,8 @@ Options parseOptions(int argc, char** argv)
             o.out = value();
         else if (a == "--simulate")
             o.simulate = value();
+        else if (a == "--shift")
+            o.shift = value();
         else if (a == "--threads") {
             if (!parseNumber(value(), n, 1, 256))
                 usage("--threads takes 1 to 256");
@@ -135,7 +138,9 @@ Options parseOptions(int argc, char** argv)
     }
     if (o.model.empty() || o.out.empty())
         usage("--model and --out are required");
-    if (o.simulate.empty() && o.backtracks < 0)
+    if (!o.simulate.empty() && !o.shift.empty())
+        usage("--simulate and --shift exclude each other");
+    if (o.simulate.empty() && o.shift.empty() && o.backtracks < 0)
         usage("--backtracks is required");
     return o;
 }
@@ -659,6 +664,8 @@ int main(int argc, char** argv)
         return 2;
     }
     double timeRead = seconds(start);
+    if (!options.shift.empty())
+        return runShift(model, options.shift, options.out, options.threads);
 
     // simulate mode keeps every pattern of the file
     Options effective = options;

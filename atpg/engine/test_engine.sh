@@ -30,7 +30,7 @@ fi
 # each once without and once after random patterns
 for model in "$cases"/*.model; do
     name=$(basename "$model" .model)
-    case $name in bad_*) continue ;; esac
+    case $name in bad_* | shift_*) continue ;; esac
     configs=("--backtracks 100" "--backtracks 100 --sat-conflicts 0" "--backtracks 0")
     [ -f "$cases/$name.args" ] && configs=("$(cat "$cases/$name.args")")
     for config in "${!configs[@]}"; do
@@ -140,6 +140,35 @@ if [ $status -eq 2 ] && grep -q "does not hold its value" "$work/bad_held/stderr
 else
     fail "bad_held.patterns: exit $status"
 fi
+
+# chain test shift simulation: known answers with and without the start value of a holding cell
+# enumerated, the same file on one and four threads, and bad test files
+for name in split plain; do
+    for threads in 1 4; do
+        out=$work/shift-$name-$threads
+        mkdir -p "$out"
+        if ! "$engine" --model "$cases/shift_chain.model" --out "$out" --shift "$cases/shift_$name.test" \
+            --threads $threads >"$out/stdout" 2>"$out/stderr"; then
+            fail "shift_$name ($threads threads): engine exit, $(tail -1 "$out/stderr")"
+        elif cmp -s "$out/shift.txt" "$cases/shift_$name.expect"; then
+            pass
+        else
+            fail "shift_$name ($threads threads): results differ from the expected answers"
+        fi
+    done
+done
+for test in "$cases"/bad_shift_*.test; do
+    name=$(basename "$test" .test)
+    message=$(sed -n 's/^# error: //p' "$test")
+    mkdir -p "$work/$name"
+    "$engine" --model "$cases/shift_chain.model" --out "$work/$name" --shift "$test" 2>"$work/$name/stderr"
+    status=$?
+    if [ $status -eq 2 ] && [ -n "$message" ] && grep -qF "$message" "$work/$name/stderr"; then
+        pass
+    else
+        fail "$name: exit $status, $(head -1 "$work/$name/stderr")"
+    fi
+done
 
 # missing arguments
 if "$engine" --model "$cases/mux.model" --out "$work" 2>/dev/null; then
