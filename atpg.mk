@@ -40,7 +40,7 @@ $(ATPG_PATTERNS) $(ATPG_FAULTS) &: $(PATTERN_NETLIST) $(ATPG_CHAINS) $(ATPG_FRON
 atpg-test:
 	@mkdir -p build/atpg-test
 	atpg/engine/test_engine.sh build/atpg-test/engine
-	python3 atpg/test_generate.py
+	ATPG_TEST_ENGINE=build/atpg-test/engine/atpg-engine python3 atpg/test_generate.py
 
 # the base's hand-off netlist (the scan exit revision of the 2:1 block), for its coverage alone
 ATPG_BASE_DIR = $(ECO_BUILD)/atpg
@@ -88,8 +88,8 @@ pattern-sim:
 	@$(call pattern_sim_prepare,$(PATTERN_SIM_DIR),$(PATTERN_NETLIST),$(ATPG_PATTERNS),$(PATTERN_SCAN_CLOCK))
 	@$(call pattern_sim_run,$(PATTERN_SIM_DIR),$(PATTERN_NETLIST),$(PATTERN_SIM_LOG),$(PATTERN_SIM_ARGS))
 
-# Faults drawn from the generator's list, each switched on in one copy of the netlist by the bench's
-# fault number. Every fault runs the file's chain test, then a DT fault the patterns up to its first
+# Faults drawn from the generator's list, each switched on in its shard's copy of the netlist by the
+# bench's fault number. Every fault runs the file's chain test, then a DT fault the patterns up to its first
 # detecting one and every other fault all of them. DT must fail the patterns and DI the chain test, and
 # UT, UU, UB and UR must pass both. AU, AB and ND faults that fail are listed as safe-direction
 # disagreements and do not fail the check. The copy is simulated in shards side by side, each after a
@@ -99,6 +99,8 @@ PATTERN_FAULT_COUNT ?= 120
 PATTERN_FAULT_SEED ?= 1
 PATTERN_FAULT_JOBS ?= 8
 PATTERN_FAULT_UNARMED ?= 0
+# virtual memory of one shard: a shard that grows past it fails its own run instead of the machine's
+PATTERN_FAULT_MEMORY_KB ?= 8000000
 
 pattern-faults:
 	@test -f $(ATPG_PATTERNS) && test -f $(ATPG_FAULTS) && test -f $(PATTERN_NETLIST) \
@@ -109,8 +111,8 @@ pattern-faults:
 	  --seed $(PATTERN_FAULT_SEED) --shards $(PATTERN_FAULT_JOBS) --unarmed $(PATTERN_FAULT_UNARMED) --out $(PATTERN_FAULT_DIR)
 	@start=$$(date +%s); \
 	for shard in $$(seq 0 $$(( $(PATTERN_FAULT_JOBS) - 1 ))); do \
-	  ( timeout $(PATTERN_SIM_TIMEOUT) $(call SIM_RUN,rre_pattern_tb,1) \
-	      $(call pattern_sim_files,$(PATTERN_FAULT_DIR),$(PATTERN_FAULT_DIR)/netlist.v) +patterns=$(PATTERN_FAULT_DIR)/patterns.txt \
+	  ( ulimit -v $(PATTERN_FAULT_MEMORY_KB); timeout $(PATTERN_SIM_TIMEOUT) $(call SIM_RUN,rre_pattern_tb,1) \
+	      $(call pattern_sim_files,$(PATTERN_FAULT_DIR),$(PATTERN_FAULT_DIR)/netlist-$$shard.v) +patterns=$(PATTERN_FAULT_DIR)/patterns.txt \
 	      +faults=$(PATTERN_FAULT_DIR)/shard-$$shard.txt > $(PATTERN_FAULT_DIR)/shard-$$shard.log 2>&1; \
 	    echo $$? > $(PATTERN_FAULT_DIR)/shard-$$shard.status ) & \
 	done; \

@@ -204,7 +204,6 @@ def command_draw(args):
         fault["last"] = fault["first"] if fault["class"] in DETECTED and fault["first"] is not None else -1
     unarmed = {fault["select"] for fault in chosen if fault["class"] in DETECTED}
     unarmed = set(sorted(unarmed)[:args.unarmed])
-    switched = mutate(args.netlist, chosen, out / "netlist.v", unarmed)
 
     with open(out / "drawn.tsv", "w") as stream:
         stream.write("select\tpin\tstuck\tclass\tunit\tfirst\tlast\tunarmed\n")
@@ -217,15 +216,20 @@ def command_draw(args):
     shards = [[] for _ in range(args.shards)]
     for index, fault in enumerate(order):
         shards[index % args.shards].append(fault)
+    # each shard compiles a copy with its own faults' switches alone: one copy with all 120 took the
+    # simulator past 30 GB on one grade, where copies of 60 switches stayed under 1 GB
+    switched = 0
     for index, shard in enumerate(shards):
         with open(out / f"shard-{index}.txt", "w") as stream:
             for fault in shard:
                 stream.write(f"{fault['select']} {fault['last'] if fault['last'] >= 0 else 'all'}\n")
+        switched += mutate(args.netlist, shard, out / f"netlist-{index}.v", unarmed)
     counts = collections.Counter(fault["class"] for fault in chosen)
     units = len({fault["unit"] for fault in chosen})
     print(f"pattern_faults: {len(chosen)} of {len(faults)} faults drawn with seed {args.seed} "
           f"({', '.join(f'{name} {count}' for name, count in sorted(counts.items()))}) over {units} units, "
-          f"{switched} pins switched in {out / 'netlist.v'}, {len(unarmed)} unarmed, {args.shards} shards")
+          f"{switched} pins switched in {out}/netlist-*.v (one copy a shard), {len(unarmed)} unarmed, "
+          f"{args.shards} shards")
 
 
 def asynchronous_target(netlist, instance, pin):
@@ -357,8 +361,9 @@ def undetected_cause(netlist, row, by_test):
     where = "The chain test shows it." if by_test else "The patterns show it, the chain test does not."
     if pin == "SE" and row["stuck"] == "0" and netlist.cells[instance][0].startswith("SDF"):
         return (f"{where} A scan enable stuck-at-0 makes the cell take D on every shift edge. The generator credits "
-                "the chain test with it only where D differs from SI while the cell and the rest of its chain are "
-                "unknown, as the fault leaves them, and credits the patterns with no scan enable fault")
+                "the chain test with it only where its shift simulation shows it from every start state of the "
+                "cell (the other states unknown), and credits the patterns with no scan enable fault. Each fault "
+                "run of the bench starts from the state that the run before it left, not from an unknown one")
     target = asynchronous_target(netlist, instance, pin)
     if target:
         return (f"{where} The fault moves the asynchronous set or clear {target} of a non-scan register, "
