@@ -361,6 +361,23 @@ module rre_pattern_tb;
     test_first = first_mismatch;
   endtask
 
+  // Fault runs start from a known state: the fault-free netlist shifts the chain test's load (L edges of
+  // the flush) into every chain first, so that a cell that a fault stops holds 0 or 1, not what the run
+  // before it left, which may be unknown. The generator credits a chain-test fault only where every start
+  // state shows it, so this one must show it too.
+  task automatic preload();
+    open_patterns();
+    read_chain_test();
+    for (int index = 0; index < INPUTS && index < test_force.size(); index++) inputs[index] = test_force[index] == "1";
+    scan_en = 1'b1;
+    for (int cycle = 0; cycle < shift; cycle++) begin
+      #2;
+      for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = test_load[chain][cycle] == "1";
+      #3 scan_clk = 1'b1;
+      #5 scan_clk = 1'b0;
+    end
+  endtask
+
   // The chain test, all selected patterns up to last (-1: all), and the unload of the final one
   task automatic run(int upto);
     bit unload = 1'b0;
@@ -441,6 +458,8 @@ module rre_pattern_tb;
 
       stop_at_first = 1'b1;
       foreach (selects[index]) begin
+        rre_pattern_fault::select = 0;
+        preload();
         rre_pattern_fault::select = selects[index];
         run(lasts[index] >= 0 && (last < 0 || lasts[index] < last) ? lasts[index] : last);
         test_verdict = test_mismatches > 0 ? $sformatf("chaintest detected at %s; ", test_first)
