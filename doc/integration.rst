@@ -581,9 +581,9 @@ Figure                      ``m128b``                              ``m128b-1g25`
 Chains                      961, 1,002 (six), 939                  eight, longest 1,002
 Patterns                    389                                    365
 Tester cycles at 100 MHz    393,173 (3.93 ms)                      369,101 (3.69 ms)
-Test coverage               90.06%                                 90.12%
-Outside the SRAM shadow     94.57% (aim 95%)                       94.71% (aim 95%)
-Fault coverage              85.27%                                 85.45%
+Test coverage               90.23%                                 90.22%
+Outside the SRAM shadow     94.75% (aim 95%)                       94.82% (aim 95%)
+Fault coverage              85.43%                                 85.55%
 ==========================  =====================================  =====================================
 
 The coverages are over collapsed stuck-at faults of the routed netlist (runs/stuck_at.rst gives the uncollapsed ones,

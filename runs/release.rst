@@ -15,13 +15,30 @@ the capture Liberty and the pattern files in the committed views. The plan secti
 runs and the pattern generation (design review, findings 72 to 85). No capture fix was needed, so the layouts are
 B3's.
 
-From commit 44f388b and empty build folders, ``make signoff DERIVATIVE=m128b THREADS=8 SIGNOFF_JOBS=7
-SIGNOFF_ARGS=--record`` and the same for ``m128b-1g25`` (run A1, side by side) rebuilt B3's final DEFs byte for byte
-and ended in SIGNOFF PASS on both (29 passed, rebuilt 8 of 8 with the pattern files). Every project check of
-``m128b`` passed. On ``m128b-1g25`` the fault injection was killed for memory while both runs went on, so that check
-failed and was not run again. The coverage aim outside the SRAM shadow (95%) is missed on collapsed faults, 94.57%
-and 94.71%, and stands in signoff/pending. --release was not run for this release, and no CI dry run was made.
-Release 1.7's configurations rebuild byte-identical from b4d562b (run R2).
+From commit 9b90b19 and empty build folders, ``make signoff DERIVATIVE=m128b THREADS=8 SIGNOFF_JOBS=7
+SIGNOFF_ARGS=--record PATTERN_FAULT_JOBS=6`` and the same for ``m128b-1g25`` (run A3, side by side) rebuilt B3's final
+DEFs byte for byte (f3dd8ea14f996ee7, f2d43a3907006d8a) and ended in SIGNOFF PASS on both (29 passed, rebuilt 8 of 8
+with the pattern files), with every project check passing, the pattern simulation (389 and 365 patterns) and the
+fault injection (116 and 117 of 120 faults agree, 0 failing disagreements) among them. Sign-off's worst slack over
+all modes and corners is +44.7 / +9.1 ps and +35.3 / +9.5 ps, as in B3. The record figures equal A1's rows. From the
+same commit and build folders::
+
+    signoff run signoff/rre-m128b.toml --release --out build/rre-m128b/release -j 4
+    PASS  rebuilt      8 of 8 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS rre-m128b: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    signoff run signoff/rre-m128b-1g25.toml --release --out build/rre-m128b-1g25/release -j 4
+    PASS  rebuilt      8 of 8 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS rre-m128b-1g25: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The coverage aim outside the SRAM shadow (95%) is missed on collapsed faults after three attempts, 94.75% and 94.82%
+(95.17% and 95.18% uncollapsed), and stands in signoff/pending with the best figure and what limits it
+(runs/stuck_at.rst). A CI dry run of c35718e from a fresh clone with an empty HOME passed (43 steps). Release 1.7's
+configurations rebuild byte-identical from b4d562b (run R2), and the commits after it change no layout stage input.
+Run A1 (44f388b) had passed sign-off on both grades and lost the 1.25 GHz fault injection to memory; its generator
+counted 378 and 385 scan enable faults detected that not every start state shows (runs/stuck_at.rst, Findings).
 
 Release 1.8
 -----------

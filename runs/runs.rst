@@ -164,6 +164,11 @@ A1     same        m128 A,    sign-off     +35.3        0      +9.5      1      
                    rev. B,    (pattern
                    1.25 GHz   faults
                               FAIL)
+A3     9b90b19     m128 A,    sign-off     +44.7        0      +9.1      2         0      6,424     stuck_at.rst
+                   rev. B
+A3     same        m128 A,    sign-off     +35.3        0      +9.5      1         0      6,608     stuck_at.rst
+                   rev. B,
+                   1.25 GHz
 =====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
 
 R3 was also run again on this machine from commit f675f7f for the floorplan comparison, with the same figures at
@@ -224,4 +229,5 @@ B2. R1 built release 1.7's four configurations again from fb05786 and gave the r
 
 A1 is release 1.9, the stuck-at test of revision B, on B3's layouts rebuilt byte for byte (runs/stuck_at.rst). Its
 1.25 GHz fault injection was killed for memory. R2 built release 1.7's configurations again from b4d562b, byte for
-byte.
+byte. A3 is release 1.9's sign-off from 9b90b19 with the generator's shift simulation and the fault injection's
+known start state, again on B3's layouts byte for byte, every project check passing on both grades.
