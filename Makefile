@@ -74,7 +74,7 @@ SYNTH_DIR = $(abspath $(BUILD))/synth
 GRADE_ENTRY = $(BUILD)/grade.txt
 FLOW_COMMON = flow/settings.tcl flow/load.tcl $(GRADE_ENTRY)
 
-.PHONY: synth floorplan scan global_place place clock_tree global_route route eco final gds picture clock_report \
+.PHONY: synth floorplan scan global_place place clock_tree global_route route eco final gds picture clock_report reset-reach reset-reach-final \
   check early equivalence clean FORCE check-tools ci signoff
 synth: $(SYNTH_DIR)/rre.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -200,6 +200,15 @@ early: $(BUILD)/4_place.odb
 equivalence: $(SYNTH_DIR)/rre.v $(BUILD)/4_place.odb
 	$(EQUIVALENCE)
 
+# paths by which an asynchronous fall of rst_n reaches an SRAM input, a clock gate enable, a clock pin or a
+# register that makes a clock (scripts/reset_reach.py), on the synthesized and on the final netlist
+reset-reach: $(SYNTH_DIR)/rre.v
+	python3 scripts/reset_reach.py $(SYNTH_DIR)/rre.v $(BUILD)/reset_reach_synth.txt
+
+reset-reach-final:
+	@test -f $(BUILD)/8_final.v || { echo "$@: no netlist $(BUILD)/8_final.v"; exit 1; }
+	python3 scripts/reset_reach.py $(BUILD)/8_final.v $(BUILD)/reset_reach_final.txt
+
 clean:
 	rm -rf $(BUILD)
 
@@ -233,10 +242,10 @@ ci:
 # Revision B also simulates its stuck-at patterns on the routed netlist, with faults switched in.
 SIGNOFF_JOBS ?= 8
 ifeq ($(DERIVATIVE),)
-SIGNOFF_CHECKS = reset-sim divider-sim handoff-sim crossing-table vt-share utilization
+SIGNOFF_CHECKS = reset-sim divider-sim reset-reach reset-reach-final handoff-sim crossing-table vt-share utilization
 SIGNOFF_THEN = eco-signoff $(ECO_CHECKS)
 else
-SIGNOFF_CHECKS = reset-sim-netlist $(ECO_CHECKS) $(REVISION_BENCH_CHECKS) handoff-sim crossing-table vt-share utilization \
+SIGNOFF_CHECKS = reset-sim-netlist reset-reach reset-reach-final $(ECO_CHECKS) $(REVISION_BENCH_CHECKS) handoff-sim crossing-table vt-share utilization \
   $(if $(filter-out 0,$(POWER_GATES)),gate-mutants gate-test-mutants) $(if $(HANDOFF_VIEWS_DIR),pattern-sim pattern-faults)
 SIGNOFF_THEN = $(REVISION_SIGNOFF)
 endif

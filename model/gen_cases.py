@@ -297,6 +297,7 @@ def rails_cases(taps):
 # and leaves them to the tests that read them.
 OTHER_FOLDERS = {
     "atpg": "small netlists of the stuck-at generator's tests, read by make atpg-test",
+    "reset_reach": "small netlists of the asynchronous reset check's tests, read by scripts/test_reset_reach.py",
 }
 
 

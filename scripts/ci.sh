@@ -35,6 +35,7 @@ step() {
 lane_function() {
   step model python3 model/test_model.py
   step cases python3 model/gen_cases.py --check --out tests/cases
+  step reset-reach-cases python3 scripts/test_reset_reach.py
   step function signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$jobs"
 }
 
@@ -42,6 +43,7 @@ lane_function() {
 # inside the design; the scan exit revision's patched copy, design description and configuration
 lane_base() {
   step place make place
+  step reset-reach make reset-reach
   step floorplan make check
   step equivalence make equivalence
   step early signoff run signoff/rre.toml --early build/rre/4_place.def --out build/ci/early -j "$jobs"
@@ -55,6 +57,7 @@ lane_base() {
 lane_1g25() {
   step config-1g25 signoff run signoff/rre-1g25.toml --only lock,design --out build/ci/config-1g25
   step place-1g25 make place GRADE=1g25
+  step reset-reach-1g25 make reset-reach GRADE=1g25
   step early-1g25 signoff run signoff/rre-1g25.toml --early build/rre-1g25/4_place.def --out build/ci/early-1g25 -j "$jobs"
   step config-1g25-scan-exit bash -c 'make build/rre-1g25-scan-exit/design.json GRADE=1g25 && signoff run signoff/rre-1g25-scan-exit.toml --only lock,design --out build/ci/config-1g25-scan-exit'
 }
@@ -66,6 +69,7 @@ lane_compact() {
   step gate-mutants-compact make gate-mutants DERIVATIVE=compact GATE_MUTANT_JOBS="$jobs"
   step grid-blend-compact make grid-blend-sim DERIVATIVE=compact
   step place-compact make place DERIVATIVE=compact
+  step reset-reach-compact make reset-reach DERIVATIVE=compact
   step gate-test-mutants-compact make gate-test-mutants DERIVATIVE=compact
   step floorplan-compact make check DERIVATIVE=compact
   step early-compact signoff run signoff/rre-compact.toml --early build/rre-compact/4_place.def --out build/ci/early-compact -j "$jobs"
@@ -76,6 +80,7 @@ lane_m128() {
   step config-m128 bash -c 'make build/rre-m128/design.json DERIVATIVE=m128 && signoff run signoff/rre-m128.toml --only lock,design,bench --out build/ci/config-m128'
   step gate-mutants-m128 make gate-mutants DERIVATIVE=m128 GATE_MUTANT_JOBS="$jobs"
   step place-m128 make place DERIVATIVE=m128
+  step reset-reach-m128 make reset-reach DERIVATIVE=m128
   step gate-test-mutants-m128 make gate-test-mutants DERIVATIVE=m128
   step floorplan-m128 make check DERIVATIVE=m128
   step early-m128 signoff run signoff/rre-m128.toml --early build/rre-m128/4_place.def --out build/ci/early-m128 -j "$jobs"
@@ -104,6 +109,7 @@ rails_steps() {
 lane_m128_1g25() {
   step config-m128-1g25 bash -c 'make build/rre-m128-1g25/design.json DERIVATIVE=m128-1g25 && signoff run signoff/rre-m128-1g25.toml --only lock,design --out build/ci/config-m128-1g25'
   step place-m128-1g25 make place DERIVATIVE=m128-1g25
+  step reset-reach-m128-1g25 make reset-reach DERIVATIVE=m128-1g25
   step gate-test-mutants-m128-1g25 make gate-test-mutants DERIVATIVE=m128-1g25
   step floorplan-m128-1g25 make check DERIVATIVE=m128-1g25
   step early-m128-1g25 signoff run signoff/rre-m128-1g25.toml --early build/rre-m128-1g25/4_place.def --out build/ci/early-m128-1g25 -j "$jobs"
@@ -118,6 +124,8 @@ lane_m128b() {
   step config-m128b bash -c 'make build/rre-m128b/design.json DERIVATIVE=m128b && signoff run signoff/rre-m128b.toml --only lock,design,bench --out build/ci/config-m128b'
   step config-m128b-1g25 bash -c 'make build/rre-m128b-1g25/design.json DERIVATIVE=m128b-1g25 && signoff run signoff/rre-m128b-1g25.toml --only lock,design --out build/ci/config-m128b-1g25'
   step place-m128b make place DERIVATIVE=m128b
+  step reset-reach-m128b make reset-reach DERIVATIVE=m128b
+  step reset-reach-m128b-1g25 make reset-reach DERIVATIVE=m128b-1g25
   step floorplan-m128b make check DERIVATIVE=m128b
   step early-m128b signoff run signoff/rre-m128b.toml --early build/rre-m128b/4_place.def --out build/ci/early-m128b -j "$jobs"
 }
