@@ -1025,3 +1025,20 @@ fault injection were in progress during the review and were read in part, not ru
        with a byte comparison.
      - Patterns at 2 and 4 threads and under ``THREADS=8``, compared, and the rebuilt check on both grades.
      - done (four threads fixed; patterns under [[rebuilt]], equal in A1)
+   * - 86
+     - ``rst_n`` falls about 20 ps before the clk_q edge that writes runout word j for a PES beat. The cleared clk_q
+       synchronizer dropped the SRAM's ``ce``, and on the derivatives the enable of its clock gate, inside their setup
+       and hold window, and the cleared clk_eq synchronizer reached the D inputs of ``div_h_reg`` and ``div_q_reg``, so
+       the word could be written with a mix of old and new bits in both wedges, or meet a runt clock pulse. No
+       simulation without delays shows it, and the constraints time only the release of ``rst_n``.
+     - serious
+     - Only registers lie between ``rst_n`` and an SRAM input, a clock gate enable, a clock pin or a divider register's
+       input. The runout SRAM is held by ``sram_hold``, a clk_eq register behind ``rst_main``, and the dividers start
+       and stop through their two arming registers, which ``scan_mode`` clears at once. An access up to the second
+       clk_eq edge after the fall completes whole. The interface specification gives the rule for PES beats near a
+       fall.
+     - ``make reset-reach`` on each configuration's synthesized netlist, and in ``make signoff`` on the final one: four
+       paths on m128b's previous RTL, none now. The locked divider bench asks that no divided clock rise on a clk_eq
+       edge at which ``rst_n`` is already low, which no synchronous stop can give.
+     - done (no path on the seven configurations' netlists); the locked divider bench fails once for each ``rst_n``
+       pulse (signoff/pending)

@@ -365,7 +365,8 @@ crossing tables. The revision's insertion and crossing figures are in runs/eco_r
 Reset
 =====
 
-``rst_n`` asserts asynchronously, and a low pulse of one running clk_eq cycle or more resets the whole block. Its release is
+``rst_n`` asserts asynchronously, and a low pulse of one running clk_eq cycle or more resets the whole block. A fall at
+any instant leaves every SRAM word whole (interface specification, section Reset). Its release is
 timed on clk_eq, with an input delay of at most 444 ps against the mean clk_eq arrival at the block's registers. The chip
 must release ``rst_n`` from one clk_eq register that is shared by every block on these clocks, so that all dividers start
 on the same clk_eq edge. The dividers leave reset on a fixed clk_eq edge after the release, and ``div_phase`` is the same

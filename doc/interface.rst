@@ -11,8 +11,9 @@ Numbers are decimal unless written 0x.
 Ports
 =====
 
-The module is ``rre`` with one parameter, ``TAPS`` (taps per reader, 8 to 12, default 10). The ports are listed in the
-order of the module header.
+The module is ``rre`` with two parameters, ``TAPS`` (taps per reader, 8 to 12, default 12) and ``POWER_GATES`` (the
+derivatives' clock gates, default 0, set by the define ``RRE_POWER_GATES``). ``POWER_GATES`` changes nothing seen at the
+ports. The ports are listed in the order of the module header.
 
 =============  ====  =====  ========  =====================================================================================
 Port           Dir   Width  Clock     Meaning
@@ -69,9 +70,12 @@ Reset
 
 While ``rst_n`` is low the whole block is in reset. The handshakes go idle at once, without waiting for a clock:
 ``cmd_ready``, ``sts_valid`` and ``out_valid`` are 0, and sample, PES and command beats are ignored. ``div_phase`` reads
-0. SRAM contents are kept through a reset, and are undefined after power-up. A PES beat accepted on one of the last four
-clk_q edges before ``rst_n`` falls is lost, and its wedge keeps its earlier value. A beat accepted earlier has been
-written.
+0. SRAM contents are kept through a reset, and are undefined after power-up. A fall of ``rst_n`` leaves every SRAM word
+with its old value or its new one, whole. A PES beat is written on the fourth clk_q edge after the one that accepts it.
+If ``rst_n`` falls before that edge, the beat is still written when that edge is one of the first two clk_eq rising
+edges after the fall, and is lost when it comes later, its wedge keeping its earlier value. A beat accepted earlier has
+been written. A GRID_WRITE or RUNOUT_WRITE is written by the first clk_q edge after its last data word at which
+``cmd_ready`` is 1. If ``rst_n`` falls before that edge, the write may be lost.
 
 Let E0 be the first clk_eq rising edge at which ``rst_n`` is sampled 1. The block takes transfers on every port from the
 64th clk_eq rising edge after E0 on, and never before it. By that edge ``div_phase`` is counting, and from then on
@@ -262,7 +266,8 @@ Command packets
 ===============
 
 A packet is a header word followed by its data words, sent as consecutive transfers on the command stream. Gaps between
-the transfers are allowed. The opcode is in header bits [31:28], and reserved bits are ignored.
+the transfers are allowed. The opcode is in header bits [31:28]. Bits outside the listed fields, in the header and in
+the data words, are ignored.
 
 ======  ============  ========================================  ==========  ============================================
 Opcode  Name          Header fields                             Data words  Response
@@ -315,8 +320,10 @@ The kind is in bits [31:28], and other bits are 0.
 Code   Error
 =====  ======================================================================================================
 1      unknown opcode (the header alone is consumed)
-2      descriptor length zero, not a multiple of 32, or over 37,632 (the descriptor is dropped, all 5 words consumed)
-3      descriptor while a sector runs or any unit is not idle (dropped, all 5 words consumed)
+2      descriptor length zero, not a multiple of 32, or over 37,632, checked first, so also while a sector runs (the
+       descriptor is dropped, all 5 words consumed)
+3      descriptor while a sector runs or any unit is not idle, judged at its word 4 (section Sector operation; dropped,
+       all 5 words consumed)
 4      REG_WRITE or REG_READ of an unmapped address (a REG_WRITE's data word is consumed)
 =====  ======================================================================================================
 
@@ -332,7 +339,9 @@ Registers
 =========
 
 Registers are read and written with REG_READ and REG_WRITE. Bits outside the listed fields read 0 and ignore writes.
-Writes to read-only registers are ignored without an error.
+Writes to read-only registers are ignored without an error. A REG_READ returns one value, all bits from one instant
+after the edge that transfers its header. The value includes every earlier command and every PES beat, output beat and
+sector end up to that edge, and may include later ones.
 
 =======  ===========  ======  ==========  =====================================================================
 Address  Name         Access  Reset       Fields
@@ -395,8 +404,9 @@ every session are not defined, so the specification fixes the count only after t
 Sector operation
 ================
 
-A DESCRIPTOR is accepted only when no sector runs and every unit is idle. From then on STATUS[0] is 1 until the sector
-ends.
+A DESCRIPTOR is accepted only when no sector runs and every unit is idle. A DESCRIPTOR is checked on the clk_q edge that
+transfers its word 4. It is refused with ERROR 3 if a sector still runs then, that is, if the previous sector's last
+output beat has not transferred before that edge. From then on STATUS[0] is 1 until the sector ends.
 
 In capture mode the sector's position 0 is position p = 0 of the first sample beat sampled at the 8th or a later rising
 clk_h edge after the clk_q edge that transfers the descriptor's word 4. Earlier beats are ignored. Capture takes exactly
@@ -488,7 +498,9 @@ When LEARN.enable is 1, every accepted PES beat (value P, wedge w) updates its w
 with a 33-bit intermediate and k = LEARN.shift. The result always lies between the old R[w] and P * 65536, so it fits 32
 bits. A beat is accepted only if at least 16 clk_q cycles have passed since the last accepted beat, so after an accepted
 beat at clk_q cycle t the next one is accepted at t+16 or later. A closer beat is dropped and counts in PES_DROPS. A
-dropped beat does not restart the spacing. With LEARN.enable at 0, beats are ignored and not counted. At the reset value
+dropped beat does not restart the spacing. With LEARN.enable at 0, beats are ignored and not counted. A PES beat accepted
+within three clk_q cycles of the edge that transfers a LEARN write's data word may use the old or the new setting;
+others use the setting in force. At the reset value
 of LEARN (k = 4, enabled), R[w] = 0 and two beats of P = 100 give R[w] = 409,600 and then 793,600.
 
 Block b of a sector has the angle a_b = (start + b * step) mod 2^17. With w = a_b[16:8], w1 = (w + 1) mod 512,
@@ -510,7 +522,8 @@ nothing. The contents of every SRAM (samples, grid and learned runout) and the r
 
 Any soft reset aborts a running sector in every unit. All units and every queue and crossing between them are cleared,
 ``out_valid`` drops, one SECTOR_END with aborted 1 and the sector's tag is queued, and SECTORS increments. With no
-sector running nothing is sent and SECTORS does not change.
+sector running nothing is sent and SECTORS does not change. A capture or equalize path reset leaves learning as it is.
+Only a position model reset clears the PES spacing, and an update already in flight is still written.
 
 While a unit is in reset its port takes no transfer. The equalize path holds ``out_valid`` at 0, capture ignores sample
 beats and the position model ignores PES beats. The reset ends, and every port takes transfers again, from the 8th clk_q
@@ -518,10 +531,9 @@ rising edge after the clk_q edge that transfers the CONTROL data word, which is 
 status ports are not reset by CONTROL, but ``cmd_ready`` may be 0 until that edge. The testbench sends its next access on
 that edge.
 
-The reset starts a few cycles after the edge that transfers the CONTROL data word. Until it starts, the unit may still
-take or send a beat, and ``out_valid`` drops within that time. The testbench therefore sends no beats to a unit from the
-CONTROL write to the end of its reset, and ignores output beats after the CONTROL write. A PES beat accepted in the 4 clk_q cycles before a
-position model reset starts may or may not update its wedge. After the reset the first PES beat is accepted whatever
+If the CONTROL data word transfers at clk_eq edge W, the reset takes hold after the clk_q edge W+4. A beat up to W+4 is
+still taken or sent, and from the next edge of its port's clock the unit takes none and ``out_valid`` is 0. The testbench therefore sends no beats to a unit from the
+CONTROL write to the end of its reset, and ignores output beats after the CONTROL write. After the reset the first PES beat is accepted whatever
 the spacing, and the same holds after ``rst_n``.
 
 Requests that meet

@@ -208,8 +208,10 @@ clk_q      clk_eq divided by 4   281.25 MHz  3.556 ns   position model, runout S
 scan_clk   block pin             100 MHz     10 ns      shift only, asynchronous to the others
 =========  ====================  ==========  =========  ==============================================================
 
-The dividers are two registers (``div_h_reg`` and ``div_q_reg``), started by two arming registers, all clocked
-straight from the clk_eq input buffer. Each divided clock leaves through a bypass
+The dividers are two registers (``div_h_reg`` and ``div_q_reg``), started and stopped by two arming registers behind
+the clk_eq reset synchronizer, all clocked straight from the clk_eq input buffer. ``rst_n`` reaches the dividers only
+through those registers, so after it falls the divided clocks may still rise on the first two clk_eq edges, whole, and
+are low from the third. ``scan_mode`` clears the two arming registers at once. Each divided clock leaves through a bypass
 mux that selects scan_clk when ``scan_mode`` is high, and each generated clock is defined on that mux output. clk_eq
 passes its own bypass mux, and the three muxes take scan_clk from one point. Both divided clocks rise together with a
 clk_eq rising edge, and ``div_phase[1:0]`` shows the divider state at the boundary, registered on clk_eq.
@@ -277,6 +279,13 @@ because the divided clocks stop during reset, each one also forces its port hand
 ``sts_valid`` and ``out_valid`` low, sample and PES beats ignored). SRAM contents are kept. Functional registers use
 synchronous resets, since ASAP7 has no scan flop with an asynchronous reset.
 
+No fall of ``rst_n`` changes an SRAM input, a clock gate enable, a clock pin or the input of a divider register between
+clock edges: only registers lie between ``rst_n`` and those pins. The runout SRAM's enable, and on the derivatives the
+enable of its clock gate, are held by ``sram_hold``, a clk_eq register that follows ``rst_main``, and the dividers stop
+through their arming registers. An SRAM access on a clk_q or clk_h edge up to the second clk_eq edge after the fall
+therefore completes whole, and one that would come later is not made. ``make reset-reach`` lists every path through
+logic alone from ``rst_n``, and from the registers that it clears, to those pins on a netlist, and fails on one.
+
 The release of ``rst_n`` is timed on clk_eq into the first stage of a two-stage synchronizer. The release runs in this
 order:
 
@@ -295,7 +304,8 @@ Each datapath unit can also be reset alone through the CONTROL register: capture
 buffer, window, interpolator and equalizer on clk_eq, output on clk_h) and the position model (clk_q). A reset of any one
 of them aborts a running sector in every unit. All units, queues and crossings between them are cleared, ``out_valid``
 drops, and exactly one SECTOR_END with the aborted flag and the sector's tag is queued. With no sector running nothing is
-sent. While a unit is in reset its port takes no transfer, and learned runout in the SRAM is kept. The command port is
+sent. A capture or equalize path reset leaves learning as it is. Only a position model reset clears the PES spacing, and
+an update already in flight is still written. While a unit is in reset its port takes no transfer, and learned runout in the SRAM is kept. The command port is
 not reset by CONTROL. The ports take transfers again from a fixed clk_q edge after the CONTROL write, given in the
 interface specification (section Soft resets). A descriptor is accepted only when every unit is idle, so a unit left busy by a reset can never strand a new
 sector.
