@@ -239,13 +239,15 @@ ci:
 # and its reset simulation runs on its netlist too: on the patched RTL a synchronizer whose clear starts
 # low sees no falling edge of it and keeps its start contents, which the kit's cells do not.
 # A derivative with power gates also runs the mutants of their enables and of their test enables.
-# Revision B also simulates its stuck-at patterns on the routed netlist, with faults switched in.
+# Revision B also simulates its stuck-at patterns on the routed netlist, with faults switched in. Every
+# configuration runs the runout write simulation across a fall of rst_n on its RTL, and the reset reach check
+# on its synthesized and its final netlist.
 SIGNOFF_JOBS ?= 8
 ifeq ($(DERIVATIVE),)
-SIGNOFF_CHECKS = reset-sim divider-sim reset-reach reset-reach-final handoff-sim crossing-table vt-share utilization
+SIGNOFF_CHECKS = reset-sim divider-sim reset-write-sim reset-reach reset-reach-final handoff-sim crossing-table vt-share utilization
 SIGNOFF_THEN = eco-signoff $(ECO_CHECKS)
 else
-SIGNOFF_CHECKS = reset-sim-netlist reset-reach reset-reach-final $(ECO_CHECKS) $(REVISION_BENCH_CHECKS) handoff-sim crossing-table vt-share utilization \
+SIGNOFF_CHECKS = reset-sim-netlist reset-write-sim reset-reach reset-reach-final $(ECO_CHECKS) $(REVISION_BENCH_CHECKS) handoff-sim crossing-table vt-share utilization \
   $(if $(filter-out 0,$(POWER_GATES)),gate-mutants gate-test-mutants) $(if $(HANDOFF_VIEWS_DIR),pattern-sim pattern-faults)
 SIGNOFF_THEN = $(REVISION_SIGNOFF)
 endif

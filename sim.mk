@@ -2,7 +2,7 @@
 
 include tools/sim_tools.mk
 
-.PHONY: reset-sim reset-sim-netlist divider-sim scan-sim handoff-sim grid-blend-sim
+.PHONY: reset-sim reset-sim-netlist reset-write-sim divider-sim scan-sim handoff-sim grid-blend-sim
 
 SIM_DIR = $(BUILD)/sim
 SIM_CELL_DIR = $(PLATFORM_DIR)/verilog/stdcell
@@ -55,6 +55,16 @@ reset-sim-netlist:
 	    $(call SIM_RANDOM_START,$$seed,rre_reset_tb.dut) $(RESET_NETLIST_FILES) tb/rre_reset_tb.sv $(SIM_ARGS) \
 	    +seed=$$seed +start=random,^(PASS|FAIL) ); \
 	done; \
+	exit $$failed
+
+# Runout writes across an asynchronous fall of rst_n, with the runout SRAM's and the dividers' inputs watched for a
+# change between clk_eq edges
+reset-write-sim:
+	$(if $(DERIVATIVE),@$(MAKE) --no-print-directory eco-source)
+	@mkdir -p $(SIM_DIR)/reset-write
+	@failed=0; \
+	$(call sim_run,reset-write-sim,rre_reset_write_test,1,$(SIM_DIR)/reset-write/run.log,\
+	  $(SIM_RTL) sim/rre_reset_write_test.sv $(SIM_ARGS),^(PASS|FAIL|RUNOUT_WRITE:)); \
 	exit $$failed
 
 # Divider alignment after rst_n releases and after scan sessions, from unknown and random starts

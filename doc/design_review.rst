@@ -1033,12 +1033,13 @@ fault injection were in progress during the review and were read in part, not ru
        simulation without delays shows it, and the constraints time only the release of ``rst_n``.
      - serious
      - Only registers lie between ``rst_n`` and an SRAM input, a clock gate enable, a clock pin or a divider register's
-       input. The runout SRAM is held by ``sram_hold``, a clk_eq register behind ``rst_main``, and the dividers start
-       and stop through their two arming registers, which ``scan_mode`` clears at once. An access up to the second
-       clk_eq edge after the fall completes whole. The interface specification gives the rule for PES beats near a
-       fall.
+       input. The dividers start and stop through their two arming registers, which ``scan_mode`` clears at once, and
+       the runout SRAM is held by ``sram_hold``, two clk_eq registers behind ``rst_main``, which changes on no clk_q
+       edge. An access up to the second clk_eq edge after the fall completes whole. The interface specification gives
+       the rule for PES beats near a fall.
      - ``make reset-reach`` on each configuration's synthesized netlist, and in ``make signoff`` on the final one: four
-       paths on m128b's previous RTL, none now. The locked divider bench asks that no divided clock rise on a clk_eq
-       edge at which ``rst_n`` is already low, which no synchronous stop can give.
-     - done (no path on the seven configurations' netlists); the locked divider bench fails once for each ``rst_n``
-       pulse (signoff/pending)
+       paths on m128b's previous RTL, none now. ``make reset-write-sim``: 50 falls of ``rst_n`` around a PES update and
+       a RUNOUT_WRITE, 114 errors on the previous RTL. The locked divider bench asks that no divided clock rise on a
+       clk_eq edge at which ``rst_n`` is already low, which no synchronous stop can give.
+     - done (no path on the seven configurations' netlists; the write simulation passes); the locked divider bench
+       fails once for each ``rst_n`` pulse (signoff/pending)

@@ -280,11 +280,15 @@ because the divided clocks stop during reset, each one also forces its port hand
 synchronous resets, since ASAP7 has no scan flop with an asynchronous reset.
 
 No fall of ``rst_n`` changes an SRAM input, a clock gate enable, a clock pin or the input of a divider register between
-clock edges: only registers lie between ``rst_n`` and those pins. The runout SRAM's enable, and on the derivatives the
-enable of its clock gate, are held by ``sram_hold``, a clk_eq register that follows ``rst_main``, and the dividers stop
-through their arming registers. An SRAM access on a clk_q or clk_h edge up to the second clk_eq edge after the fall
-therefore completes whole, and one that would come later is not made. ``make reset-reach`` lists every path through
-logic alone from ``rst_n``, and from the registers that it clears, to those pins on a netlist, and fails on one.
+clock edges: only registers lie between ``rst_n`` and those pins. The dividers stop through their arming registers,
+so they rise at most on the first two clk_eq edges after the fall. The runout SRAM's enable, and on the derivatives the
+enable of its clock gate, are held by ``sram_hold``, which follows ``rst_main`` through two clk_eq registers and so
+changes on the third clk_eq edge after the fall and on edge 18 after E0, neither of them a clk_q edge. An SRAM access on
+a clk_q or clk_h edge up to the second clk_eq edge after the fall therefore completes whole, and none is made after it
+until the reset ends. ``scan_mode`` holds the runout SRAM as well. ``make reset-reach`` lists every path through logic
+alone from ``rst_n``, and from the registers that it clears, to those pins on a netlist, and fails on one, and ``make
+reset-write-sim`` drops ``rst_n`` at points up to five clk_eq cycles before a runout write and checks the word and
+the edges at which those pins change.
 
 The release of ``rst_n`` is timed on clk_eq into the first stage of a two-stage synchronizer. The release runs in this
 order:

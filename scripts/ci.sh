@@ -36,6 +36,7 @@ lane_function() {
   step model python3 model/test_model.py
   step cases python3 model/gen_cases.py --check --out tests/cases
   step reset-reach-cases python3 scripts/test_reset_reach.py
+  step reset-write-sim make reset-write-sim
   step function signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$jobs"
 }
 
@@ -126,6 +127,7 @@ lane_m128b() {
   step place-m128b make place DERIVATIVE=m128b
   step reset-reach-m128b make reset-reach DERIVATIVE=m128b
   step reset-reach-m128b-1g25 make reset-reach DERIVATIVE=m128b-1g25
+  step reset-write-sim-m128b make reset-write-sim DERIVATIVE=m128b
   step floorplan-m128b make check DERIVATIVE=m128b
   step early-m128b signoff run signoff/rre-m128b.toml --early build/rre-m128b/4_place.def --out build/ci/early-m128b -j "$jobs"
 }
