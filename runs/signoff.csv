@@ -76,19 +76,19 @@ rre-m128,timed_endpoints,36832
 rre-m128,wire_length_um,497214
 rre-m128-1g25,bench_fill_cycles,62
 rre-m128-1g25,bench_sector_cycles,18432
-rre-m128-1g25,cell_area_um2,6498.95
+rre-m128-1g25,cell_area_um2,6538.55
 rre-m128-1g25,core_area_um2,43145.1
 rre-m128-1g25,die_area_um2,45072
-rre-m128-1g25,excepted_endpoints,28
+rre-m128-1g25,excepted_endpoints,22
 rre-m128-1g25,exceptions,10
-rre-m128-1g25,hold_slack_ns,0.009676
+rre-m128-1g25,hold_slack_ns,0.009655
 rre-m128-1g25,max_delays_ns,0.8
 rre-m128-1g25,period_ns,0.8
-rre-m128-1g25,power_mw,100.172
-rre-m128-1g25,setup_slack_ns,0.045944
-rre-m128-1g25,synth_cells,32276
-rre-m128-1g25,timed_endpoints,36832
-rre-m128-1g25,wire_length_um,521484
+rre-m128-1g25,power_mw,100.6
+rre-m128-1g25,setup_slack_ns,0.044796
+rre-m128-1g25,synth_cells,32494
+rre-m128-1g25,timed_endpoints,36765
+rre-m128-1g25,wire_length_um,495808
 rre-m128-1g25-rails,bench_fill_cycles,62
 rre-m128-1g25-rails,bench_sector_cycles,18432
 rre-m128-1g25-rails,cell_area_um2,6525.79
@@ -121,34 +121,34 @@ rre-m128-rails,timed_endpoints,36924
 rre-m128-rails,wire_length_um,499724
 rre-m128b,bench_fill_cycles,62
 rre-m128b,bench_sector_cycles,18432
-rre-m128b,cell_area_um2,6423.57
+rre-m128b,cell_area_um2,6486.47
 rre-m128b,core_area_um2,43145.1
 rre-m128b,die_area_um2,45072
-rre-m128b,excepted_endpoints,56
+rre-m128b,excepted_endpoints,44
 rre-m128b,exceptions,16
-rre-m128b,hold_slack_ns,0.009052
+rre-m128b,hold_slack_ns,0.009148
 rre-m128b,max_delays_ns,0.889
 rre-m128b,period_ns,0.889
-rre-m128b,power_mw,90.2985
-rre-m128b,setup_slack_ns,0.044743
-rre-m128b,synth_cells,31494
-rre-m128b,timed_endpoints,55390
-rre-m128b,wire_length_um,507430
+rre-m128b,power_mw,90.7024
+rre-m128b,setup_slack_ns,0.064004
+rre-m128b,synth_cells,31451
+rre-m128b,timed_endpoints,55252
+rre-m128b,wire_length_um,517335
 rre-m128b-1g25,bench_fill_cycles,62
 rre-m128b-1g25,bench_sector_cycles,18432
-rre-m128b-1g25,cell_area_um2,6608.21
+rre-m128b-1g25,cell_area_um2,6538.21
 rre-m128b-1g25,core_area_um2,43145.1
 rre-m128b-1g25,die_area_um2,45072
-rre-m128b-1g25,excepted_endpoints,56
+rre-m128b-1g25,excepted_endpoints,44
 rre-m128b-1g25,exceptions,16
-rre-m128b-1g25,hold_slack_ns,0.009511
+rre-m128b-1g25,hold_slack_ns,0.006272
 rre-m128b-1g25,max_delays_ns,0.8
 rre-m128b-1g25,period_ns,0.8
-rre-m128b-1g25,power_mw,100.34
-rre-m128b-1g25,setup_slack_ns,0.035319
-rre-m128b-1g25,synth_cells,32772
-rre-m128b-1g25,timed_endpoints,55390
-rre-m128b-1g25,wire_length_um,528877
+rre-m128b-1g25,power_mw,100.394
+rre-m128b-1g25,setup_slack_ns,0.039837
+rre-m128b-1g25,synth_cells,32399
+rre-m128b-1g25,timed_endpoints,55252
+rre-m128b-1g25,wire_length_um,517225
 rre-scan-exit,bench_fill_cycles,62
 rre-scan-exit,bench_sector_cycles,18432
 rre-scan-exit,cell_area_um2,6762.61
