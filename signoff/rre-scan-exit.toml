@@ -49,8 +49,10 @@ figure = "cells_resized"
 max = 0
 
 # The edit changes the pins of 5 nets (the clk_eq pin's net behind its buffer, the clk_eq mux's
-# inverted select, the scan_mode net that the clear gate's buffer leaves, and the spare group's tie-low
-# and tie-high nets) and makes 2 new ones (the register's clock and its output).
+# inverted select, the scan_mode net that the clear gate's side leaves, and the spare group's tie-low
+# and tie-high nets) and makes 2 new ones (the register's clock and its output). Since the reset mend of
+# release 1.10 synthesis shares the clear gate's inverted scan_mode with the dividers' arming registers,
+# so a second spare inverter of the same group makes a third new net, scan_exit_done for the gate's pin.
 [[goal]]
 figure = "nets_rerouted"
-max = 7
+max = 8

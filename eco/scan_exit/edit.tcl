@@ -109,16 +109,33 @@ proc trace_back {term} {
 }
 
 set scan_side ""
+set shared_side ""
 foreach term [inputs_of $clear_gate] {
   lassign [trace_back $term] port last inversions
   set source [[[lindex [inputs_of [expr {$last eq "" ? $clear_gate : $last}]] 0] getNet] getName]
   puts "edit: clear gate [$clear_gate getName] pin [[$term getMTerm] getName] traces back to [expr {$port eq "" ? $source : $port}]\
  through [expr {$last eq "" ? "no cell" : [$last getName]}], $inversions inversions"
   if {$last ne "" && [string match *scan_mode* $source]} { set scan_side [list $term $last $inversions] }
+  # Since the reset mend of release 1.10 the inverted scan_mode that the clear gate takes also clears the
+  # dividers' arming registers, so synthesis may share one inverter among them: the pin's net is then
+  # driven by an inverter of scan_mode that drives other pins too.
+  set driver [driver_of [$term getNet]]
+  if {$last eq "" && $port eq "" && $driver ne "" && [string match INV* [[$driver getMaster] getName]]
+      && [string match *scan_mode* [[[lindex [inputs_of $driver] 0] getNet] getName]]} {
+    set shared_side [list $term $driver]
+  }
 }
-if {$scan_side eq ""} { fail "no input of [$clear_gate getName] comes from scan_mode through a cell of its own" }
-lassign $scan_side scan_term scan_cell scan_inversions
-if {$scan_inversions % 2 != 1} { fail "the scan_mode side of [$clear_gate getName] has an even number of inversions" }
+if {$scan_side ne ""} {
+  lassign $scan_side scan_term scan_cell scan_inversions
+  if {$scan_inversions % 2 != 1} { fail "the scan_mode side of [$clear_gate getName] has an even number of inversions" }
+  set target_cell $scan_cell
+} elseif {$shared_side ne ""} {
+  lassign $shared_side scan_term shared_inverter
+  puts "edit: the scan_mode side of [$clear_gate getName] shares [$shared_inverter getName] with other pins"
+  set target_cell $clear_gate
+} else {
+  fail "no input of [$clear_gate getName] comes from scan_mode through a cell of its own or a shared inverter"
+}
 
 # the clk_eq pin's net behind its port buffer, ahead of the bypass mux
 set port_net [[$block findBTerm clk_eq] getNet]
@@ -169,7 +186,7 @@ proc take_spare {master x y} {
 # Scan exit register, from the spares nearest the cell that it will drive: clocked by the inverted
 # clk_eq pin, reset while scan_mode is high, D tied high. It holds scan_exit_done itself, as the
 # RTL does.
-lassign [$scan_cell getLocation] target_x target_y
+lassign [$target_cell getLocation] target_x target_y
 set exit_register [take_spare DFFASRHQNx1_ASAP7_75t_L $target_x $target_y]
 set clock_inverter [take_spare INVx2_ASAP7_75t_L $target_x $target_y]
 set group [regsub {_dffasrhqnx1_\d+$} [$exit_register getName] ""]
@@ -184,11 +201,21 @@ move_pin $exit_register RESETN $select_n
 
 # The clear gate's scan_mode side takes the register's inverse in place of scan_mode. With an odd
 # number of inversions on that side, the gate then sees scan_exit_done, which is low whenever
-# scan_mode is high, and rst_n keeps its own path.
+# scan_mode is high, and rst_n keeps its own path. Where the side's inverter is shared, a second spare
+# inverter from the same group inverts the register's output, and the clear gate's pin alone moves to it.
 set exit_n [new_net eco_scan_exit_done_n]
 move_pin $exit_register QN $exit_n
-move_pin $scan_cell [[[lindex [inputs_of $scan_cell] 0] getMTerm] getName] $exit_n
-puts "edit: [$scan_cell getName] on the scan_mode side of [$clear_gate getName] now takes the scan exit register"
+if {$scan_side ne ""} {
+  move_pin $scan_cell [[[lindex [inputs_of $scan_cell] 0] getMTerm] getName] $exit_n
+  puts "edit: [$scan_cell getName] on the scan_mode side of [$clear_gate getName] now takes the scan exit register"
+} else {
+  set side_inverter [take_spare INVx2_ASAP7_75t_L $target_x $target_y]
+  set exit_done [new_net eco_scan_exit_done]
+  move_pin $side_inverter A $exit_n
+  move_pin $side_inverter Y $exit_done
+  move_pin $clear_gate [[$scan_term getMTerm] getName] $exit_done
+  puts "edit: [$clear_gate getName] pin [[$scan_term getMTerm] getName] now takes the scan exit register through [$side_inverter getName]"
+}
 
 # The changed nets lose their wires and are routed again. A spare's tie net is one of them,
 # because a pin left it.
