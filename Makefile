@@ -14,6 +14,13 @@ REVISION := $(DERIVATIVE)
 REVISION_ECO := $(word 2,$(REVISION_OF))
 override DERIVATIVE := $(word 1,$(REVISION_OF))
 endif
+# The rail count revisions of release 1.7 are functional ECOs on the layouts of m128 and m128-1g25 that the
+# reset mend of release 1.10 replaced. Their ECO does not apply to the new layouts, so they are withdrawn
+# (README); eco/rails stays in the tree for revision B's patches, bench and mutants, and the ECO runs at
+# commit ae24116.
+ifneq ($(filter m128-rails m128-1g25-rails,$(REVISION)),)
+$(error $(REVISION) is withdrawn since release 1.10; its ECO runs at commit ae24116 (README))
+endif
 ifeq ($(origin GRADE),undefined)
 GRADE := $(if $(DERIVATIVE),$(shell tclsh flow/derivatives.tcl grade $(DERIVATIVE)),1g125)
 endif

@@ -85,23 +85,6 @@ lane_m128() {
   step gate-test-mutants-m128 make gate-test-mutants DERIVATIVE=m128
   step floorplan-m128 make check DERIVATIVE=m128
   step early-m128 signoff run signoff/rre-m128.toml --early build/rre-m128/4_place.def --out build/ci/early-m128 -j "$jobs"
-  rails_steps m128
-}
-
-# The rail count revision on a grade of the memory derivative: its patched copy and design description,
-# its configuration's lock and design checks, and on m128 the patched bench (the register cases among its
-# runs), the project's revision bench, which must also fail on the derivative's RTL, and the mutants of
-# the new logic. Both grades share the patches, so the bench runs once.
-rails_steps() {
-  local derivative=$1
-  if [ "$derivative" = m128 ]; then
-    step config-$derivative-rails bash -c "make build/rre-$derivative-rails/design.json DERIVATIVE=$derivative-rails && signoff run signoff/rre-$derivative-rails.toml --only lock,design,bench --out build/ci/config-$derivative-rails"
-    step rails-bench make rails-bench DERIVATIVE=$derivative-rails
-    step rails-bench-base make rails-bench-base DERIVATIVE=$derivative-rails
-    step rails-mutants make rails-mutants DERIVATIVE=$derivative-rails
-  else
-    step config-$derivative-rails bash -c "make build/rre-$derivative-rails/design.json DERIVATIVE=$derivative-rails && signoff run signoff/rre-$derivative-rails.toml --only lock,design --out build/ci/config-$derivative-rails"
-  fi
 }
 
 # m128 at the 1.25 GHz grade: its configuration, its own synthesis and placement, the test-enable
@@ -114,7 +97,6 @@ lane_m128_1g25() {
   step gate-test-mutants-m128-1g25 make gate-test-mutants DERIVATIVE=m128-1g25
   step floorplan-m128-1g25 make check DERIVATIVE=m128-1g25
   step early-m128-1g25 signoff run signoff/rre-m128-1g25.toml --early build/rre-m128-1g25/4_place.def --out build/ci/early-m128-1g25 -j "$jobs"
-  rails_steps m128-1g25
 }
 
 # Revision B of the memory derivative (release 1.8): its patched copy with the rail count patches, its
@@ -128,6 +110,9 @@ lane_m128b() {
   step reset-reach-m128b make reset-reach DERIVATIVE=m128b
   step reset-reach-m128b-1g25 make reset-reach DERIVATIVE=m128b-1g25
   step reset-write-sim-m128b make reset-write-sim DERIVATIVE=m128b
+  step rails-bench make rails-bench DERIVATIVE=m128b
+  step rails-bench-base make rails-bench-base DERIVATIVE=m128b
+  step rails-mutants make rails-mutants DERIVATIVE=m128b
   step floorplan-m128b make check DERIVATIVE=m128b
   step early-m128b signoff run signoff/rre-m128b.toml --early build/rre-m128b/4_place.def --out build/ci/early-m128b -j "$jobs"
 }
