@@ -8,6 +8,12 @@ grade), and makes its own clk_h (divided by 2) and clk_q
 clk_q, so the chip must start every divider on these clocks on the same clk_eq edge. Everything else the chip provides
 is ordinary: a reset, a scan clock and static test controls, the port drivers and loads, and supply on M8 and M9.
 
+The insertion, pin and crossing tables of the sections below are those of the runs that they name, from releases 1.2
+to 1.9. Release 1.10 laid every configuration that it keeps out again (the README, section Status): its worst
+insertion, skew, crossing skew and crossing slack stand in the README's tables, and each build writes the full tables
+(``make clock_report``, ``make crossing-table``), but the tables below were not made again from its layouts. Its pattern
+figures, in section Stuck-at test of revision B, are its own (runs Q3 and Q5).
+
 Clock pins
 ==========
 
@@ -572,19 +578,20 @@ Pin            During the session
 inputs         the file's ``force`` values from the start of each load to the capture edge
 =============  ===========================================================================================
 
-``scan_en`` reaches its last scan cell 1.15 ns after it changes at SS (1.43 ns at 1.25 GHz), so at
+On release 1.9's layouts ``scan_en`` reached its last scan cell 1.15 ns after it changed at SS (1.43 ns at 1.25 GHz),
+not measured again on release 1.10's, so at
 100 MHz it is changed at the falling scan_clk edge before the capture edge and at the falling edge after it. After the
 session the chip pulses ``rst_n`` (step 4 of Scan sessions), and the SRAM contents are undefined.
 
 ==========================  =====================================  =====================================
 Figure                      ``m128b``                              ``m128b-1g25``
 ==========================  =====================================  =====================================
-Chains                      961, 1,002 (six), 939                  eight, longest 1,002
-Patterns                    389                                    365
-Tester cycles at 100 MHz    393,173 (3.93 ms)                      369,101 (3.69 ms)
-Test coverage               90.23%                                 90.22%
-Outside the SRAM shadow     94.75% (aim 95%)                       94.82% (aim 95%)
-Fault coverage              85.43%                                 85.55%
+Chains                      961, 1,002 (four), 1,003 (two), 939    the same
+Patterns                    399                                    373
+Tester cycles at 100 MHz    403,605 (4.04 ms)                      377,501 (3.78 ms)
+Test coverage               90.07%                                 90.48%
+Outside the SRAM shadow     94.81% (aim 95%)                       94.85% (aim 95%)
+Fault coverage              85.12%                                 85.79%
 ==========================  =====================================  =====================================
 
 The coverages are over collapsed stuck-at faults of the routed netlist (runs/stuck_at.rst gives the uncollapsed ones,

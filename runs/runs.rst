@@ -169,6 +169,40 @@ A3     9b90b19     m128 A,    sign-off     +44.7        0      +9.1      2      
 A3     same        m128 A,    sign-off     +35.3        0      +9.5      1         0      6,608     stuck_at.rst
                    rev. B,
                    1.25 GHz
+Q2     109c0af     m128 A,    clock        n/a          n/a    n/a       1         n/a    n/a       reset.rst
+                   rev. B     report
+                              (FAIL:
+                              gate pair
+                              73.7 ps)
+Q2     109c0af     1g125,     sign-off     n/a          n/a    n/a       n/a       n/a    n/a       reset.rst
+                   both       (FAIL:
+                   grades     electrical)
+Q3     36e9455     m128 A,    sign-off     +64.0        0      +9.1      1         0      6,486     reset.rst
+                   rev. B     (FAIL:
+                              rebuilt)
+Q3     same        m128 A,    sign-off     +39.8        0      +6.3      1         0      6,538     reset.rst
+                   rev. B,    (FAIL:
+                   1.25 GHz   rebuilt,
+                              routing)
+Q3     same        m128 A     clock        n/a          n/a    n/a       n/a       n/a    n/a       reset.rst
+                              report
+                              (FAIL:
+                              71.2 ps)
+Q3     same        m128 A,    sign-off     +44.8        0      +9.7      1         0      6,539     reset.rst
+                   1.25 GHz
+Q4     cb576fa     1g125      sign-off     +29.7        0      +7.9      3         0      6,666     reset.rst
+Q4     same        1g25       sign-off     +59.4        0      +8.3      1         0      6,856     reset.rst
+Q4     c07d61e     1g125,     sign-off     +29.7        0      +7.9      3         0      6,666     reset.rst
+                   scan exit
+                   ECO
+Q4     c07d61e     1g25,      sign-off     +58.1        0      +8.3      1         0      6,856     reset.rst
+                   scan exit
+                   ECO
+Q5     322a574     m128 A,    sign-off     +64.0        0      +9.1      1         0      6,486     reset.rst
+                   rev. B
+Q5     same        m128 A,    sign-off     +39.8        0      +6.3      1         0      6,538     reset.rst
+                   rev. B,
+                   1.25 GHz
 =====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
 
 R3 was also run again on this machine from commit f675f7f for the floorplan comparison, with the same figures at
@@ -231,3 +265,11 @@ A1 is release 1.9, the stuck-at test of revision B, on B3's layouts rebuilt byte
 1.25 GHz fault injection was killed for memory. R2 built release 1.7's configurations again from b4d562b, byte for
 byte. A3 is release 1.9's sign-off from 9b90b19 with the generator's shift simulation and the fault injection's
 known start state, again on B3's layouts byte for byte, every project check passing on both grades.
+
+Q1 to Q5 are release 1.10, the asynchronous reset mend, laid out afresh on every configuration that it keeps
+(runs/reset.rst). Q1 (1474014) was stopped within minutes, before any verdict, when the runout write simulation found
+the first form's RTL race. Q2 (109c0af) failed m128b's clock report on the new gate pair and the bases' port buffers
+and, at 1.25 GHz, slew. Q3 (36e9455) gave revision B's layouts, whose sign-off failed only the rebuilt check of the
+committed views (and at 1.25 GHz the routing rules check, stopped for memory), m128-1g25's sign-off, and m128's
+clock report failure, which withdraws m128. Q4 (cb576fa, the scan exit ECO of c07d61e) signed off the bases and
+Q5 (322a574) revision B, with Q3's final DEFs byte for byte.

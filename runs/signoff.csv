@@ -1,49 +1,49 @@
 name,figure,value
 rre,bench_fill_cycles,62
 rre,bench_sector_cycles,18432
-rre,cell_area_um2,6762.61
+rre,cell_area_um2,6666.25
 rre,core_area_um2,54427.9
 rre,die_area_um2,56589.2
-rre,excepted_endpoints,16
+rre,excepted_endpoints,10
 rre,exceptions,10
-rre,hold_slack_ns,0.003152
+rre,hold_slack_ns,0.007915
 rre,max_delays_ns,0.889
 rre,period_ns,0.889
-rre,power_mw,122.122
-rre,setup_slack_ns,0.034218
-rre,synth_cells,37479
-rre,timed_endpoints,36576
-rre,wire_length_um,457434
+rre,power_mw,121.963
+rre,setup_slack_ns,0.029708
+rre,synth_cells,37085
+rre,timed_endpoints,36583
+rre,wire_length_um,460506
 rre-1g25,bench_fill_cycles,62
 rre-1g25,bench_sector_cycles,18432
-rre-1g25,cell_area_um2,6787.63
+rre-1g25,cell_area_um2,6856.29
 rre-1g25,core_area_um2,54427.9
 rre-1g25,die_area_um2,56589.2
-rre-1g25,excepted_endpoints,16
+rre-1g25,excepted_endpoints,10
 rre-1g25,exceptions,10
-rre-1g25,hold_slack_ns,0.004043
+rre-1g25,hold_slack_ns,0.008262
 rre-1g25,max_delays_ns,0.8
 rre-1g25,period_ns,0.8
-rre-1g25,power_mw,127.374
-rre-1g25,setup_slack_ns,0.034039
-rre-1g25,synth_cells,37968
-rre-1g25,timed_endpoints,36576
-rre-1g25,wire_length_um,469273
+rre-1g25,power_mw,127.331
+rre-1g25,setup_slack_ns,0.059361
+rre-1g25,synth_cells,38638
+rre-1g25,timed_endpoints,36583
+rre-1g25,wire_length_um,466830
 rre-1g25-scan-exit,bench_fill_cycles,62
 rre-1g25-scan-exit,bench_sector_cycles,18432
-rre-1g25-scan-exit,cell_area_um2,6787.63
+rre-1g25-scan-exit,cell_area_um2,6856.29
 rre-1g25-scan-exit,core_area_um2,54427.9
 rre-1g25-scan-exit,die_area_um2,56589.2
-rre-1g25-scan-exit,excepted_endpoints,28
+rre-1g25-scan-exit,excepted_endpoints,22
 rre-1g25-scan-exit,exceptions,10
-rre-1g25-scan-exit,hold_slack_ns,0.003692
+rre-1g25-scan-exit,hold_slack_ns,0.008258
 rre-1g25-scan-exit,max_delays_ns,0.8
 rre-1g25-scan-exit,period_ns,0.8
-rre-1g25-scan-exit,power_mw,127.378
-rre-1g25-scan-exit,setup_slack_ns,0.032578
-rre-1g25-scan-exit,synth_cells,38139
-rre-1g25-scan-exit,timed_endpoints,36582
-rre-1g25-scan-exit,wire_length_um,469286
+rre-1g25-scan-exit,power_mw,127.334
+rre-1g25-scan-exit,setup_slack_ns,0.0581
+rre-1g25-scan-exit,synth_cells,38560
+rre-1g25-scan-exit,timed_endpoints,36589
+rre-1g25-scan-exit,wire_length_um,466849
 rre-compact,bench_fill_cycles,62
 rre-compact,bench_sector_cycles,18432
 rre-compact,cell_area_um2,6304.2
@@ -151,16 +151,16 @@ rre-m128b-1g25,timed_endpoints,55252
 rre-m128b-1g25,wire_length_um,517225
 rre-scan-exit,bench_fill_cycles,62
 rre-scan-exit,bench_sector_cycles,18432
-rre-scan-exit,cell_area_um2,6762.61
+rre-scan-exit,cell_area_um2,6666.25
 rre-scan-exit,core_area_um2,54427.9
 rre-scan-exit,die_area_um2,56589.2
-rre-scan-exit,excepted_endpoints,28
+rre-scan-exit,excepted_endpoints,22
 rre-scan-exit,exceptions,10
-rre-scan-exit,hold_slack_ns,0.00322
+rre-scan-exit,hold_slack_ns,0.007915
 rre-scan-exit,max_delays_ns,0.889
 rre-scan-exit,period_ns,0.889
-rre-scan-exit,power_mw,122.126
-rre-scan-exit,setup_slack_ns,0.034218
-rre-scan-exit,synth_cells,37103
-rre-scan-exit,timed_endpoints,36582
-rre-scan-exit,wire_length_um,457450
+rre-scan-exit,power_mw,121.967
+rre-scan-exit,setup_slack_ns,0.029708
+rre-scan-exit,synth_cells,37000
+rre-scan-exit,timed_endpoints,36589
+rre-scan-exit,wire_length_um,460532
