@@ -280,15 +280,15 @@ because the divided clocks stop during reset, each one also forces its port hand
 synchronous resets, since ASAP7 has no scan flop with an asynchronous reset.
 
 No fall of ``rst_n`` changes an SRAM input, a clock gate enable, a clock pin or the input of a divider register between
-clock edges: only registers lie between ``rst_n`` and those pins. The dividers stop through their arming registers,
-so they rise at most on the first two clk_eq edges after the fall. The runout SRAM's enable, and on the derivatives the
-enable of its clock gate, are held by ``sram_hold``, which follows ``rst_main`` through two clk_eq registers and so
-changes on the third clk_eq edge after the fall and on edge 18 after E0, neither of them a clk_q edge. An SRAM access on
-a clk_q or clk_h edge up to the second clk_eq edge after the fall therefore completes whole, and none is made after it
-until the reset ends. ``scan_mode`` holds the runout SRAM as well. ``make reset-reach`` lists every path through logic
-alone from ``rst_n``, and from the registers that it clears, to those pins on a netlist, and fails on one, and ``make
-reset-write-sim`` drops ``rst_n`` at points up to five clk_eq cycles before a runout write and checks the word and
-the edges at which those pins change.
+clock edges: only registers lie between ``rst_n`` and those pins. The dividers stop through their arming registers, so
+they rise at most on the first two clk_eq edges after the fall. The runout SRAM's enable is held by ``sram_hold``, which
+follows ``rst_main`` through two clk_eq registers and so changes on the third clk_eq edge after the fall and on edge 18
+after E0, neither of them a clk_q edge. On the derivatives its clock gate takes the requests alone, from clk_q
+registers, so it may pass an edge at which ``ce`` is 0. An SRAM access on a clk_q or clk_h edge up to the second clk_eq
+edge after the fall therefore completes whole, and none is made after it until the reset ends. ``scan_mode`` holds the
+runout SRAM as well. ``make reset-reach`` lists every path through logic alone from ``rst_n``, and from the registers
+that it clears, to those pins on a netlist, and fails on one, and ``make reset-write-sim`` drops ``rst_n`` at points up
+to five clk_eq cycles before a runout write and checks the word and the edges at which those pins change.
 
 The release of ``rst_n`` is timed on clk_eq into the first stage of a two-stage synchronizer. The release runs in this
 order:
@@ -858,12 +858,12 @@ SRAM clock gates
 ----------------
 
 At level 1 a clock gate (``rre_clock_gate``, the kit's latch-based cell) stands before each SRAM's clock pin, and its
-enable is the macro's ``ce``. The macro then sees a clock edge only in the cycles that access it. A sample bank is
-written or read about once in 37 clk_eq cycles during a sector (a word each way every 10.5 cycles, round robin over
-seven banks), and the sector is 18,432 of the workload's 32,101 cycles, which leaves about 0.05 mW per sample bank. A
-tap bank is read once per block of 16 cycles, about 0.11 mW, and the runout macro works only on offsets and PES. We
-therefore expect about 0.7 mW for the ten, a saving of about 27.3 mW. The gate's own clock pin costs about 1 uW, so the
-derivative should reach about 94.7 mW with this measure alone.
+enable is the macro's ``ce`` (for the runout macro, its requests before the reset hold). The macro then sees a clock
+edge only in the cycles that access it. A sample bank is written or read about once in 37 clk_eq cycles during a sector
+(a word each way every 10.5 cycles, round robin over seven banks), and the sector is 18,432 of the workload's 32,101
+cycles, which leaves about 0.05 mW per sample bank. A tap bank is read once per block of 16 cycles, about 0.11 mW, and
+the runout macro works only on offsets and PES. We therefore expect about 0.7 mW for the ten, a saving of about 27.3 mW.
+The gate's own clock pin costs about 1 uW, so the derivative should reach about 94.7 mW with this measure alone.
 
 The gate is placed beside the macro's clock pin, where it drives a short wire, and it hangs on the register tree in the
 macro's place. The clock tree stage takes the gate's clock pin off the tree while the tree is built, and then feeds it
