@@ -76,3 +76,15 @@ read-path-gates:
 	@mkdir -p $(REPORT_BUILD)/reports
 	python3 scripts/read_path_gates.py $(addprefix --netlist ,$(READ_PATH_NETLISTS)) --liberty $(READ_PATH_LIBERTY) \
 	  --out $(REPORT_BUILD)/reports/read_path_gates.rst --csv $(REPORT_BUILD)/reports/read_path_gates.csv
+
+# The integration notes' tables of the hand-off layout (the scan exit revision's on the bases, the build folder's on a
+# derivative) after its make signoff, into doc/tables/: make integration-tables RUN=<run> RUN_COMMIT=<commit>
+HANDOFF_LAYOUT = $(if $(DERIVATIVE),$(BUILD),$(ECO_BUILD))
+.PHONY: integration-tables
+integration-tables:
+	@test -n "$(RUN)" && test -n "$(RUN_COMMIT)" || { echo "integration-tables: give RUN and RUN_COMMIT"; exit 1; }
+	$(MAKE) --no-print-directory crossing-table scan-en-report BUILD=$(HANDOFF_LAYOUT)
+	@mkdir -p doc/tables
+	python3 scripts/integration_tables.py --build $(HANDOFF_LAYOUT) --floorplan-log $(BUILD)/1_floorplan.log \
+	  --chains $(BUILD)/3_global_place.chains --config $(notdir $(HANDOFF_LAYOUT)) --run $(RUN) --commit $(RUN_COMMIT) \
+	  --out doc/tables/$(notdir $(HANDOFF_LAYOUT)).rst
