@@ -3,91 +3,53 @@ rre integration notes
 =======================
 
 The block ``rre`` runs from one chip clock, clk_eq at 1.125 GHz or 1.25 GHz (the faster grade, section The 1.25 GHz
-grade), and makes its own clk_h (divided by 2) and clk_q
-(divided by 4) on the block. Its neighbours on the west and east ports run on clk_h and the servo and control side on
-clk_q, so the chip must start every divider on these clocks on the same clk_eq edge. Everything else the chip provides
-is ordinary: a reset, a scan clock and static test controls, the port drivers and loads, and supply on M8 and M9.
+grade), and makes its own clk_h (divided by 2) and clk_q (divided by 4) on the block. Its neighbours on the west and
+east ports run on clk_h and the servo and control side on clk_q, so the chip must start every divider on these clocks on
+the same clk_eq edge. Everything else the chip provides is ordinary: a reset, a scan clock and static test controls, the
+port drivers and loads, and supply on M8 and M9.
 
-The insertion, pin and crossing tables of the sections below are those of the runs that they name, from releases 1.2
-to 1.9. Release 1.10 laid every configuration that it keeps out again (the README, section Status): its worst
-insertion, skew, crossing skew and crossing slack stand in the README's tables, and each build writes the full tables
-(``make clock_report``, ``make crossing-table``), but the tables below were not made again from its layouts. Its pattern
-figures, in section Stuck-at test of revision B, are its own (runs Q3 and Q5).
+The pin, insertion, crossing and ``scan_en`` figures of each configuration that release 1.10 hands over are made by
+``make integration-tables`` (scripts/integration_tables.py) from the routed layout of its sign-off run V1
+(runs/runs.rst) and included from doc/tables/, one file a configuration.
 
 Clock pins
 ==========
 
 ``clk_eq`` and ``scan_clk`` enter at the south center of the block, next to ``scan_mode``, ``scan_en``, ``rst_n``,
-``div_phase`` and the scan data ports. ``clk_eq`` comes from the chip PLL with a period of 0.889 ns (0.800 ns at the 1.25 GHz grade). ``scan_clk`` is at
-most 100 MHz and is asynchronous to ``clk_eq``. It is used only while ``scan_mode`` is high.
+``div_phase`` and the scan data ports. ``clk_eq`` comes from the chip PLL with a period of 0.889 ns (0.800 ns at the
+1.25 GHz grade). ``scan_clk`` is at most 100 MHz and is asynchronous to ``clk_eq``. It is used only while ``scan_mode``
+is high.
 
 Inside the block the insertion delay from the ``clk_eq`` pin to every flop and SRAM clock pin is at most 420 ps on all
 three functional clocks, divider included, so that the block balances with its neighbours on clk_h. The measured pin
 insertion delays, which the chip clock owner uses to balance the chip tree, are reported from the routed database by
-``make clock_report``, which also writes every sink's figure. The table gives the routed layout of the sign-off run
-recorded in the runs record, with late arrivals and the 5% derate.
+``make clock_report``, which also writes every sink's figure, and each configuration's figures below give them with
+late arrivals and the 5% derate.
 
-========  ======  ==============================================================================
-Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run S3
-========  ======  ==============================================================================
-clk_eq    SS      261.4, 306.8, 310.9 ps
-clk_h     SS      303.5, 313.2, 327.1 ps
-clk_q     SS      281.4, 319.6, 325.0 ps
-clk_eq    FF      159.1, 187.2, 191.4 ps
-clk_h     FF      174.5, 188.6, 199.5 ps
-clk_q     FF      166.2, 193.5, 195.9 ps
-========  ======  ==============================================================================
-
-These are the figures of the scan exit revision of release 1.2, whose clk_eq pin's net also carries the scan exit
-register's clock inverter, which puts every sink about 6 ps later than on the base layout (runs/eco_scan_exit.rst).
-The four divider registers are clocked from the ``clk_eq`` input buffer ahead of every tree, at 31.8 ps (SS) and
-18.8 ps (FF) from the pin. They start the divided clocks and are not sinks of the clk_eq tree. The scan exit register
-is clocked through an inverter from the same net, on the falling edge, at 44.1 ps (SS) and 24.6 ps (FF) from the pin's
-falling edge. It is no sink of any tree either, and its only paths are the half-period recovery paths into the reset
-synchronizers' clears.
+The four divider registers are clocked from the ``clk_eq`` input buffer ahead of every tree. They start the divided
+clocks and are not sinks of the clk_eq tree. The scan exit register is clocked through an inverter from the same net,
+on the falling edge. It is no sink of any tree either, and its only paths are the half-period recovery paths into the
+reset synchronizers' clears.
 
 Crossing slack
 ==============
 
 Every crossing between clk_eq and a divided clock is a register-to-register path timed in one clk_eq period with
 propagated clocks, apart from the scan exit register's paths into the clk_h and clk_q synchronizers, which start on a
-falling edge and are the recovery checks of their clears. The table gives the worst setup and hold slack of each
-crossing in func mode, on the routed layout of run S3 with the parasitics that the sign-off command extracted, at SS and FF with the 5% derate. ``make
-crossing-table`` writes it, with the full path reports, from the routed database.
-
-===============  =========  ========  =======  ========  =======
-Crossing         Endpoints  SS setup  SS hold  FF setup  FF hold
-===============  =========  ========  =======  ========  =======
-clk_eq -> clk_h  54         350.9     64.4     390.6     32.9
-clk_h -> clk_eq  1,768      128.7     65.9     418.5     10.5
-clk_eq -> clk_q  99         308.6     61.2     350.1     21.4
-clk_q -> clk_eq  668        194.1     82.3     526.2     26.5
-===============  =========  ========  =======  ========  =======
-
-The worst path of each figure runs between these registers (slack in ps):
-
-===============  ======  =====  =====  ========================================  ========================================
-Crossing         Corner  Check  Slack  Start register                            End register
-===============  ======  =====  =====  ========================================  ========================================
-clk_eq -> clk_h  SS      setup  350.9  scan exit register                        ``u_resets.u_sync_h.stage1_reg``
-clk_eq -> clk_h  SS      hold   64.4   ``u_resets.release_h``                    ``u_resets.u_sync_h.stage1_reg``
-clk_eq -> clk_h  FF      setup  390.6  scan exit register                        ``u_resets.u_sync_h.stage1_reg``
-clk_eq -> clk_h  FF      hold   32.9   ``u_output.stage_data[24]``               ``u_output.in_data[24]``
-clk_h -> clk_eq  SS      setup  128.7  ``u_capture.word_slots[116]``             ``u_sample_buffer.g_bank[6]`` SRAM
-clk_h -> clk_eq  SS      hold   65.9   ``u_capture.word_slots[184]``             ``u_sample_buffer.g_bank[1]`` SRAM
-clk_h -> clk_eq  FF      setup  418.5  ``u_capture.word_slots[183]``             ``u_sample_buffer.g_bank[6]`` SRAM
-clk_h -> clk_eq  FF      hold   10.5   ``u_capture.word_slots[147]``             ``u_sample_buffer.g_bank[0]`` SRAM
-clk_eq -> clk_q  SS      setup  308.6  scan exit register                        ``u_resets.u_sync_q.stage1_reg``
-clk_eq -> clk_q  SS      hold   61.2   ``u_resets.release_q``                    ``u_resets.u_sync_q.stage1_reg``
-clk_eq -> clk_q  FF      setup  350.1  scan exit register                        ``u_resets.u_sync_q.stage2_reg``
-clk_eq -> clk_q  FF      hold   21.4   ``u_position_model.pop_return[2]``        ``u_position_model.credits_returned[2]``
-clk_q -> clk_eq  SS      setup  194.1  ``u_position_model.return_even``          ``u_position_model.busy_eq``
-clk_q -> clk_eq  SS      hold   82.3   ``u_packet.shift_rest[173]``              ``u_regs.sec_start_angle[13]``
-clk_q -> clk_eq  FF      setup  526.2  ``u_position_model.return_even``          ``u_position_model.busy_eq``
-clk_q -> clk_eq  FF      hold   26.5   ``u_packet.shift_top[18]``                ``u_tap_interp.u_odd`` SRAM
-===============  ======  =====  =====  ========================================  ========================================
+falling edge and are the recovery checks of their clears. Each configuration's figures give the worst setup and hold
+slack of each crossing in func mode on its routed layout, with the parasitics that the sign-off command extracted, at
+SS and FF with the 5% derate, and the registers of each worst path. ``make crossing-table`` writes them, with the full
+path reports.
 
 Paths that end at an SRAM rest on its typical-only view with a 10% derate, so those figures are estimates.
+
+The 1.125 GHz base
+==================
+
+The block at 1.125 GHz is handed over as its scan exit revision (``make signoff``, build folder build/rre-scan-exit,
+signed off by signoff/rre-scan-exit.toml).
+
+.. include:: tables/rre-scan-exit.rst
 
 The 1.25 GHz grade
 ==================
@@ -97,195 +59,40 @@ build folder build/rre-1g25) and signed off by signoff/rre-1g25.toml, and its sc
 signoff/rre-1g25-scan-exit.toml (build/rre-1g25-scan-exit). The port budgets of the interface
 specification stay the same in ps, and so do the setup uncertainties (3.3% of the faster periods). Its views come from
 ``make handoff GRADE=1g25``, and its layout is not the 1.125 GHz one: a top takes the views of the grade that it builds
-with. The figures below are from the grade's scan exit revision, run S4 (runs/eco_scan_exit.rst), routed layout, late
-arrivals with the 5% derate, as above.
+with.
 
-========  ======  ==============================================================================
-Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run S4
-========  ======  ==============================================================================
-clk_eq    SS      280.5, 320.5, 325.3 ps
-clk_h     SS      305.4, 315.4, 329.5 ps
-clk_q     SS      278.7, 312.5, 331.6 ps
-clk_eq    FF      166.1, 196.2, 201.1 ps
-clk_h     FF      176.1, 189.2, 203.6 ps
-clk_q     FF      165.0, 188.8, 201.7 ps
-========  ======  ==============================================================================
-
-The divider registers are at 31.4 ps (SS) and 18.7 ps (FF) from the pin, and the scan exit register at 42.7 ps
-(SS) and 23.9 ps (FF) from its falling edge. Crossing slack at the grade, on the
-parasitics that the sign-off command extracted (``make crossing-table GRADE=1g25``):
-
-===============  =========  ========  =======  ========  =======
-Crossing         Endpoints  SS setup  SS hold  FF setup  FF hold
-===============  =========  ========  =======  ========  =======
-clk_eq -> clk_h  54         281.4     54.4     330.3     26.7
-clk_h -> clk_eq  1,768      123.3     77.9     363.9     19.8
-clk_eq -> clk_q  99         325.8     43.6     336.3     22.1
-clk_q -> clk_eq  668        293.3     85.9     512.2     27.9
-===============  =========  ========  =======  ========  =======
-
-===============  ======  =====  =====  ========================================  ========================================
-Crossing         Corner  Check  Slack  Start register                            End register
-===============  ======  =====  =====  ========================================  ========================================
-clk_eq -> clk_h  SS      setup  281.4  scan exit register                        ``u_resets.u_sync_h.stage2_reg``
-clk_eq -> clk_h  SS      hold   54.4   ``u_output.stage_data[11]``               ``u_output.in_data[11]``
-clk_eq -> clk_h  FF      setup  330.3  scan exit register                        ``u_resets.u_sync_h.stage2_reg``
-clk_eq -> clk_h  FF      hold   26.7   ``u_output.stage_data[12]``               ``u_output.in_data[12]``
-clk_h -> clk_eq  SS      setup  123.3  ``u_capture.word_slots[191]``             ``u_sample_buffer.g_bank[6]`` SRAM
-clk_h -> clk_eq  SS      hold   77.9   ``u_capture.word_slots[37]``              ``u_sample_buffer.g_bank[2]`` SRAM
-clk_h -> clk_eq  FF      setup  363.9  ``u_capture.word_slots[211]``             ``u_sample_buffer.g_bank[6]`` SRAM
-clk_h -> clk_eq  FF      hold   19.8   ``u_capture.word_slots[37]``              ``u_sample_buffer.g_bank[2]`` SRAM
-clk_eq -> clk_q  SS      setup  325.8  scan exit register                        ``u_resets.u_sync_q.stage2_reg``
-clk_eq -> clk_q  SS      hold   43.6   ``u_resets.release_q``                    ``u_resets.u_sync_q.stage1_reg``
-clk_eq -> clk_q  FF      setup  336.3  scan exit register                        ``u_resets.u_sync_q.stage2_reg``
-clk_eq -> clk_q  FF      hold   22.1   ``u_packet.grid_present``                 ``u_packet.grid_done_arrived``
-clk_q -> clk_eq  SS      setup  293.3  ``u_packet.shift_rest[143]``              ``u_tap_interp.u_even`` SRAM
-clk_q -> clk_eq  SS      hold   85.9   ``u_packet.shift_rest[173]``              ``u_regs.sec_start_angle[13]``
-clk_q -> clk_eq  FF      setup  512.2  ``u_packet.shift_rest[143]``              ``u_tap_interp.u_even`` SRAM
-clk_q -> clk_eq  FF      hold   27.9   ``u_packet.shift_rest[160]``              ``u_tap_interp.u_odd`` SRAM
-===============  ======  =====  =====  ========================================  ========================================
+.. include:: tables/rre-1g25-scan-exit.rst
 
 The compact derivative
 ======================
 
-The compact derivative (release 1.3) is release 1.2's function, the scan exit revision, laid out in full on a smaller
-die at 1.125 GHz (``make DERIVATIVE=compact``, build folder build/rre-compact, signed off by signoff/rre-compact.toml).
-Its ports, budgets, clocks, reset and scan sessions are those of the scan exit revision, and everything in this
-document holds for it, except the outline, the pin positions, the insertion delays, the crossing slack and the power
-below. Its layout is not release 1.2's: a top takes the views of the layout that it builds with, from ``make handoff
-DERIVATIVE=compact`` (build/rre-compact/handoff).
+The compact derivative (release 1.3) is the scan exit revision's function laid out in full on a smaller die at
+1.125 GHz, 300.24 x 150.12 um (45,072 um2), 2:1, with the core 2.16 um inside every edge (``make DERIVATIVE=compact``,
+build folder build/rre-compact, signed off by signoff/rre-compact.toml). Its ports, budgets, clocks, reset and scan
+sessions are those of the scan exit revision. It carries clock gates before its ten SRAM clock pins and on 3,524
+register bits that hold for many cycles (plan, section Power). Nothing changes at the ports. Every gate opens while
+``scan_en`` is high, so scan shift clocks every flop and every SRAM, and the SRAMs lose their contents in a scan
+session. The tap banks' gates open on ``grid_read | grid_wr_valid``, both clk_eq registers, so no gate latches a
+signal of another clock. Insertion delays and crossing slack are measured through the gates.
 
-Since release 1.4 the derivative carries clock gates before its ten SRAM clock pins and on 3,524 register bits that
-hold for many cycles (plan, section Power). Nothing changes at the ports. Every gate opens while ``scan_en`` is high,
-so scan shift clocks every flop and every SRAM as before, and the SRAMs lose their contents in a scan session as
-before. The insertion delays and the crossing slack below are those of the gated layout, measured through the gates.
-On the bench's workload at TT the block draws 88.9 mW against 122.0 mW in release 1.3, of which 75 mW is the
-specification's SRAM figure for the drop analysis. Release 1.3's layout, built from its commit (README), keeps its own
-views and figures (run C3).
-
-Since release 1.5 the tap banks' gates open on ``grid_read | grid_wr_valid``, both clk_eq registers, so no gate
-latches a signal of another clock, and the layout is release 1.5's (run C7, runs/m128.rst). Nothing changes at the
-ports.
-
-The die is 300.24 x 150.12 um (45,072 um2), 2:1, with the core 2.16 um inside every edge. The pins stay on the edges
-of the port table, within these spans of the die (um, measured from its lower left corner):
-
-=====  ===============================================  =====  ==========================================
-Edge   Ports                                            Layer  Pin centres
-=====  ===============================================  =====  ==========================================
-west   ``smp_data``, ``smp_valid``                      M4     y 86.22 to 90.83 (region 86.16 to 147.96)
-east   ``out_data``, ``out_valid``, ``out_ready``       M4     y 90.73 to 101.87 (region 86.16 to 147.96)
-north  ``pes_*``, ``cmd_*``, ``sts_*``                  M5     x 198.35 to 239.44 (region 162.12 to 252.09)
-south  clock, reset, ``div_phase`` and scan pins        M5     x 160.33 to 182.12 (region 160.16 to 182.16)
-=====  ===============================================  =====  ==========================================
-
-``clk_eq`` is at x 179.24 on the south edge, 29 um east of the middle of the die, beside ``scan_clk`` (180.11),
-``rst_n`` (180.40) and ``scan_mode`` (180.01). The LEF abstract of the hand-off gives every pin's shape.
-
-Insertion from the ``clk_eq`` pin on the routed layout of run C7, late arrivals with the 5% derate, through the clock
-gates where a sink has one:
-
-========  ======  ==============================================================================
-Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run C7
-========  ======  ==============================================================================
-clk_eq    SS      291.6, 323.0, 338.7 ps
-clk_h     SS      320.0, 328.7, 336.7 ps
-clk_q     SS      317.5, 330.2, 337.0 ps
-clk_eq    FF      173.5, 200.3, 216.0 ps
-clk_h     FF      187.0, 197.3, 204.8 ps
-clk_q     FF      180.2, 197.8, 202.7 ps
-========  ======  ==============================================================================
-
-The divider registers are at 30.6 ps (SS) and 18.4 ps (FF) from the pin, and the scan exit register, here an ordinary
-register of the netlist placed with the root cells, at 45.2 ps (SS) and 25.2 ps (FF) from the pin's falling edge.
-Crossing slack on the parasitics that the sign-off command extracted (``make crossing-table DERIVATIVE=compact``). No
-clock gate's enable crosses from another clock.
-
-===============  =========  ========  =======  ========  =======
-Crossing         Endpoints  SS setup  SS hold  FF setup  FF hold
-===============  =========  ========  =======  ========  =======
-clk_eq -> clk_h  54         414.9     75.0     426.7     26.4
-clk_h -> clk_eq  1,768      63.6      84.2     444.0     27.7
-clk_eq -> clk_q  99         455.5     58.2     429.9     22.6
-clk_q -> clk_eq  668        215.8     110.9    538.7     34.9
-===============  =========  ========  =======  ========  =======
-
-===============  ======  =====  =====  ========================================  ========================================
-Crossing         Corner  Check  Slack  Start register                            End register
-===============  ======  =====  =====  ========================================  ========================================
-clk_eq -> clk_h  SS      setup  414.9  scan exit register                        ``u_resets.u_sync_h.stage2_reg``
-clk_eq -> clk_h  SS      hold   75.0   ``u_resets.units_eq[0]``                  ``u_resets.capture_soft_h``
-clk_eq -> clk_h  FF      setup  426.7  scan exit register                        ``u_resets.u_sync_h.stage2_reg``
-clk_eq -> clk_h  FF      hold   26.4   ``u_output.stage_data[16]``               ``u_output.in_data[16]``
-clk_h -> clk_eq  SS      setup  63.6   ``u_capture.word_slots[195]``             ``u_sample_buffer.g_bank[5]`` SRAM
-clk_h -> clk_eq  SS      hold   84.2   ``u_capture.word_slots[250]``             ``u_sample_buffer.g_bank[0]`` SRAM
-clk_h -> clk_eq  FF      setup  444.0  ``u_capture.word_slots[195]``             ``u_sample_buffer.g_bank[6]`` SRAM
-clk_h -> clk_eq  FF      hold   27.7   ``u_capture.word_slots[230]``             ``u_sample_buffer.g_bank[0]`` SRAM
-clk_eq -> clk_q  SS      setup  455.5  scan exit register                        ``u_resets.u_sync_q.stage2_reg``
-clk_eq -> clk_q  SS      hold   58.2   ``u_regs.sec_angle_step[10]``             ``u_position_model.angle_step[10]``
-clk_eq -> clk_q  FF      setup  429.9  scan exit register                        ``u_resets.u_sync_q.stage1_reg``
-clk_eq -> clk_q  FF      hold   22.6   ``u_regs.rsp_data[5]``                    ``u_packet.rsp_data_q[5]``
-clk_q -> clk_eq  SS      setup  215.8  ``u_position_model.return_even``          ``u_position_model.busy_eq``
-clk_q -> clk_eq  SS      hold   110.9  ``u_packet.shift_top[0]``                 ``u_regs.sec_grid_origin[0]``
-clk_q -> clk_eq  FF      setup  538.7  ``u_position_model.return_even``          ``u_position_model.busy_eq``
-clk_q -> clk_eq  FF      hold   34.9   ``u_packet.shift_rest[212]``              ``u_tap_interp.u_odd`` SRAM
-===============  ======  =====  =====  ========================================  ========================================
-
-Release 1.4's figures of this section (run P5) and release 1.3's (run C3) belong to those releases' layouts, built from
-their commits.
+The compact derivative is withdrawn in release 1.10 and hands nothing over (README, section Status). Its last layout,
+release 1.5's, builds at the commit that the README names, with the asynchronous path that release 1.10 mends, and its
+figures stay in runs/m128.rst.
 
 The memory derivative
 =====================
 
 The memory derivative ``m128`` (release 1.5) is the compact derivative with each sample bank in two 256x128 SRAMs, 17
 SRAMs on the same die (``make DERIVATIVE=m128``, build folder build/rre-m128, judged by signoff/rre-m128.toml). Its
-ports, budgets, clocks, reset and scan sessions, its clock gates and its power are those of the compact derivative, and
-everything said of that holds for it, except the pin positions, the insertion delays and the crossing slack below. Each
-of its 17 SRAM clock pins has its own gate, enabled by its bank's ``ce``. A top takes the views of ``make handoff
-DERIVATIVE=m128`` (build/rre-m128/handoff). On the workload it draws about 90.3 mW, of which 75 mW is the
-specification's SRAM figure (14 halves at 4.5 mW, the tap banks and the runout SRAM), with a static drop of 1.32% on
-VDD and 0.92% on VSS (sign-off run M7).
+ports, budgets, clocks, reset and scan sessions and its clock gates are those of the compact derivative. Each of its 17
+SRAM clock pins has its own gate, enabled by its bank's ``ce``. The pins stay within the compact derivative's regions on
+the west, east and north edges, and the clock gap and the south pins stand on the middle of the die, in bank 3's
+channel. The drop analysis takes 75 mW of SRAM power, the specification's figure (14 halves at 4.5 mW, the tap banks
+and the runout SRAM).
 
-The pins stay within the same regions on the west, east and north edges. The clock gap and the south pins stand on the
-middle of the die, in bank 3's channel:
-
-=====  ===============================================  =====  ==========================================
-Edge   Ports                                            Layer  Pin centres
-=====  ===============================================  =====  ==========================================
-west   ``smp_data``, ``smp_valid``                      M4     y 86.22 to 91.79 (region 86.16 to 147.96)
-east   ``out_data``, ``out_valid``, ``out_ready``       M4     y 90.06 to 100.91 (region 86.16 to 147.96)
-north  ``pes_*``, ``cmd_*``, ``sts_*``                  M5     x 199.60 to 242.60 (region 162.12 to 252.09)
-south  clock, reset, ``div_phase`` and scan pins        M5     x 140.84 to 159.56 (region 140.66 to 159.66)
-=====  ===============================================  =====  ==========================================
-
-``clk_eq`` is at x 159.28 on the south edge, 9 um east of the middle of the die, beside ``scan_clk`` (159.37),
-``rst_n`` (159.56) and ``scan_mode`` (159.08).
-
-========  ======  ==============================================================================
-Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run M6
-========  ======  ==============================================================================
-clk_eq    SS      304.1, 334.6, 350.6 ps
-clk_h     SS      323.2, 329.5, 337.2 ps
-clk_q     SS      323.8, 328.4, 353.5 ps
-clk_eq    FF      175.9, 206.4, 221.9 ps
-clk_h     FF      186.1, 194.0, 199.9 ps
-clk_q     FF      189.7, 195.3, 206.3 ps
-========  ======  ==============================================================================
-
-The divider registers are at 32.0 ps (SS) and 19.0 ps (FF) from the pin, and the scan exit register at 46.4 ps (SS)
-and 25.8 ps (FF) from the pin's falling edge. Crossing slack (``make crossing-table DERIVATIVE=m128``):
-
-===============  =========  ========  =======  ========  =======
-Crossing         Endpoints  SS setup  SS hold  FF setup  FF hold
-===============  =========  ========  =======  ========  =======
-clk_eq -> clk_h  54         501.1     59.1     464.0     29.1
-clk_h -> clk_eq  1,768      108.8     65.7     458.3     12.5
-clk_eq -> clk_q  99         433.1     48.1     436.6     22.0
-clk_q -> clk_eq  668        308.8     97.0     581.5     22.7
-===============  =========  ========  =======  ========  =======
-
-The worst hold across clocks is 12.5 ps at FF, from ``u_capture.word_slots[78]`` into the write data of bank 3's half
-0. ``make crossing-table DERIVATIVE=m128`` prints each figure's worst path with its registers.
+``m128`` at 1.125 GHz is withdrawn in release 1.10 and hands nothing over (README, section Status): revision B, below,
+is its successor. Its last layout builds at the commit that the README names, with the asynchronous path that release
+1.10 mends.
 
 The memory derivative at 1.25 GHz
 =================================
@@ -293,62 +100,20 @@ The memory derivative at 1.25 GHz
 ``m128-1g25`` (release 1.6) is the memory derivative at the faster grade, with clk_eq at 800 ps, clk_h at 1,600 ps and
 clk_q at 3,200 ps (``make DERIVATIVE=m128-1g25``, build folder build/rre-m128-1g25, judged by
 signoff/rre-m128-1g25.toml). Its ports, budgets in ps, reset and scan sessions and clock gates are m128's. A top takes
-the views of ``make handoff DERIVATIVE=m128-1g25`` (build/rre-m128-1g25/handoff). On the workload at the grade's
-period it draws about 100.2 mW, of which 83.3 mW is the specification's SRAM figure scaled by 1.25 / 1.125, with a
-static drop of 1.46% on VDD and 0.85% on VSS (sign-off run F3).
+the views of ``make handoff DERIVATIVE=m128-1g25`` (build/rre-m128-1g25/handoff). The drop analysis takes the
+specification's SRAM figure scaled by 1.25 / 1.125, 83.3 mW. As at the base's 1.25 GHz grade, a divider that starts
+one clk_eq edge apart from a neighbour's costs 800 ps of a 1,600 ps clk_h cycle.
 
-Placement moved some pins within their regions:
-
-=====  ===============================================  =====  ==========================================
-Edge   Ports                                            Layer  Pin centres
-=====  ===============================================  =====  ==========================================
-west   ``smp_data``, ``smp_valid``                      M4     y 87.18 to 91.79 (region 86.16 to 147.96)
-east   ``out_data``, ``out_valid``, ``out_ready``       M4     y 93.32 to 104.46 (region 86.16 to 147.96)
-north  ``pes_*``, ``cmd_*``, ``sts_*``                  M5     x 198.64 to 242.22 (region 162.12 to 252.09)
-south  clock, reset, ``div_phase`` and scan pins        M5     x 140.84 to 159.56 (region 140.66 to 159.66)
-=====  ===============================================  =====  ==========================================
-
-``clk_eq`` is at x 159.47 on the south edge, beside ``scan_clk`` (159.28), ``rst_n`` (159.56) and ``scan_mode``
-(159.08).
-
-========  ======  ==============================================================================
-Clock     Corner  Insertion from the ``clk_eq`` pin (minimum, mean, maximum), run F3
-========  ======  ==============================================================================
-clk_eq    SS      297.8, 333.9, 351.4 ps
-clk_h     SS      308.9, 321.7, 328.5 ps
-clk_q     SS      322.8, 332.6, 339.4 ps
-clk_eq    FF      172.4, 206.0, 222.3 ps
-clk_h     FF      177.3, 189.7, 196.1 ps
-clk_q     FF      189.2, 198.2, 208.4 ps
-========  ======  ==============================================================================
-
-The divider registers are at 32.2 ps (SS) and 19.1 ps (FF) from the pin, and the scan exit register at 46.5 ps (SS)
-and 25.9 ps (FF) from the pin's falling edge. Crossing slack (``make crossing-table DERIVATIVE=m128-1g25``):
-
-===============  =========  ========  =======  ========  =======
-Crossing         Endpoints  SS setup  SS hold  FF setup  FF hold
-===============  =========  ========  =======  ========  =======
-clk_eq -> clk_h  54         313.0     51.8     344.7     26.3
-clk_h -> clk_eq  1,768      103.8     51.6     400.9     16.0
-clk_eq -> clk_q  99         303.1     42.4     321.5     23.3
-clk_q -> clk_eq  668        194.2     94.5     461.7     25.8
-===============  =========  ========  =======  ========  =======
-
-The worst setup across clocks is 103.8 ps at SS, from ``u_capture.word_slots[194]`` into the write data of bank 6's
-half 1 at the far end of the sample row, and the worst hold 16.0 ps at FF, into bank 2's half 1. As at the base's
-1.25 GHz grade, a divider that starts one clk_eq edge apart from a neighbour's costs 800 ps of a 1,600 ps clk_h cycle.
+.. include:: tables/rre-m128-1g25.rst
 
 The rail count revision
 =======================
 
-``m128-rails`` and ``m128-1g25-rails`` (release 1.7) are the memory derivative at its two grades with one register
-more, RAILS (``make DERIVATIVE=m128-rails`` or ``DERIVATIVE=m128-1g25-rails``, build folders build/rre-m128-rails and
-build/rre-m128-1g25-rails, judged by signoff/rre-m128-rails.toml and signoff/rre-m128-1g25-rails.toml). Each is a
-functional ECO on the signed-off routed layout of its grade (runs M7 and F3). The new cells go into free sites, and
-every other cell stays where it was. The ECO keeps the ports, the pins, their order and the outline, so the pin
-tables of the two sections above hold for the revisions, and so do the budgets, reset, scan sessions and clock gates of
-each grade. A top takes the views of ``make handoff DERIVATIVE=m128-rails`` (or ``m128-1g25-rails``), which are
-written from the ECO's routed layout into the revision's build folder, in the same set and form as the derivative's.
+``m128-rails`` and ``m128-1g25-rails`` (release 1.7) were the memory derivative at its two grades with one register
+more, RAILS, added as a functional ECO on the signed-off routed layout of each grade. They are withdrawn in release
+1.10, since their ECO does not apply to the new layouts, and hand nothing over; their scripts run at the commit that the
+README names. Revision B (section Committed views of revision B) carries the same register from synthesis on, with the
+same address, function and crossing:
 
 =======  =====  ======  =====  ===================================================================================
 Address  Name   Access  Reset  Function
@@ -366,17 +131,17 @@ crossing between clk_h and clk_q, which no release of the block has. Its one new
 each sent beat, three bits from ``u_output.beat_rails`` (clk_h) to ``u_regs.rails_beat`` (clk_eq), register to
 register with no logic between. It uses the same scheme as the output unit's sent beat flag (``sent_h`` to
 ``sent_eq``), is timed in one clk_eq period with propagated clocks, and belongs to the clk_h -> clk_eq row of the
-crossing tables. The revision's insertion and crossing figures are in runs/eco_rails.rst.
+crossing tables.
 
 Reset
 =====
 
 ``rst_n`` asserts asynchronously, and a low pulse of one running clk_eq cycle or more resets the whole block. A fall at
-any instant leaves every SRAM word whole (interface specification, section Reset). Its release is
-timed on clk_eq, with an input delay of at most 444 ps against the mean clk_eq arrival at the block's registers. The chip
-must release ``rst_n`` from one clk_eq register that is shared by every block on these clocks, so that all dividers start
-on the same clk_eq edge. The dividers leave reset on a fixed clk_eq edge after the release, and ``div_phase`` is the same
-after every release.
+any instant leaves every SRAM word whole (interface specification, section Reset). Its release is timed on clk_eq, with
+an input delay of at most 444 ps against the mean clk_eq arrival at the block's registers. The chip must release
+``rst_n`` from one clk_eq register that is shared by every block on these clocks, so that all dividers start on the same
+clk_eq edge. The dividers leave reset on a fixed clk_eq edge after the release, and ``div_phase`` is the same after
+every release.
 
 The shared register matters because the clk_h ports have little room for a phase error. A divider that starts one clk_eq
 edge apart from a neighbour's costs 889 ps, which leaves 36 ps of the west input budget and -54 ps on the east output.
@@ -427,8 +192,8 @@ after the neighbours'. The interface specification gives the edges of each exit 
 
 ``clk_eq`` may keep running during the session. Divider and synchronizer flops are on no chain. The scan data ports have
 3 ns each way against ``scan_clk`` in shift, and the functional ports are timed against ``scan_clk`` with the same 3 ns
-while the tester drives them. The chains, stitched by location, have these lengths: chain 0 (clk_h) 958 flops,
-chains 1 to 6 (clk_eq) 997 or 998 each, and chain 7 (clk_q) 939. ``make scan-sim`` prints them.
+while the tester drives them. Each configuration's figures give the lengths of its chains, which ``make scan-sim``
+prints.
 
 Ports
 =====
@@ -473,10 +238,10 @@ Hand-off
 
 The block is handed over as its routed database, GDS, LEF, Liberty, netlist, SPEF and constraints for both modes (func
 and shift). From release 1.2 they are the views of the scan exit revision: ``make handoff`` writes them from its routed
-layout into build/rre-scan-exit/handoff (build/rre-1g25-scan-exit/handoff with ``GRADE=1g25``), and ``make handoff-check`` reads
-each one back with a tool other than its writer (the hand-off record in runs/ gives what was compared). With them come
-the measured pin insertion delays and the crossing table above. The SRAM timing in these views rests on the kit's typical
-view with a 10% derate, so figures that depend on it are estimates.
+layout into build/rre-scan-exit/handoff (build/rre-1g25-scan-exit/handoff with ``GRADE=1g25``), and ``make
+handoff-check`` reads each one back with a tool other than its writer (the hand-off record in runs/ gives what was
+compared). With them come the measured pin insertion delays and the crossing table of its configuration above. The SRAM
+timing in these views rests on the kit's typical view with a 10% derate, so figures that depend on it are estimates.
 
 ============================  ==============================================================================
 View                          Contents
@@ -559,6 +324,13 @@ The GDS, the DEF, the SPEF of both corners, both netlists and the routed databas
 handoff``, and the sign-off run record gives their checksums. The hand-off constraints of both modes are written from
 constraints/ by ``make handoff``, as for every other layout.
 
+Figures of revision B
+---------------------
+
+.. include:: tables/rre-m128b.rst
+
+.. include:: tables/rre-m128b-1g25.rst
+
 Stuck-at test of revision B
 ===========================
 
@@ -578,10 +350,9 @@ Pin            During the session
 inputs         the file's ``force`` values from the start of each load to the capture edge
 =============  ===========================================================================================
 
-On release 1.9's layouts ``scan_en`` reached its last scan cell 1.15 ns after it changed at SS (1.43 ns at 1.25 GHz),
-not measured again on release 1.10's, so at
-100 MHz it is changed at the falling scan_clk edge before the capture edge and at the falling edge after it. After the
-session the chip pulses ``rst_n`` (step 4 of Scan sessions), and the SRAM contents are undefined.
+``scan_en`` reaches its last scan cell 1.18 ns after it changes at SS (1.50 ns at 1.25 GHz, the figures of revision B
+below), so at 100 MHz it is changed at the falling scan_clk edge before the capture edge and at the falling edge after
+it. After the session the chip pulses ``rst_n`` (step 4 of Scan sessions), and the SRAM contents are undefined.
 
 ==========================  =====================================  =====================================
 Figure                      ``m128b``                              ``m128b-1g25``
