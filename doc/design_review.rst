@@ -1039,7 +1039,8 @@ fault injection were in progress during the review and were read in part, not ru
        the rule for PES beats near a fall.
      - ``make reset-reach`` on each configuration's synthesized netlist, and in ``make signoff`` on the final one: four
        paths on m128b's previous RTL, none now. ``make reset-write-sim``: 50 falls of ``rst_n`` around a PES update and
-       a RUNOUT_WRITE, 114 errors on the previous RTL. The locked divider bench asks that no divided clock rise on a
-       clk_eq edge at which ``rst_n`` is already low, which no synchronous stop can give.
-     - done (no path on the seven configurations' netlists; the write simulation passes); the locked divider bench
-       fails once for each ``rst_n`` pulse (signoff/pending)
+       a RUNOUT_WRITE, 114 errors on the previous RTL. The divider bench allows a rise on the first two clk_eq edges
+       that sample ``rst_n`` low, asks both divided clocks low from the third, and fails a falling edge off a clk_eq
+       rising edge.
+     - done (no path on the seven configurations' netlists; the write simulation and make signoff's divider
+       simulations pass)

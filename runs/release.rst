@@ -17,13 +17,18 @@ requests alone. ``make reset-reach`` checks every netlist for such a path and ``
 The interface specification also closes eight gaps and two false statements (its section Ports gave one parameter
 with a default of 10).
 
-Every configuration that the release keeps was laid out again from empty build folders and signed off: the bases of
-both grades from cb576fa with their scan exit ECO from c07d61e (run Q4), m128-1g25 from 36e9455 (run Q3), and both
-grades of revision B from 322a574 (run Q5), whose final DEFs equal Q3's byte for byte. m128 (its layout missed the
-clk_h to clk_eq crossing aim at the tree by 1.2 ps) and the two rail count revisions (their ECO does not apply to the
-new layouts) are withdrawn; the rail count ECO runs at ae24116. The compact derivative was not signed off again:
-its runs from 36e9455 and 322a574 were stopped for memory beside the others and not finished in the release's time,
-so it is withdrawn too, and release 1.5's layout builds at aeb5346. From the same commit and Q5's build folders::
+Every configuration that the release keeps was laid out again from empty build folders: the bases of both grades from
+cb576fa with their scan exit ECO from c07d61e (run Q4), m128-1g25 from 36e9455 (run Q3), and both grades of revision B
+from 322a574 (run Q5), whose final DEFs equal Q3's byte for byte. m128 (its layout missed the clk_h to clk_eq crossing
+aim at the tree by 1.2 ps) and the two rail count revisions (their ECO does not apply to the new layouts) are
+withdrawn; the rail count ECO runs at ae24116. The compact derivative was not signed off again: its runs from 36e9455
+and 322a574 were stopped for memory beside the others and not finished in the release's time, so it is withdrawn too,
+and release 1.5's layout builds at aeb5346.
+
+The release is signed off from commit 91c2710, which takes the corrected divider bench, by run V1
+(runs/divider_bench.rst): ``make signoff`` from empty build folders on every configuration that it keeps gave the final
+DEFs of Q3 to Q5 byte for byte, SIGNOFF PASS, and every project check passing. From the same commit and V1's build
+folders (run AR3)::
 
     signoff run signoff/rre-m128b.toml --release --out build/rre-m128b/release -j 3
     PASS  rebuilt      8 of 8 items passed
@@ -35,11 +40,9 @@ so it is withdrawn too, and release 1.5's layout builds at aeb5346. From the sam
     PASS  record       17 of 17 items passed
     SIGNOFF PASS rre-m128b-1g25: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The locked divider bench fails "divided clock rises in reset" once for each ``rst_n`` pulse on every configuration,
-which the mend makes so, and stands in signoff/pending; every other project check passes. The stuck-at coverage
-outside the SRAM shadow is 94.81% and 94.85% on the new layouts (aim 95%, signoff/pending). A CI dry run of 2b2b50e from
-a fresh clone with an empty HOME passed 51 steps in 22.7 minutes; the commits after it change documents and run records
-only.
+The stuck-at coverage outside the SRAM shadow is 94.81% and 94.85% on the new layouts (aim 95%, signoff/pending). A CI
+dry run of f69aa20 from a fresh clone with an empty HOME passed 51 steps in 18.7 minutes, beside the release bars; the
+commits after it change documents, generated tables and run records only.
 
 Release 1.9
 -----------

@@ -203,6 +203,21 @@ Q5     322a574     m128 A,    sign-off     +64.0        0      +9.1      1      
 Q5     same        m128 A,    sign-off     +39.8        0      +6.3      1         0      6,538     reset.rst
                    rev. B,
                    1.25 GHz
+V1     91c2710     1g125      sign-off     +29.7        0      +7.9      3         0      6,666     divider_bench.rst
+V1     same        1g125,     sign-off     +29.7        0      +7.9      3         0      6,666     divider_bench.rst
+                   scan exit
+                   ECO
+V1     same        1g25       sign-off     +59.4        0      +8.3      1         0      6,856     divider_bench.rst
+V1     same        1g25,      sign-off     +58.1        0      +8.3      1         0      6,856     divider_bench.rst
+                   scan exit
+                   ECO
+V1     same        m128 A,    sign-off     +44.8        0      +9.7      1         0      6,539     divider_bench.rst
+                   1.25 GHz
+V1     same        m128 A,    sign-off     +64.0        0      +9.1      1         0      6,486     divider_bench.rst
+                   rev. B
+V1     same        m128 A,    sign-off     +39.8        0      +6.3      1         0      6,538     divider_bench.rst
+                   rev. B,
+                   1.25 GHz
 =====  ==========  =========  ===========  ===========  =====  ========  ========  =====  ========  =================
 
 R3 was also run again on this machine from commit f675f7f for the floorplan comparison, with the same figures at
@@ -273,3 +288,7 @@ and, at 1.25 GHz, slew. Q3 (36e9455) gave revision B's layouts, whose sign-off f
 committed views (and at 1.25 GHz the routing rules check, stopped for memory), m128-1g25's sign-off, and m128's
 clock report failure, which withdraws m128. Q4 (cb576fa, the scan exit ECO of c07d61e) signed off the bases and
 Q5 (322a574) revision B, with Q3's final DEFs byte for byte.
+
+V1 is release 1.10's sign-off from 91c2710 with the corrected divider bench, every configuration that the release
+keeps from an empty build folder (runs/divider_bench.rst): the final DEFs of Q3 to Q5 byte for byte, SIGNOFF PASS and
+every project check passing on each, and the release bars again on both grades of revision B (AR3).
